@@ -1,0 +1,340 @@
+Lamoille-BC interface
+=====================
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Edge
+     - Function
+   * - ``clk_a``
+     - 1
+     - in
+     -
+     - east
+     - time-tagger clock, 137.5 MHz, mode A
+   * - ``clk_b``
+     - 1
+     - in
+     -
+     - east
+     - time-tagger clock, 100 MHz, mode B
+   * - ``scan_clk``
+     - 1
+     - in
+     -
+     - east
+     - tester clock, 25 MHz, shift only
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - east
+     - system reset, active low
+   * - ``apN_tdata``
+     - 64
+     - in
+     - clk_core
+     - west
+     - aperture N counts, 16 slots of 4 bits, N = 0 to 3, aperture 0 southmost
+   * - ``apN_tvalid``
+     - 1
+     - in
+     - clk_core
+     - west
+     - aperture N word valid
+   * - ``apN_tuser``
+     - 1
+     - in
+     - clk_core
+     - west
+     - aperture N symbol start at slot 0
+   * - ``out_tdata``
+     - 160
+     - out
+     - clk_core
+     - east
+     - combined stream, 16 slots of 10 bits
+   * - ``out_tvalid``
+     - 1
+     - out
+     - clk_core
+     - east
+     - combined word valid
+   * - ``out_tuser``
+     - 1
+     - out
+     - clk_core
+     - east
+     - symbol start of the reference aperture in this word
+   * - ``aclk``
+     - 1
+     - in
+     -
+     - north
+     - control clock, 68.75 MHz
+   * - ``aresetn``
+     - 1
+     - in
+     - async
+     - north
+     - control reset, active low
+   * - ``s_axil_awaddr``
+     - 8
+     - in
+     - aclk
+     - north
+     - write address
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - 1
+     - in, out
+     - aclk
+     - north
+     - write address handshake
+   * - ``s_axil_wdata``
+     - 32
+     - in
+     - aclk
+     - north
+     - write data
+   * - ``s_axil_wstrb``
+     - 4
+     - in
+     - aclk
+     - north
+     - write byte strobes
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - 1
+     - in, out
+     - aclk
+     - north
+     - write data handshake
+   * - ``s_axil_bresp``
+     - 2
+     - out
+     - aclk
+     - north
+     - write response
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - 1
+     - out, in
+     - aclk
+     - north
+     - write response handshake
+   * - ``s_axil_araddr``
+     - 8
+     - in
+     - aclk
+     - north
+     - read address
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - 1
+     - in, out
+     - aclk
+     - north
+     - read address handshake
+   * - ``s_axil_rdata``
+     - 32
+     - out
+     - aclk
+     - north
+     - read data
+   * - ``s_axil_rresp``
+     - 2
+     - out
+     - aclk
+     - north
+     - read response
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - 1
+     - out, in
+     - aclk
+     - north
+     - read data handshake
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - south
+     - selects scan_clk and holds resets inactive
+   * - ``scan_en``
+     - 1
+     - in
+     - scan_clk
+     - south
+     - scan shift enable
+   * - ``scan_in``
+     - 20
+     - in
+     - scan_clk
+     - south
+     - scan chain inputs, 0 to 15 in the channels (four each), 16 to 19 in the top
+   * - ``scan_out``
+     - 20
+     - out
+     - scan_clk
+     - south
+     - scan chain outputs, numbered as scan_in
+
+
+Register map
+------------
+
+Registers are 32 bits wide at word-aligned byte addresses.
+Fields not listed read as zero and ignore writes.
+A write to an unmapped address or to a read-only register has no effect and answers SLVERR; a read of an unmapped address returns zero with SLVERR.
+Byte strobes are honoured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Function
+   * - 0x00
+     - ID
+     - RO
+     - 31:0
+     - 0x4C42_0100
+     - block identifier and version
+   * - 0x04
+     - MODE
+     - RW
+     - 0
+     - 0
+     - clock select, 0 for func_a (clk_a), 1 for func_b (clk_b); reset by rst_n only
+   * -
+     -
+     - RO
+     - 9:8
+     - 0
+     - source running clk_core: 01 clk_a, 10 clk_b, 00 stopped or switching
+   * - 0x08
+     - FOLD
+     - RW
+     - 2:0
+     - 0
+     - period code k, 0 to 6 (7 acts as 6)
+   * -
+     -
+     -
+     - 7:4
+     - 0
+     - integration length code n, 2^n symbols; n + k must not exceed 12
+   * -
+     -
+     -
+     - 11:8
+     - 0
+     - hist_shift, channel bin to correlation bank
+   * -
+     -
+     -
+     - 15:12
+     - 0
+     - template_shift, template bin less mean to template bank
+   * - 0x0C
+     - CORR
+     - RW
+     - 3:0
+     - 0
+     - corr_shift, coarse result
+   * -
+     -
+     -
+     - 12:8
+     - 0
+     - disc_shift, fine discriminator
+   * - 0x10
+     - GAIN
+     - RW
+     - 31:0
+     - 0x1010_1010
+     - 8-bit gain of aperture N in bits 8N+7:8N, 16 is unity
+   * - 0x14
+     - LOOP
+     - RW
+     - 3:0
+     - 8
+     - kp_shift
+   * -
+     -
+     -
+     - 11:8
+     - 12
+     - ki_shift
+   * -
+     -
+     -
+     - 17:16
+     - 0
+     - reference aperture
+   * - 0x18
+     - TRACK
+     - RW
+     - 0
+     - 0
+     - ACQUIRE, write 1 to start an acquisition; reads 0
+   * -
+     -
+     -
+     - 1
+     - 0
+     - TRACK, run fine passes after the acquisition
+   * -
+     -
+     -
+     - 8
+     - 0
+     - CLEAR, write 1 to clear the sticky saturation bits; reads 0
+   * - 0x1C
+     - STATUS
+     - RO
+     - 0
+     - 0
+     - an acquisition is in progress
+   * -
+     -
+     -
+     - 1
+     - 0
+     - tracking
+   * -
+     -
+     -
+     - 7:4
+     - 0
+     - sticky offset saturation of aperture N in bit 4 + N
+   * -
+     -
+     -
+     - 31:16
+     - 0
+     - number of fine updates applied, wrapping
+   * - 0x20 + 4N
+     - OFFSETN
+     - RW
+     - 14:0
+     - 0
+     - offset of aperture N, 12.3 fixed point; a write loads the offset, a read returns the offset in use
+   * - 0x30 + 4N
+     - LAGN
+     - RO
+     - 5:0
+     - 0
+     - coarse peak lag of aperture N from the last acquisition, signed, -32 to +31
+   * - 0x40
+     - SEARCH
+     - RO
+     - 15:0
+     - 0
+     - cycles of clk_core from the first to the last accumulate of the last coarse search, plus one

@@ -1,0 +1,419 @@
+Lamoille-BC specification
+=========================
+
+Lamoille-BC combines the photon-count streams of the four telescopes of the optical ground-terminal receiver.
+Each aperture channel delays its stream by an integer and a fractional slot offset, turns the 4-bit counts into 8-bit soft counts, folds them into a 64-bin histogram and correlates that histogram against a template.
+The top sums the four aligned streams into the output stream, keeps the template histogram and runs the tracker that sets the offsets of every channel.
+The block is built in IHP SG13G2 and runs at 137.5 MHz in mode A and 100 MHz in mode B.
+
+This document is the plan of record. Ports and registers are listed in :doc:`interface`, the design review findings and their tests in :doc:`design_review`.
+
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+   * - Top
+     - ``lamoille_bc``
+     - one
+   * - Partition
+     - ``aperture_channel``
+     - ``u_channel0`` to ``u_channel3``, channel n serves aperture n
+
+The partition is hardened once and placed four times with no parameter override.
+The number of correlator lanes L is set in ``lamoille_pkg`` (8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - clk_core runs from
+     - Purpose
+   * - ``func_a``
+     - clk_a, 7.2727 ns
+     - high-rate downlink, the main mode
+   * - ``func_b``
+     - clk_b, 10.000 ns
+     - low-rate downlink
+   * - ``shift``
+     - scan_clk, 40.000 ns
+     - scan shift, test_mode = 1, scan_en = 1
+
+clk_core is the output of the clock mux in the top.
+It clocks the SRAMs, the partitions and the top datapath.
+aclk (68.75 MHz) clocks the AXI4-Lite slave and the register file, and is asynchronous to clk_core in every mode.
+clk_a and clk_b are asynchronous to each other.
+
+
+Data formats
+------------
+
+A word carries 16 slots. Slot s of a word sits in bits 4s+3:4s of ``apN_tdata``, in bits 8s+7:8s of ``soft_tdata`` and in bits 10s+9:10s of ``out_tdata``.
+Slot 0 is the earliest in time.
+TUSER marks the word whose slot 0 starts a symbol.
+There is no TREADY, and every cycle of clk_core is one word of stream time whether TVALID is high or not.
+
+The symbol period is P = 64 x 2^k slots, with the period code k from 0 to 6, so a symbol is Pw = 4 x 2^k words and a histogram bin is 2^k slots wide.
+
+An offset is unsigned 12.3 fixed point: an integer delay D from 0 to 4095 slots and a fraction f in eighths of a slot.
+D splits into the word offset W = D >> 4 and the slot offset S = D & 15.
+
+
+Aperture channel
+----------------
+
+Each channel delays its aperture's stream so that output slot n carries
+
+.. math::
+
+   y(n) = \mathrm{sat}_{255}\left( \left( g \cdot \left( (8 - f)\,x(n - D) + f\,x(n - D - 1) \right) \right) \gg 4 \right)
+
+where x is the input slot stream, g the aperture's 8-bit gain (16 is unity) and the result is an 8-bit soft count.
+The delay from input to output is exactly D + f/8 slots plus the fixed count.
+A gain of 16 with f = 0 gives y = 8x.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Work
+   * - 1
+     - ``channel_input``
+     - registers ``ap_tdata``, ``ap_tvalid`` and ``ap_tuser``; a word without TVALID is taken as zero counts
+   * - 2
+     - ``delay_line``
+     - port A writes word t at address t mod 256 and port B reads word t - W at (t - W) mod 256 on the same edge; W, S and f are sampled here together
+   * - 3
+     - read data register
+     - the word read, with no logic between the SRAM outputs and the register
+   * - 4
+     - ``funnel_shifter``
+     - joins the word read with the word before it and picks the 17 slots x(n - D) and x(n - D - 1) of the output word, using S
+   * - 5, 6
+     - ``interpolator``
+     - the weighted sum with f, the gain, the shift and the saturation
+   * - 7
+     - partition output register
+     - ``soft_tdata``, ``soft_tvalid``, ``soft_tuser``
+
+The delay line is two ``sram_2p_256x32`` wrappers around RM_IHPSG13_2P_256x32_c2_bm_bist, slots 0 to 7 in one and slots 8 to 15 in the other.
+The channel writes every cycle.
+Reading on the write edge means no word offset from 1 to 255 meets the address being written, and W = 0 is served from a copy of the input register instead of the SRAM.
+
+Offset changes
+~~~~~~~~~~~~~~
+
+The offset is registered at the channel's pins every cycle, and W, S and f are taken together at the read edge.
+S and f then travel down the pipeline with the word they belong to, so an offset change never splits a word.
+
+The funnel shifter needs the previous word t - W - 1 as well.
+It keeps the word read in the cycle before, which is that word only while W does not change.
+In the cycle in which W differs from its value in the cycle before, the previous word is replaced by zero counts.
+The tracker applies its updates so that this word falls in the guard interval (see the tracking loop).
+
+Stale data
+~~~~~~~~~~
+
+The SRAMs hold no TVALID or TUSER and their contents are random after power-up.
+A fill counter counts the words written since rst_n was released, up to 256.
+A word that has not been written since then reads as zero counts with TVALID and TUSER low.
+
+TVALID and TUSER
+~~~~~~~~~~~~~~~~
+
+The channel keeps a 256-entry history of TVALID and TUSER in flops, written at t mod 256 and read at (t - W) mod 256 with the SRAMs.
+``soft_tvalid`` and ``soft_tuser`` are the TVALID and TUSER of the word t - W, the newer of the two words that form the output word.
+An input symbol start therefore appears in the output word marked by ``soft_tuser``, at slot S of that word, delayed by a further f/8 slot.
+
+Histogram
+~~~~~~~~~
+
+The histogram folds the channel's soft stream over the symbol period on the common fold phase.
+The fold phase of a word is its word index within the output symbol, from 0 to Pw - 1, counted from the word that ``out_tuser`` marks (see the top).
+Every fold in the design, four channels and the template, uses this one phase, so the folds are independent of every channel's own offset.
+Slot i of a word at fold phase p has slot phase 16p + i and lands in bin (16p + i) >> k.
+
+The words that fall in one bin are summed in the binning network before the bin adders, so consecutive words in one bin (k = 5 and 6) lose no counts.
+The accumulating bank has 64 bins of 20 bits, and each bin saturates at 2^20 - 1.
+An integration is 2^n symbols.
+At its end the bins are copied into the 16-bit correlation bank as sat16(bin >> hist_shift) and cleared, unless a search is running.
+An integration that ends during a search is discarded (cleared, not copied), so the correlation bank is frozen for the whole search.
+A bin collects at most 2^(n+k) x 255, so n + k must not exceed 12 for the bins to stay below saturation.
+The top sends the fold phase and the end-of-integration strobes to all channels, so the four channels and the template always copy in the same cycle.
+
+Correlator
+~~~~~~~~~~
+
+The correlator has L lanes.
+Each lane is a radix-4 Booth multiplier of a signed 16-bit template bin by an unsigned 16-bit channel bin, with carry-save reduction, two pipeline stages and a 40-bit carry-save accumulator.
+A pass takes 64 cycles.
+In pass cycle j (0 to 63) lane m multiplies channel bin (j - b) mod 64 by template bin (j + m) mod 64, where b is the pass's lag base.
+The top broadcasts the L template bins of each cycle to all four channels as the template window.
+Lane m then gives the correlation at lag l = (b + m) mod 64:
+
+.. math::
+
+   C(l) = \sum_{i=0}^{63} c_i \, t_{(i + l) \bmod 64}
+
+where c is the channel's correlation bank and t the template.
+A peak at lag l means that the channel's stream runs l bins ahead of the template, and its offset must grow by l bins.
+
+A coarse pass ends with L results, each sat32(C >>> corr_shift), which are sent to the top one a cycle during the next L cycles with their lag.
+A fine pass uses base b = (64 - L/2) mod 64, so that lane L/2 is at lag 0.
+The channel resolves late minus early itself: the discriminator is sat16((C(+1) - C(-1)) >>> disc_shift), and only this 16-bit value goes to the top.
+
+
+Partition pins
+~~~~~~~~~~~~~~
+
+Every partition output comes straight from a register, and every input is registered inside the partition before use, except ``rst_n``, ``test_mode`` and the scan pins.
+In the table, cycle c is the cycle in which the top drives the pin from its own register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Timing and meaning
+   * - ``ap_tdata``, ``ap_tvalid``, ``ap_tuser``
+     - west
+     - the aperture stream, straight from the top's input ports
+   * - ``clk_core``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - east
+     - rst_n is asserted asynchronously and released synchronously by the top
+   * - ``soft_tdata``, ``soft_tvalid``, ``soft_tuser``
+     - east
+     - the partition output register (edge 7)
+   * - ``fold_phase``, ``fold_end``, ``fold_copy``
+     - east
+     - in cycle c, the fold phase of the word that the partition output register holds in cycle c + 1, whether that word ends an integration, and whether the integration is copied (``fold_end`` without ``fold_copy`` discards it)
+   * - ``template_window``, ``template_valid``, ``template_first``, ``template_last``
+     - east
+     - in cycle c, the L template bins of one pass cycle, lane m in bits 16m+15:16m; first and last mark pass cycles 0 and 63; the lanes multiply in c + 2 and accumulate in c + 3
+   * - ``search_base``, ``search_fine``
+     - east
+     - lag base and pass kind, valid with ``template_first``
+   * - ``result_data``, ``result_lag``, ``result_valid``
+     - east
+     - the L coarse results of a pass, one a cycle in L consecutive cycles, starting at most 4 cycles after the pass's last accumulate
+   * - ``result_disc``, ``result_disc_valid``
+     - east
+     - the fine discriminator, in loop cycle 2 (the last accumulate is cycle 0)
+   * - ``offset_integer``, ``offset_fraction``
+     - east
+     - the offset in use, from the top's offset register; registered in the partition every cycle (loop cycle 6)
+   * - ``cfg_period_code``, ``cfg_gain``, ``cfg_hist_shift``, ``cfg_corr_shift``, ``cfg_disc_shift``
+     - east
+     - settings, static while the streams run
+
+
+Top
+---
+
+Clock mux and resets
+~~~~~~~~~~~~~~~~~~~~
+
+The clock mux selects clk_a or clk_b glitch-free, with a synchronizer and an integrated clock gate for each source and break before make, then scan_clk under test_mode.
+On a change of the mode register the running source's gate is closed in its own domain, the new source's gate opens only after the closed state has been seen in the new domain, and clk_core stays low for at least two cycles of each source in between.
+No clk_core pulse is then shorter than half a clk_a period.
+
+rst_n is released into the clk_a, clk_b, clk_core and aclk domains, and aresetn into aclk and clk_core.
+Assertion is asynchronous and release synchronous, with two exceptions given below for aresetn.
+While rst_n is asserted neither source is enabled.
+After its release the mux enables the selected source, and only once clk_core runs is the clk_core reset released.
+The mode register is reset by rst_n only, so a reset of the control domain alone never moves clk_core.
+
+aresetn first blocks the mode register's write enable through two synchronizing flops that aresetn itself does not reset, and only one aclk cycle later resets the AXI4-Lite slave.
+This keeps an asynchronous assertion of aresetn, which clears the slave's write enable and data flops at slightly different times, from writing a wrong value into the mode register.
+
+Both halves of every handshake between aclk and clk_core are reset when either reset is asserted.
+Once both sides are out of reset the aclk side resends every held register, so the settings in clk_core always equal the register file.
+AWREADY and ARREADY stay low while either side is in reset.
+
+.. list-table:: Reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it must clear
+   * - rst_n
+     - 60 ns
+     - four aclk cycles, which cover the synchronizers of all four clocks and the mode register
+   * - aresetn
+     - 60 ns
+     - four aclk cycles, which cover the blocking flops, the slave's reset one cycle later and the clk_core half of each handshake
+
+A reset of one domain alone does this:
+
+- rst_n alone: clk_core stops, every clk_core register with a reset returns to its reset value, the delay line's fill counter and histories clear, the mode register returns to func_a, and the aclk halves of the handshakes clear and resend. The register file keeps its other values. No transfer is accepted until clk_core runs again.
+- aresetn alone: the register file, except the mode register, returns to its reset values and is resent to clk_core. clk_core keeps running and the datapath keeps its offsets until the resent values arrive.
+
+Mode changes
+~~~~~~~~~~~~
+
+A mode change is a write to the mode register while the streams are idle.
+The mux stops clk_core low, switches and restarts it on the new source.
+A write during a switch is taken up once the switch in progress ends, and the mux always ends on the value written last.
+The input-to-output count is the same in both modes.
+
+Combiner
+~~~~~~~~
+
+The combiner registers each channel's soft stream next to its partition (edge 8), sums the four with a two-level adder tree into 10-bit slots (edge 9) and registers the output at the east edge (edge 10).
+``out_tvalid`` is high when any channel's soft word is valid; invalid words carry zero counts and add nothing.
+``out_tuser`` is the reference aperture's ``soft_tuser``.
+Since the tracker never moves the reference aperture's offset, out_tuser and the reference's latency stay where software set them, and a symbol of the output starts at slot S of the reference offset in the marked word.
+
+Fold phase and integrations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top counts the fold phase from 0 to Pw - 1 for the word in its output register, restarting at 0 on every word that carries ``out_tuser``.
+It sends each channel the phase that the channel's output word will have when it reaches the output register, so that the channels, the template and the output agree word for word.
+An integration ends on the last word of every 2^n-th symbol (fold phase Pw - 1).
+A restart (on an acquisition and after the coarse corrections) discards the integration in progress at the next symbol end.
+
+Template histogram
+~~~~~~~~~~~~~~~~~~
+
+The template histogram folds 64 bins of 22 bits, the reference aperture's soft stream while the tracker acquires and the combined output stream while it tracks.
+At the end of an integration that is copied, it removes the mean (the bin sum >> 6), scales each bin to sat16((bin - mean) >>> template_shift) and loads the template bank.
+The template is ready within 8 cycles of the end of the integration.
+During a pass the top broadcasts the window of L template bins (j + m) mod 64 in pass cycle j.
+
+Tracker
+~~~~~~~
+
+An acquisition starts with a write of ACQUIRE and runs:
+
+1. The template source becomes the reference aperture, the loop integrators clear, and the integration in progress is discarded at the next symbol end.
+2. The next integration is copied in all channels and the template.
+3. The coarse search runs 64/L passes back to back with bases 0, L, 2L and so on, exactly 4,096/L cycles (512 at L = 8). The top keeps the largest result of each channel and its lag. A tie goes to the lag reported first.
+4. The peak lag l (0 to 63) is read as a signed lag of -32 to +31 bins, and every channel other than the reference adds l x 2^k slots to its offset. The integration in progress is discarded at the next symbol end.
+5. If TRACK is set, tracking follows; otherwise the tracker returns to idle.
+
+While tracking, the template folds the combined stream and the tracker runs one fine pass after every copied integration.
+The error of channel n is its discriminator minus the reference aperture's discriminator.
+Subtracting the reference's error keeps the reference offset exactly as programmed, removes the common mode that a PI loop cannot see, and keeps out_tuser in place.
+The loop filter works in units of 2^-11 slot, eight guard bits below 1/8 slot.
+With rshift(x, s) = (x + 2^(s-1)) >>> s for s > 0:
+
+- integrator: I = sat24(I + rshift(e, ki_shift))
+- offset accumulator: A = clamp(A + rshift(e, kp_shift) + I, 0, 4095.875 x 2^11)
+- channel offset: round to nearest, (A + 128) >> 8
+
+A clamp sets the channel's sticky saturation bit.
+A software write of an offset loads A with that offset and clears its guard bits, and it wins over a tracker update in the same cycle.
+
+Tracking loop latency
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - last fine accumulate
+     - 0
+   * - late minus early, in the channel
+     - 1
+   * - shift and saturate, partition output register
+     - 2
+   * - error against the reference, in the top
+     - 3
+   * - loop filter, integrator
+     - 4
+   * - loop filter, offset accumulator and offset register
+     - 5
+   * - channel offset input register
+     - 6
+   * - delay-line read with the new offset
+     - 7
+   * - new slot offset in the funnel shifter
+     - 9
+   * - new fraction in the interpolator
+     - 10
+   * - first output word read with the new offset, in the output register
+     - 15
+
+The count to the read is 7 cycles and to the interpolator 10, against the required 10.
+
+The guard interval is taken as the last word of the symbol.
+A fine pass therefore starts from the fold phase, so that the first output word read with the new offset, which also holds any replaced previous word, is the last word of a symbol.
+The template window of pass cycle 0 leaves the top in the cycle in which the output register holds fold phase (Pw - 82) mod Pw, since loop cycle 0 comes 66 cycles after that and the first new word 81.
+
+.. list-table:: Fine pass start
+   :header-rows: 1
+
+   * - k
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Pw (words)
+     - 4
+     - 8
+     - 16
+     - 32
+     - 64
+     - 128
+     - 256
+   * - start phase
+     - 2
+     - 6
+     - 14
+     - 14
+     - 46
+     - 46
+     - 174
+
+
+Latency
+-------
+
+.. list-table:: Input port to output port, D = 0 and f = 0
+   :header-rows: 1
+
+   * - Step
+     - Edge
+   * - channel input register
+     - 1
+   * - SRAM write and read
+     - 2
+   * - read data register
+     - 3
+   * - funnel shifter
+     - 4
+   * - interpolator
+     - 5, 6
+   * - partition output register
+     - 7
+   * - top input register
+     - 8
+   * - adder tree
+     - 9
+   * - output register
+     - 10
+
+A word presented at the input pins before edge 1 appears at the output pins after edge 10 + 16W + S, in both modes.
+The fixed count is 10 cycles, against the required 12 or fewer.
+
+
+Test
+----
+
+Every flop is on a scan chain except the clock mux's own and the reset synchronizers of the clk_a and clk_b domains, which no scan clock reaches.
+There are 20 chains, four in each partition and four in the top.
+test_mode selects scan_clk for clk_core and for the aclk domain, and holds every reset inactive.
+Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1 with their test enable on scan_en.
