@@ -1,6 +1,9 @@
 Lamoille-BC interface
 =====================
 
+The block has four aperture stream inputs on the west edge, the combined output stream on the east edge, an AXI4-Lite control port on the north edge and the test pins on the south edge.
+The stream formats, the port-to-port latency and the behaviour behind each register are given in :doc:`specification`.
+
 Top-level ports
 ---------------
 
@@ -9,7 +12,7 @@ Top-level ports
 
    * - Port
      - Width
-     - Dir
+     - Direction
      - Clock
      - Edge
      - Function
@@ -186,10 +189,10 @@ Top-level ports
 Register map
 ------------
 
-Registers are 32 bits wide at word-aligned byte addresses.
+Registers are 32 bits wide at word-aligned byte addresses, and byte strobes are honoured.
 Fields not listed read as zero and ignore writes.
-A write to an unmapped address or to a read-only register has no effect and answers SLVERR; a read of an unmapped address returns zero with SLVERR.
-Byte strobes are honoured.
+A write to an unmapped address or to a read-only register has no effect and is answered with SLVERR.
+A read of an unmapped address returns zero with SLVERR.
 
 .. list-table::
    :header-rows: 1
@@ -338,3 +341,42 @@ Byte strobes are honoured.
      - 15:0
      - 0
      - cycles of clk_core from the first to the last accumulate of the last coarse search, plus one
+
+
+Ordering and collisions
+-----------------------
+
+The AXI4-Lite slave and the register file run on aclk, and the settings reach clk_core through toggle handshakes.
+Status, offsets, lags and the search count return the same way, so a read shows clk_core state that is a few clk_core cycles old.
+The table gives the outcome wherever two requests can meet on one register or one resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Write address and write data arrive in either order (AW before W, W before AW) or in the same cycle
+     - All three are accepted. The write takes effect once both are held and the B channel is free.
+   * - A second write or read while one is outstanding
+     - At most one write and one read are outstanding at a time. The second request waits until the first one's response has been accepted.
+   * - A write and a read of one register in the same aclk cycle
+     - The read returns the value from before the write.
+   * - Register writes seen in clk_core
+     - A write is seen in clk_core a few cycles after its B response. Writes reach clk_core in the order in which they completed on the B channel, and several writes completed between two handshakes may arrive in the same clk_core cycle. For example, FOLD written before ACQUIRE is always in force when the acquisition starts.
+   * - An OFFSETN write and a tracker update of the same channel in the same clk_core cycle
+     - The software write wins and the tracker's update of that channel is dropped. The offset accumulator is loaded with the written offset and its guard bits are cleared. Updates of the other channels in that cycle are applied.
+   * - ACQUIRE written while an acquisition runs
+     - The write is ignored. STATUS bit 0 stays set and the acquisition in progress continues.
+   * - ACQUIRE written while tracking
+     - Tracking stops and a new acquisition starts, as from idle.
+   * - TRACK cleared while a fine pass runs
+     - The pass completes and its update is applied, and then the tracker returns to idle.
+   * - CLEAR written in the clk_core cycle in which a channel's offset saturates
+     - The saturation bit of that channel stays set.
+   * - MODE written while a clock switch is in progress
+     - The write is taken up when the switch in progress ends, and the mux ends on the value written last.
+   * - An access in the first aclk cycle after rst_n or aresetn is released
+     - AWREADY and ARREADY stay low while either the aclk or the clk_core side is in reset. The access then completes normally, and its write reaches clk_core with or after the resent settings.
+   * - FOLD, CORR or GAIN written while the streams run
+     - These settings must be written only while the streams are idle. The word at which such a write takes effect is not defined.

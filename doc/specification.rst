@@ -6,7 +6,8 @@ Each aperture channel delays its stream by an integer and a fractional slot offs
 The top sums the four aligned streams into the output stream, keeps the template histogram and runs the tracker that sets the offsets of every channel.
 The block is built in IHP SG13G2 and runs at 137.5 MHz in mode A and 100 MHz in mode B.
 
-This document is the plan of record. Ports and registers are listed in :doc:`interface`, the design review findings and their tests in :doc:`design_review`.
+This specification is the plan of record.
+The ports and registers are listed in :doc:`interface`, and the review findings with their tests in :doc:`design_review`.
 
 
 Levels and clocks
@@ -88,10 +89,10 @@ Pipeline
      - Work
    * - 1
      - ``channel_input``
-     - registers ``ap_tdata``, ``ap_tvalid`` and ``ap_tuser``; a word without TVALID is taken as zero counts
+     - registers ``ap_tdata``, ``ap_tvalid`` and ``ap_tuser``, and takes a word without TVALID as zero counts
    * - 2
      - ``delay_line``
-     - port A writes word t at address t mod 256 and port B reads word t - W at (t - W) mod 256 on the same edge; W, S and f are sampled here together
+     - port A writes word t at address t mod 256, and on the same edge port B reads word t - W at (t - W) mod 256. W, S and f are sampled together here.
    * - 3
      - read data register
      - the word read, with no logic between the SRAM outputs and the register
@@ -198,7 +199,7 @@ In the table, cycle c is the cycle in which the top drives the pin from its own 
      - in cycle c, the fold phase of the word that the partition output register holds in cycle c + 1, whether that word ends an integration, and whether the integration is copied (``fold_end`` without ``fold_copy`` discards it)
    * - ``template_window``, ``template_valid``, ``template_first``, ``template_last``
      - east
-     - in cycle c, the L template bins of one pass cycle, lane m in bits 16m+15:16m; first and last mark pass cycles 0 and 63; the lanes multiply in c + 2 and accumulate in c + 3
+     - in cycle c, the L template bins of one pass cycle, with lane m in bits 16m+15:16m. First and last mark pass cycles 0 and 63. The lanes multiply in c + 2 and accumulate in c + 3.
    * - ``search_base``, ``search_fine``
      - east
      - lag base and pass kind, valid with ``template_first``
@@ -210,7 +211,7 @@ In the table, cycle c is the cycle in which the top drives the pin from its own 
      - the fine discriminator, in loop cycle 2 (the last accumulate is cycle 0)
    * - ``offset_integer``, ``offset_fraction``
      - east
-     - the offset in use, from the top's offset register; registered in the partition every cycle (loop cycle 6)
+     - the offset in use, from the top's offset register, registered in the partition every cycle (loop cycle 6)
    * - ``cfg_period_code``, ``cfg_gain``, ``cfg_hist_shift``, ``cfg_corr_shift``, ``cfg_disc_shift``
      - east
      - settings, static while the streams run
@@ -254,13 +255,14 @@ AWREADY and ARREADY stay low while either side is in reset.
 
 A reset of one domain alone does this:
 
-- rst_n alone: clk_core stops, every clk_core register with a reset returns to its reset value, the delay line's fill counter and histories clear, the mode register returns to func_a, and the aclk halves of the handshakes clear and resend. The register file keeps its other values. No transfer is accepted until clk_core runs again.
-- aresetn alone: the register file, except the mode register, returns to its reset values and is resent to clk_core. clk_core keeps running and the datapath keeps its offsets until the resent values arrive.
+- rst_n alone: clk_core stops, every clk_core register with a reset returns to its reset value, the delay line's fill counter and histories clear, the mode register returns to func_a, and the aclk halves of the handshakes clear and resend. The register file keeps its other values, so once clk_core runs again the channels take the offsets last written by software, and the tracker is idle. No transfer is accepted until clk_core runs again.
+- aresetn alone: the register file, except the mode register, returns to its reset values and is resent to clk_core, offsets included, and the tracker stops. clk_core keeps running, and the datapath keeps its settings until the resent values arrive.
 
 Mode changes
 ~~~~~~~~~~~~
 
-A mode change is a write to the mode register while the streams are idle.
+A mode change is a write to the mode register while the streams are idle, which means TVALID low on all four apertures.
+Both clk_a and clk_b must run during a switch, and clk_a must run when rst_n is released, because the mode register then selects func_a.
 The mux stops clk_core low, switches and restarts it on the new source.
 A write during a switch is taken up once the switch in progress ends, and the mux always ends on the value written last.
 The input-to-output count is the same in both modes.
@@ -297,20 +299,28 @@ An acquisition starts with a write of ACQUIRE and runs:
 1. The template source becomes the reference aperture, the loop integrators clear, and the integration in progress is discarded at the next symbol end.
 2. The next integration is copied in all channels and the template.
 3. The coarse search runs 64/L passes back to back with bases 0, L, 2L and so on, exactly 4,096/L cycles (512 at L = 8). The top keeps the largest result of each channel and its lag. A tie goes to the lag reported first.
-4. The peak lag l (0 to 63) is read as a signed lag of -32 to +31 bins, and every channel other than the reference adds l x 2^k slots to its offset. The integration in progress is discarded at the next symbol end.
+4. The peak lag l (0 to 63) is read as a signed lag of -32 to +31 bins, and every channel other than the reference adds l x 2^k slots to its offset accumulator, keeping its guard bits, with the clamp and sticky bit of the loop filter. The integration in progress is discarded at the next symbol end.
 5. If TRACK is set, tracking follows; otherwise the tracker returns to idle.
+
+A search is either a coarse search or a fine pass, and the correlation banks and the template are frozen during both.
+ACQUIRE during an acquisition is ignored.
+ACQUIRE while tracking stops the tracking and starts a new acquisition.
+TRACK set while the tracker is idle starts tracking at the next copied integration, with no acquisition.
+TRACK cleared during a fine pass lets the pass complete and its update be applied, and the tracker then goes idle.
+The template folds the reference aperture only during an acquisition, and the combined stream at every other time.
 
 While tracking, the template folds the combined stream and the tracker runs one fine pass after every copied integration.
 The error of channel n is its discriminator minus the reference aperture's discriminator.
-Subtracting the reference's error keeps the reference offset exactly as programmed, removes the common mode that a PI loop cannot see, and keeps out_tuser in place.
+Subtracting the reference's discriminator keeps the reference offset exactly as programmed, removes the common mode that a PI loop cannot see, and keeps out_tuser in place.
 The loop filter works in units of 2^-11 slot, eight guard bits below 1/8 slot.
-With rshift(x, s) = (x + 2^(s-1)) >>> s for s > 0:
+With rshift(x, s) = (x + 2^(s-1)) >>> s for s > 0 and rshift(x, 0) = x:
 
 - integrator: I = sat24(I + rshift(e, ki_shift))
 - offset accumulator: A = clamp(A + rshift(e, kp_shift) + I, 0, 4095.875 x 2^11)
 - channel offset: round to nearest, (A + 128) >> 8
 
-A clamp sets the channel's sticky saturation bit.
+A clamp sets the channel's sticky saturation bit, and a clamp in the same cycle as a CLEAR leaves the bit set.
+The integration in progress is not restarted after a fine update.
 A software write of an offset loads A with that offset and clears its guard bits, and it wins over a tracker update in the same cycle.
 
 Tracking loop latency
@@ -406,7 +416,7 @@ Latency
    * - output register
      - 10
 
-A word presented at the input pins before edge 1 appears at the output pins after edge 10 + 16W + S, in both modes.
+A word presented at the input pins before edge 1 appears at the output pins after edge 10 + W, with its slots moved S slots later and interpolated by f/8, so input slot n becomes output slot n + D + f/8 after the fixed count. This holds in both modes.
 The fixed count is 10 cycles, against the required 12 or fewer.
 
 
@@ -417,3 +427,105 @@ Every flop is on a scan chain except the clock mux's own and the reset synchroni
 There are 20 chains, four in each partition and four in the top.
 test_mode selects scan_clk for clk_core and for the aclk domain, and holds every reset inactive.
 Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1 with their test enable on scan_en.
+
+
+Floorplan and clocking
+----------------------
+
+Every figure in this section is an estimate from the register and cell counts of the plan.
+The figures measured at the first synthesis will replace them.
+
+Cell area and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is the standard-cell area over the core area less the macros and their halos.
+The cell area counts every flop as a scan flop and leaves out clock tree and repair buffers.
+We estimate it at 63.5 um2 for a scan flop (sg13g2_sdfrbp_1) and about 11 um2 for every other cell.
+The second figure is high for a gate because the kit has no full-adder cell, so every adder bit takes several cells.
+
+.. list-table:: Cell area (estimates)
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Scan flops
+     - Cell area
+     - Starting utilization
+     - Area needed
+   * - Partition
+     - 17,000
+     - 4,350
+     - 415,000 um2
+     - 52%
+     - 799,000 um2
+   * - Top
+     - 15,000
+     - 4,000
+     - 375,000 um2
+     - 54%
+     - 694,000 um2
+
+For the partition, 4,350 x 63.5 um2 of flops and 12,650 x 11 um2 of other cells give 276,000 + 139,000 = 415,000 um2.
+
+Partition
+~~~~~~~~~
+
+The two SRAMs (702.8 x 137.0 um each) are placed at the partition's west end, one along the south edge (MX, pins up) and one along the north edge (R0, pins down).
+Both pin rows face a channel of about 175 um between the macros.
+With 40 um halos on the macros' logic sides, 95 um of that channel is left for the read data registers and the funnel shifter, which must sit next to the SRAM outputs.
+The partition is therefore 2 x 137 + 175, or about 450 um, high.
+
+Each macro blocks 742.8 x 177.0 um with its halos, about 131,500 um2, so the core needs 799,000 + 263,000 = 1,062,000 um2.
+At 450 um high that is about 2,360 um, and we plan a partition core of about 2,400 x 450 um.
+Data flows from west to east.
+The aperture inputs enter at the west edge next to the SRAMs, the histogram and the correlator fill the east part, and every other partition pin faces the top on the east edge.
+
+Top and die
+~~~~~~~~~~~
+
+The four partitions form a column along the west edge with channel 0 in the south.
+They are separated by 20 um channels, and a 30 um strip along the west edge holds the top's port buffers.
+The column is 4 x 450 + 3 x 20 = 1,860 um high.
+
+At 54% the top needs about 694,000 um2, which over 1,860 um is a column 373 um wide.
+We give the top region about 400 um along the east edge.
+The die is then 30 + 2,400 + 400 = 2,830 um wide and 1,860 um high plus the north and south pin rows, which we round to about 2,850 x 1,900 um (1.5:1, 5.4 mm2).
+
+Clock tree
+~~~~~~~~~~
+
+The clock pins are placed at mid-height on the east edge, beside the clock mux in the middle of the top region.
+From the mux the top carries clk_core over at most about 950 um to the four partition clock pins, at the middle of each partition's east edge, and to its own sinks.
+The top's own sinks are delayed to match the insertion inside a partition.
+
+.. list-table:: Insertion delay at the slow corner (estimates)
+   :header-rows: 1
+
+   * - Segment
+     - Delay
+   * - clock pins to the mux
+     - 0.2 ns
+   * - through the mux (three cells)
+     - 0.6 ns
+   * - across the top to a partition clock pin
+     - 0.8 ns
+   * - inside a partition
+     - 2.2 ns
+   * - total
+     - 3.8 ns
+   * - total with the 5% late derate
+     - 4.0 ns
+   * - limit
+     - 4.6 ns
+
+Skew is measured with the 5% derates applied to the part of each pair's clock path that is not shared.
+Only the pins and the mux are shared (0.8 ns), so about 3.0 ns diverges and the derates take about 2 x 0.05 x 3.0 = 0.3 ns of the 0.7 ns limit.
+The remaining 0.4 ns is split into 0.2 ns for the tree inside a partition and 0.2 ns for the tree between the levels.
+
+Power grid and routing layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partitions route on Metal1 to Metal5.
+Their grid has Metal1 rails, TopMetal1 vertical straps that are the partition's supply pins, and Metal5 horizontal straps over the SRAMs, which cross the SRAMs' Metal4 supply pins.
+The top routes signals up to TopMetal1 and spreads TopMetal2 horizontal straps over the whole die, joined to the partitions' TopMetal1 pins.
+The drops of the two levels add, so the 3% static IR limit is split into 1.5% for the partition and 1.5% for the top.
