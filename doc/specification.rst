@@ -271,7 +271,8 @@ Combiner
 ~~~~~~~~
 
 The combiner registers each channel's soft stream next to its partition (edge 8), sums the four with a two-level adder tree into 10-bit slots (edge 9) and registers the output at the east edge (edge 10).
-``out_tvalid`` is high when any channel's soft word is valid; invalid words carry zero counts and add nothing.
+``out_tvalid`` is high when any channel's soft word is valid.
+The four soft words are added as they are, whatever their TVALID, because a word without TVALID was stored as zero counts and adds nothing of its own (an output word without TVALID can still carry slots of the valid word before it when S is not 0).
 ``out_tuser`` is the reference aperture's ``soft_tuser``.
 Since the tracker never moves the reference aperture's offset, out_tuser and the reference's latency stay where software set them, and a symbol of the output starts at slot S of the reference offset in the marked word.
 
@@ -298,7 +299,7 @@ An acquisition starts with a write of ACQUIRE and runs:
 
 1. The template source becomes the reference aperture, the loop integrators clear, and the integration in progress is discarded at the next symbol end.
 2. The next integration is copied in all channels and the template.
-3. The coarse search runs 64/L passes back to back with bases 0, L, 2L and so on, exactly 4,096/L cycles (512 at L = 8). The top keeps the largest result of each channel and its lag. A tie goes to the lag reported first.
+3. The coarse search runs 64/L passes back to back with bases 0, L, 2L and so on, exactly 4,096/L cycles (512 at L = 8). The top keeps the largest result of each channel and its lag. Results arrive in lag order 0 to 63, and a tie goes to the lag reported first, which is the lowest.
 4. The peak lag l (0 to 63) is read as a signed lag of -32 to +31 bins, and every channel other than the reference adds l x 2^k slots to its offset accumulator, keeping its guard bits, with the clamp and sticky bit of the loop filter. The integration in progress is discarded at the next symbol end.
 5. If TRACK is set, tracking follows; otherwise the tracker returns to idle.
 
@@ -316,7 +317,7 @@ The loop filter works in units of 2^-11 slot, eight guard bits below 1/8 slot.
 With rshift(x, s) = (x + 2^(s-1)) >>> s for s > 0 and rshift(x, 0) = x:
 
 - integrator: I = sat24(I + rshift(e, ki_shift))
-- offset accumulator: A = clamp(A + rshift(e, kp_shift) + I, 0, 4095.875 x 2^11)
+- offset accumulator: A = clamp(A + rshift(e, kp_shift) + I, 0, 4095.875 x 2^11), with I already updated
 - channel offset: round to nearest, (A + 128) >> 8
 
 A clamp sets the channel's sticky saturation bit, and a clamp in the same cycle as a CLEAR leaves the bit set.

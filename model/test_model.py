@@ -1,0 +1,138 @@
+"""Hand-worked examples of the specification, run against the model."""
+
+from fractions import Fraction
+
+import numpy as np
+
+import lamoille_model as model
+
+
+def impulse_response(code, lines=300, word=2, slot=5, amplitude=8, gain=16):
+    stream = model.Stream(lines)
+    stream.valid[0] = True
+    stream.counts[0, word, slot] = amplitude
+    offsets = np.full(lines + 4, code, dtype=np.int64)
+    soft, tvalid, _ = model.channel_output(stream, 0, offsets, gain)
+    return soft.ravel(), tvalid
+
+
+def test_interpolator_sweep():
+    # impulse at slot 37, offsets 10.000 to 18.000: the output crosses word 3 to 4 and W goes 0 to 1
+    delays = []
+    for code in range(10 * 8, 18 * 8 + 1):
+        soft, _ = impulse_response(code)
+        position = np.arange(len(soft))
+        assert soft.sum() == 64
+        delays.append(Fraction(int((position * soft).sum()), int(soft.sum())) - 37)
+    steps = {delays[i + 1] - delays[i] for i in range(len(delays) - 1)}
+    assert steps == {Fraction(1, 8)}
+    assert delays[0] == 10 and delays[-1] == 18
+
+
+def test_delay_limits():
+    # x = 8 at gain 16 and f = 7 gives 1 x 8 at slot p + D and 7 x 8 at p + D + 1
+    for delay in (0, 15, 16, 4079, 4080, 4095):
+        soft, tvalid = impulse_response(delay * 8 + 7, word=1, slot=3)
+        expected = np.zeros_like(soft)
+        expected[19 + delay] = 8
+        expected[20 + delay] = 56
+        assert np.array_equal(soft, expected), delay
+        word_offset = delay >> 4
+        assert not tvalid[:word_offset].any() and tvalid[word_offset:300 + word_offset].all()
+
+
+def ramp(lines):
+    stream = model.Stream(lines)
+    stream.valid[0] = True
+    stream.counts[0] = (np.arange(lines * 16) % 13 + 1).reshape(lines, 16)
+    return stream
+
+
+def step_output(before, after, step_word=10, lines=40):
+    offsets = np.full(lines, before, dtype=np.int64)
+    offsets[step_word:] = after
+    soft, _, _ = model.channel_output(ramp(lines), 0, offsets, 16)
+    return soft
+
+
+def x(n):
+    return n % 13 + 1 if n >= 0 else 0
+
+
+def test_offset_step_keeps_slot_order():
+    # 31.875 to 32.000 at word 10: every slot follows its own word's offset, none lost or repeated
+    soft = step_output(31 * 8 + 7, 32 * 8)
+    for n in range(16 * 5, 16 * 10):
+        assert soft.ravel()[n] == x(n - 31) + 7 * x(n - 32)
+    for n in range(16 * 10, 16 * 15):
+        assert soft.ravel()[n] == 8 * x(n - 32)
+
+
+def test_offset_step_zeroes_previous_word():
+    # 31.875 to 32.500: W goes 1 to 2, so slot 0 of word 10 loses its older sample
+    soft = step_output(31 * 8 + 7, 32 * 8 + 4)
+    assert soft[10, 0] == 4 * x(160 - 32)
+    assert soft[10, 1] == 4 * x(161 - 32) + 4 * x(160 - 32)
+    assert soft[11, 0] == 4 * x(176 - 32) + 4 * x(175 - 32)
+
+    # 32.500 to 31.875: W goes 2 to 1 and S = 15, so word 10 keeps only slot 15's newer sample
+    soft = step_output(32 * 8 + 4, 31 * 8 + 7)
+    assert not soft[10, :15].any()
+    assert soft[10, 15] == x(175 - 31)
+    assert soft[11, 0] == x(176 - 31) + 7 * x(176 - 32)
+
+
+def acquire(delays, starts, lines=1200):
+    base = np.ones(64, dtype=np.int64)
+    base[10:13] = (15, 12, 6)
+    base[30] = 5
+    stream = model.periodic_stream(lines, [np.roll(base, delay) for delay in delays], 0)
+    setup = [(model.FOLD, 0x0540), (model.CORR, 0x0004)]
+    setup += [(model.OFFSET + 4 * n, model.offset_code(start)) for n, start in enumerate(starts)]
+    top = model.Top(stream, setup, [(300, model.TRACK, 1)], wait=100).run()
+    offsets = [top.read(model.OFFSET + 4 * n) / 8 for n in range(4)]
+    lags = [top.read(model.LAG + 4 * n) for n in range(4)]
+    return offsets, lags, (top.read(model.STATUS) >> 4) & 15
+
+
+def test_coarse_lag_sign_and_range():
+    # aperture 1 arrives 32 slots after aperture 0: lag 32 reads as -32
+    offsets, lags, sticky = acquire((0, 32, 5, 40), (2048, 2048, 2048, 2048))
+    assert offsets == [2048, 2016, 2043, 2072]
+    assert lags == [0, 0x20, 0x3B, 24]
+    assert sticky == 0
+
+    # corrections outward at both limits: 3 - 8 clamps at 0, 4090 + 30 at 4095.875
+    offsets, lags, sticky = acquire((0, 0, 5, 40), (2048, 2048, 3, 4090))
+    assert lags[2:] == [0x38, 30]
+    assert offsets[2:] == [0, 4095.875]
+    assert sticky == 0b1100
+
+    assert model.coarse_peak([5, 7, 7] + [0] * 61) == 1
+
+
+def test_bin_saturation():
+    symbol = np.full((256, 16), 255)
+    phases = np.arange(256)
+    one_symbol = model.fold(symbol, phases, 6)
+    assert (one_symbol == 64 * 255).all()
+
+    # n + k = 12 stays below 2^20 - 1, n + k = 13 saturates
+    legal = model.channel_bins(one_symbol << 6)
+    assert (legal == 1044480).all()
+    assert (model.correlation_bank(one_symbol << 6, 4) == 65280).all()
+    too_long = model.channel_bins(one_symbol << 7)
+    assert (too_long == 2 ** 20 - 1).all()
+    assert (model.correlation_bank(one_symbol << 7, 4) == 65535).all()
+    assert (model.correlation_bank(one_symbol << 6, 0) == 65535).all()
+
+
+def test_folding_without_lost_counts():
+    # word p of the symbol carries p % 7 + 1 in every slot
+    for period_code, words_per_bin in ((5, 2), (6, 4)):
+        words = model.symbol_words(period_code)
+        value = np.arange(words) % 7 + 1
+        soft = np.repeat(value[:, None], 16, axis=1)
+        bins = model.fold(soft, np.arange(words), period_code)
+        expected = [16 * value[b * words_per_bin:(b + 1) * words_per_bin].sum() for b in range(64)]
+        assert list(bins) == expected
