@@ -72,13 +72,13 @@ Runs marked as planned do not exist yet and are listed with the flow step that w
    * - R11
      - A bin collects up to 2^(n+k) x 255. At n + k = 9 a bin of 70,000 read as 4,464 and the search took a false peak, and L = 4 needs such long integrations.
      - serious
-     - The accumulating bins are 20 bits and saturate, a programmed shift feeds the 16-bit correlation bank, the bank is frozen for a whole search, and the register map limits n + k to 12.
+     - The accumulating bins are 20 bits and saturate, a programmed shift with saturation gives the correlator its 16-bit bins, the bank is frozen for a whole search, and the register map limits n + k to 12.
      - ``histogram_limits``, the longest legal integration at k = 6 with full-scale counts
    * - R12
      - When L does not divide 64 the coarse search takes more than 4,096/L cycles (448 against 410 at L = 10).
      - minor
      - L is 4 or 8.
-     - ``acquire``, SEARCH register reads 512
+     - ``acquire``, SEARCH register reads 4,096/L (1,024 at L = 4)
    * - R13
      - At k = 5 and 6 consecutive words land in one bin, and a read-modify-write pipeline dropped every other word.
      - minor

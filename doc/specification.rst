@@ -27,7 +27,7 @@ Levels and clocks
      - ``u_channel0`` to ``u_channel3``, channel n serves aperture n
 
 The partition is hardened once and placed four times with no parameter override.
-The number of correlator lanes L is set in ``lamoille_pkg`` (8).
+The number of correlator lanes L is set in ``lamoille_pkg``. It is 4, the value of the two accepted ones (4 and 8) that comes nearer the planned partition size at the first synthesis, so a coarse search takes 1,024 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +146,7 @@ Slot i of a word at fold phase p has slot phase 16p + i and lands in bin (16p + 
 The words that fall in one bin are summed in the binning network before the bin adders, so consecutive words in one bin (k = 5 and 6) lose no counts.
 The accumulating bank has 64 bins of 20 bits, and each bin saturates at 2^20 - 1.
 An integration is 2^n symbols.
-At its end the bins are copied into the 16-bit correlation bank as sat16(bin >> hist_shift) and cleared, unless a search is running.
+At its end the bins are copied into the correlation bank and cleared, unless a search is running. The correlator reads each bank entry as the 16-bit value sat16(bin >> hist_shift), so the shift and saturation are built once on the read path rather than 64 times at the copy.
 An integration that ends during a search is discarded (cleared, not copied), so the correlation bank is frozen for the whole search.
 A bin collects at most 2^(n+k) x 255, so n + k must not exceed 12 for the bins to stay below saturation.
 The top sends the fold phase and the end-of-integration strobes to all channels, so the four channels and the template always copy in the same cycle.
@@ -299,16 +299,17 @@ An acquisition starts with a write of ACQUIRE and runs:
 
 1. The template source becomes the reference aperture, the loop integrators clear, and the integration in progress is discarded at the next symbol end.
 2. The next integration is copied in all channels and the template.
-3. The coarse search runs 64/L passes back to back with bases 0, L, 2L and so on, exactly 4,096/L cycles (512 at L = 8). The top keeps the largest result of each channel and its lag. Results arrive in lag order 0 to 63, and a tie goes to the lag reported first, which is the lowest.
+3. The coarse search runs 64/L passes back to back with bases 0, L, 2L and so on, exactly 4,096/L cycles (1,024 at L = 4). The top keeps the largest result of each channel and its lag. Results arrive in lag order 0 to 63, and a tie goes to the lag reported first, which is the lowest.
 4. The peak lag l (0 to 63) is read as a signed lag of -32 to +31 bins, and every channel other than the reference adds l x 2^k slots to its offset accumulator, keeping its guard bits, with the clamp and sticky bit of the loop filter. The integration in progress is discarded at the next symbol end.
 5. If TRACK is set, tracking follows; otherwise the tracker returns to idle.
 
 A search is either a coarse search or a fine pass, and the correlation banks and the template are frozen during both.
 ACQUIRE during an acquisition is ignored.
 ACQUIRE while tracking stops the tracking and starts a new acquisition.
-TRACK set while the tracker is idle starts tracking at the next copied integration, with no acquisition.
+TRACK set while the tracker is idle starts tracking with no acquisition.
 TRACK cleared during a fine pass lets the pass complete and its update be applied, and the tracker then goes idle.
-The template folds the reference aperture only during an acquisition, and the combined stream at every other time.
+The template folds the reference aperture while the tracker is idle or acquires, and the combined stream while it tracks.
+When tracking starts, the integration in progress is discarded at the next symbol end, so the first fine pass uses a template folded wholly on the combined stream.
 
 While tracking, the template folds the combined stream and the tracker runs one fine pass after every copied integration.
 The error of channel n is its discriminator minus the reference aperture's discriminator.
