@@ -189,7 +189,9 @@ Top-level ports
 Register map
 ------------
 
-Registers are 32 bits wide at word-aligned byte addresses, and byte strobes are honoured.
+Registers are 32 bits wide at word-aligned byte addresses, and address bits 1:0 are ignored.
+Byte strobes are honoured, so a write with some strobes low keeps the other bytes of the register (an OFFSETN write with both low strobes off loads nothing).
+WREADY, like AWREADY and ARREADY, is low while either side is in reset.
 Fields not listed read as zero and ignore writes.
 A write to an unmapped address or to a read-only register has no effect and is answered with SLVERR.
 A read of an unmapped address returns zero with SLVERR.
