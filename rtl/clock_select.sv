@@ -1,0 +1,16 @@
+// 2:1 clock multiplexer on one kit cell.
+module clock_select (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  sg13g2_mux2_2 u_mux (
+    .A0(clk0),
+    .A1(clk1),
+    .S (select),
+    .X (clk_out)
+  );
+
+endmodule

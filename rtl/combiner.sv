@@ -1,0 +1,82 @@
+// Sum of the four soft streams into the output stream.
+module combiner
+  import lamoille_pkg::*;
+(
+  input  logic           clk_core,
+  input  logic           core_reset_n,
+  input  logic [1:0]     reference,
+
+  input  logic [511:0]   soft_tdata,
+  input  logic [3:0]     soft_tvalid,
+  input  logic [3:0]     soft_tuser,
+
+  output logic [159:0]   out_tdata,
+  output logic           out_tvalid,
+  output logic           out_tuser,
+
+  output logic [127:0]   reference_word,
+  output logic           reference_marker
+);
+
+  logic [3:0][127:0] input_data;
+  logic [3:0] input_valid;
+  logic [3:0] input_user;
+  logic [SLOTS-1:0][8:0] sum_low;
+  logic [SLOTS-1:0][8:0] sum_high;
+  logic tree_valid;
+  logic tree_user;
+
+  // edge 8, next to the partitions
+  always_ff @(posedge clk_core) begin
+    input_data <= soft_tdata;
+  end
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      input_valid <= '0;
+      input_user <= '0;
+    end else begin
+      input_valid <= soft_tvalid;
+      input_user <= soft_tuser;
+    end
+  end
+
+  // edge 9, first level
+  always_ff @(posedge clk_core) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      sum_low[s] <= 9'(input_data[0][8*s +: 8]) + 9'(input_data[1][8*s +: 8]);
+      sum_high[s] <= 9'(input_data[2][8*s +: 8]) + 9'(input_data[3][8*s +: 8]);
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      tree_valid <= 1'b0;
+      tree_user <= 1'b0;
+    end else begin
+      tree_valid <= |input_valid;
+      tree_user <= input_user[reference];
+    end
+  end
+
+  // edge 10, output register
+  always_ff @(posedge clk_core) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      out_tdata[10*s +: 10] <= 10'(sum_low[s]) + 10'(sum_high[s]);
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      out_tvalid <= 1'b0;
+      out_tuser <= 1'b0;
+    end else begin
+      out_tvalid <= tree_valid;
+      out_tuser <= tree_user;
+    end
+  end
+
+  assign reference_word = input_data[reference];
+  assign reference_marker = tree_user;
+
+endmodule

@@ -1,0 +1,260 @@
+// Template histogram: folds a stream into 64 bins of 22 bits and turns each integration into the template bank.
+// A word touches at most 16 bins, all in one group of 16, so there are 16 lane adders and the group is read, added to
+// and written back in one cycle. At the end of an integration every group is marked fresh and is overwritten, not
+// added to, on its first touch. Group g is first touched no earlier than g cycles after the end, so the groups are
+// turned into template bins one a cycle, sat16((bin - mean) >>> template_shift), before any is lost.
+module template_histogram
+  import lamoille_pkg::*;
+(
+  input  logic                           clk_core,
+  input  logic                           core_reset_n,
+  input  logic                           scan_en,
+  input  logic [2:0]                     period_code,
+  input  logic [3:0]                     template_shift,
+
+  input  logic                           source_combined,
+  input  logic [127:0]                   reference_word,
+  input  logic [7:0]                     reference_phase,
+  input  logic                           reference_end,
+  input  logic                           reference_copy,
+  input  logic [159:0]                   combined_word,
+  input  logic [7:0]                     combined_phase,
+  input  logic                           combined_end,
+  input  logic                           combined_copy,
+
+  input  logic                           rotate,
+  output logic [CORRELATOR_LANES*16-1:0] template_window
+);
+
+  localparam int BIN_BITS = 22;
+  localparam int TOTAL_BITS = 28;
+  localparam int GROUPS = BINS / SLOTS;
+
+  logic [SLOTS-1:0][9:0] slot;
+  logic [SLOTS-1:0][10:0] level_one;
+  logic [3:0][11:0] quad;
+  logic [7:0] phase_one;
+  logic end_one;
+  logic copy_one;
+
+  logic [1:0][12:0] octet;
+  logic [13:0] word_total;
+  logic [SLOTS-1:0][13:0] lane_next;
+  logic [SLOTS-1:0][13:0] lane;
+  logic [1:0] group_next;
+  logic [1:0] group;
+  logic [GROUPS-1:0] group_hit;
+  logic end_two;
+  logic copy_two;
+  logic [TOTAL_BITS-1:0] total;
+  logic [BIN_BITS-1:0] mean;
+
+  logic [GROUPS-1:0] fresh;
+  logic [BINS-1:0][BIN_BITS-1:0] bin_count;
+  logic [SLOTS-1:0][BIN_BITS-1:0] lane_sum;
+
+  logic converting;
+  logic [1:0] convert_group;
+  logic loading;
+  logic [1:0] load_group;
+  logic [SLOTS-1:0][BIN_BITS:0] difference;
+  logic [SLOTS-1:0][15:0] template_bin;
+  logic [BINS-1:0][15:0] bank;
+
+  // input mux, then pair sums in place at even slots and quad sums
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot[s] = source_combined ? combined_word[10*s +: 10] : 10'(reference_word[8*s +: 8]);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (s % 2 == 0 && period_code != 3'd0) begin
+        level_one[s] <= 11'(slot[s]) + 11'(slot[s + 1]);
+      end else begin
+        level_one[s] <= 11'(slot[s]);
+      end
+    end
+    for (int q = 0; q < 4; q++) begin
+      quad[q] <= 12'(slot[4*q]) + 12'(slot[4*q + 1]) + 12'(slot[4*q + 2]) + 12'(slot[4*q + 3]);
+    end
+    phase_one <= source_combined ? combined_phase : reference_phase;
+  end
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      end_one <= 1'b0;
+      copy_one <= 1'b0;
+    end else begin
+      end_one <= source_combined ? combined_end : reference_end;
+      copy_one <= source_combined ? combined_copy : reference_copy;
+    end
+  end
+
+  // lanes: lane l feeds bin l of the group that the word falls in
+  assign octet[0] = 13'(quad[0]) + 13'(quad[1]);
+  assign octet[1] = 13'(quad[2]) + 13'(quad[3]);
+  assign word_total = 14'(octet[0]) + 14'(octet[1]);
+
+  always_comb begin
+    for (int l = 0; l < SLOTS; l++) begin
+      case (period_code)
+        3'd0: lane_next[l] = 14'(level_one[l]);
+        3'd1: lane_next[l] = (l / 8 == int'(phase_one[0])) ? 14'(level_one[(2*l) % 16]) : '0;
+        3'd2: lane_next[l] = (l / 4 == int'(phase_one[1:0])) ? 14'(quad[l % 4]) : '0;
+        3'd3: lane_next[l] = (l / 2 == int'(phase_one[2:0])) ? 14'(octet[l % 2]) : '0;
+        3'd4: lane_next[l] = (l == int'(phase_one[3:0])) ? word_total : '0;
+        3'd5: lane_next[l] = (l == int'(phase_one[4:1])) ? word_total : '0;
+        default: lane_next[l] = (l == int'(phase_one[5:2])) ? word_total : '0;
+      endcase
+    end
+  end
+
+  assign group_next = 2'(phase_one >> period_code);
+
+  always_ff @(posedge clk_core) begin
+    lane <= lane_next;
+    group <= group_next;
+  end
+
+  // The total runs one stage ahead of the bins, so it already holds the last word when the bins see it.
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      group_hit <= '0;
+      end_two <= 1'b0;
+      copy_two <= 1'b0;
+      total <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_hit[g] <= group_next == 2'(g);
+      end
+      end_two <= end_one;
+      copy_two <= copy_one;
+      total <= (end_two ? '0 : total) + TOTAL_BITS'(quad[0]) + TOTAL_BITS'(quad[1]) + TOTAL_BITS'(quad[2])
+             + TOTAL_BITS'(quad[3]);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (end_two) begin
+      mean <= total[TOTAL_BITS-1:6];
+    end
+  end
+
+  // lane adders on the group in use
+  always_comb begin
+    for (int l = 0; l < SLOTS; l++) begin
+      lane_sum[l] = (fresh[group] ? '0 : bin_count[SLOTS*group + l]) + BIN_BITS'(lane[l]);
+    end
+  end
+
+  // fresh starts set, so no bin is read before its first write
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      fresh <= '1;
+    end else if (end_two) begin
+      fresh <= '1;
+    end else begin
+      fresh <= fresh & ~group_hit;
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_group
+    logic group_clock;
+    logic [SLOTS-1:0][BIN_BITS-1:0] group_bins;
+
+    clock_gate u_bin_gate (
+      .clk        (clk_core),
+      .enable     (group_hit[g]),
+      .test_enable(scan_en),
+      .gated_clk  (group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+      group_bins <= lane_sum;
+    end
+
+    assign bin_count[SLOTS*g +: SLOTS] = group_bins;
+  end
+
+  // conversion, one group a cycle after the end of a copied integration
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      converting <= 1'b0;
+      convert_group <= '0;
+      loading <= 1'b0;
+      load_group <= '0;
+    end else begin
+      if (end_two && copy_two) begin
+        converting <= 1'b1;
+        convert_group <= '0;
+      end else if (converting) begin
+        converting <= convert_group != 2'd3;
+        convert_group <= convert_group + 2'd1;
+      end
+      loading <= converting;
+      load_group <= convert_group;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int l = 0; l < SLOTS; l++) begin
+      difference[l] <= (BIN_BITS + 1)'(bin_count[SLOTS*convert_group + l]) - (BIN_BITS + 1)'(mean);
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < SLOTS; l++) begin
+      template_bin[l] = saturate(difference[l], template_shift);
+    end
+  end
+
+  // template bank, rotating during a pass
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_bank
+    logic bank_clock;
+    logic group_load;
+    logic [SLOTS-1:0][15:0] group_bank;
+
+    assign group_load = loading && load_group == 2'(g);
+
+    clock_gate u_bank_gate (
+      .clk        (clk_core),
+      .enable     (group_load || rotate),
+      .test_enable(scan_en),
+      .gated_clk  (bank_clock)
+    );
+
+    always_ff @(posedge bank_clock) begin
+      for (int l = 0; l < SLOTS; l++) begin
+        if (group_load) begin
+          group_bank[l] <= template_bin[l];
+        end else begin
+          group_bank[l] <= bank[(SLOTS*g + l + 1) % BINS];
+        end
+      end
+    end
+
+    assign bank[SLOTS*g +: SLOTS] = group_bank;
+  end
+
+  always_comb begin
+    for (int m = 0; m < CORRELATOR_LANES; m++) begin
+      template_window[16*m +: 16] = bank[m];
+    end
+  end
+
+  function automatic logic [15:0] saturate(input logic [BIN_BITS:0] value, input logic [3:0] shift);
+    logic signed [BIN_BITS:0] signed_value;
+    logic signed [BIN_BITS:0] shifted;
+    signed_value = value;
+    shifted = signed_value >>> shift;
+    if (shifted > 23'sd32767) begin
+      return 16'h7FFF;
+    end else if (shifted < -23'sd32768) begin
+      return 16'h8000;
+    end
+    return shifted[15:0];
+  endfunction
+
+endmodule
