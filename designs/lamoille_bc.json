@@ -87,7 +87,8 @@
   "spec": "doc/specification.rst",
   "model": "model/lamoille_model.py",
   "macros": [
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "aperture_channel"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

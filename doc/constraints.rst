@@ -112,7 +112,7 @@ Top-level port budgets
 ----------------------
 
 Port budgets count from the mean clock arrival at the port registers.
-Each SDC gets the reference with ``at_mean_arrival`` from the sign-off package's SDC helpers, after the clocks, the case analysis and the loads are set.
+Each SDC gets the reference with ``at_mean_arrival`` from the sign-off package's SDC procedures, after the clocks, the case analysis and the loads are set.
 Before the clock tree is built this gives only ``-clock``, and after it a ``-reference_pin`` on the register nearest the mean, so the place-and-route flow must read the SDC again after clock tree synthesis.
 Every input, the clock ports included, is driven by sg13g2_buf_4, and every output has a 10 fF load.
 
@@ -171,9 +171,11 @@ Every budget counts from the mean clock arrival at the partition's registers, an
 Floorplan distances
 ~~~~~~~~~~~~~~~~~~~
 
-The four partitions (2,400 x 450 um each) stand in a column along the west edge of the 2,850 x 1,900 um die, channel 0 in the south.
-The top region is a column about 400 um wide along the east edge, with the clock mux at mid-height beside the clock pins.
+The distances come from the floorplan (:doc:`floorplan`, Top).
+The four partitions (3,254 x 609 um each) stand in a column along the west edge of the 3,781 x 2,517 um die, ``u_channel0`` in the south.
+The top region is a column 468 um wide along the east edge, with the clock mux at mid-height beside the clock pins.
 Each partition has its aperture pins on its west edge, behind a 30 um strip of port buffers, and every other pin on its east edge, facing the top region.
+The test and scan ports are on the south edge beneath the top region.
 
 .. list-table::
    :header-rows: 1
@@ -184,12 +186,12 @@ Each partition has its aperture pins on its west edge, behind a 30 um strip of p
      - 30 um of strip, about 100 um along the edge
    * - partition pin to the combiner's input register
      - about 100 um
-   * - top register to partition pin, and partition pin to the tracker
-     - 750 um along the top region
-   * - reset synchronizer beside the clock mux to partition pin
-     - 950 um, as for the clock
-   * - test and scan ports beneath the top region to channel 3
-     - 1,900 um
+   * - top register at mid-height to the far half of ``u_channel0`` or ``u_channel3``, and back to the tracker
+     - 1,300 um
+   * - reset synchronizer beside the clock mux to the rst_n pin of ``u_channel0`` or ``u_channel3``
+     - 1,260 um, as for the clock
+   * - test and scan ports beneath the top region to ``u_channel3``
+     - 2,450 um
 
 Wire and path model
 ~~~~~~~~~~~~~~~~~~~
@@ -214,14 +216,14 @@ Registers are sg13g2_sdfrbp_1, as after scan insertion, and long wires are repea
      - 0.13
    * - register and 100 um
      - 0.35
-   * - register and 750 um, repeaters every 250 um
-     - 0.82
-   * - register and 950 um, repeaters every 320 um
-     - 0.90
-   * - port, port buffer and 1,900 um, repeaters every 320 um
-     - 0.91
-   * - register, 1,900 um with repeaters and the output port buffer
-     - 1.48
+   * - register and 1,260 um, repeaters every 315 um
+     - 1.04
+   * - register and 1,300 um, repeaters every 325 um
+     - 1.06
+   * - port, port buffer and 2,450 um, repeaters every 350 um
+     - 1.10
+   * - register, 2,450 um with repeaters, and the output port buffer
+     - 1.69
 
 One more buffer stage, such as the four-way fork of a broadcast or the gate that lets test_mode hold the reset inactive, costs 0.15 ns.
 For a partition output the launching register belongs to the partition, so we subtract its 0.30 ns from the register-and-wire figures.
@@ -250,26 +252,26 @@ Pins fed from top-level ports carry the top's port budget on top of the wire, so
      - 4.200
      - 16.200
    * - ``fold_*``, ``template_*``, ``search_*``, ``offset_*``, ``cfg_*``
-     - register, 750 um, fork
-     - 0.97
-     - 1.25
-     - 1.25
-     - 1.25
-     - 1.25
+     - register, 1,300 um, fork
+     - 1.21
+     - 1.55
+     - 1.55
+     - 1.55
+     - 1.55
    * - ``rst_n``
-     - reset synchronizer, test_mode gate, 950 um, fork
-     - 1.20
-     - 1.50
-     - 1.50
-     - 1.50
-     - 1.50
+     - reset synchronizer, test_mode gate, 1,260 um, fork
+     - 1.34
+     - 1.70
+     - 1.70
+     - 1.70
+     - 1.70
    * - ``test_mode``, ``scan_en``, ``scan_in``
-     - port at 40%, port buffer, 1,900 um
-     - 0.40P + 0.91
-     - 0.40P + 1.15
-     - 4.059
-     - 5.150
-     - 17.150
+     - port at 40%, port buffer, 2,450 um
+     - 0.40P + 1.10
+     - 0.40P + 1.40
+     - 4.309
+     - 5.400
+     - 17.400
 
 .. list-table:: Partition outputs
    :header-rows: 1
@@ -289,26 +291,28 @@ Pins fed from top-level ports carry the top's port budget on top of the wire, so
      - 0.55
      - 0.55
    * - ``result_*``
-     - 750 um, register setup
-     - 0.86
+     - 1,300 um, register setup
      - 1.10
-     - 1.10
-     - 1.10
-     - 1.10
+     - 1.40
+     - 1.40
+     - 1.40
+     - 1.40
    * - ``scan_out``
-     - 1,900 um, port buffer, port at 45%
-     - 0.45P + 1.18
-     - 0.45P + 1.50
-     - 4.773
-     - 6.000
-     - 19.500
+     - 2,450 um, port buffer, port at 45%
+     - 0.45P + 1.39
+     - 0.45P + 1.75
+     - 5.023
+     - 6.250
+     - 19.750
 
 The budget is the maximum delay, in ns, and every ``-min`` is 0, as at the top's ports.
 Hold across the boundary is closed at the top, whose sign-off times each boundary path against the partition's timing view with the real clock arrivals.
 rst_n is timed as a synchronous input (recovery and removal), because the top releases it from its clk_core reset synchronizer.
 
-In ``func_a``, with 0.2182 ns of setup uncertainty, this leaves the partition 3.95 ns from the aperture pins to the input registers, 5.80 ns from the top-driven pins, 5.55 ns for the reset tree and 3.00 ns for the scan enable tree.
-On the output side it leaves 6.50 ns for the soft stream to cross 1.5 mm of partition from the output register, 5.95 ns for the results and 2.28 ns for the last flop of each chain to reach scan_out.
+For example, the template window leaves a top register 0.50 ns after the clock, reaches the far partition through three repeaters at 1.06 ns and passes one more fork buffer at 1.21 ns, so its budget is 1.21 x 1.25 = 1.51, rounded up to 1.55 ns.
+
+In ``func_a``, with 0.2182 ns of setup uncertainty, this leaves the partition 3.95 ns from the aperture pins to the input registers, 5.50 ns from the top-driven pins, 5.35 ns for the reset tree and 2.75 ns for the scan enable tree.
+On the output side it leaves 6.50 ns for the soft stream to reach the east edge from the output register, 5.65 ns for the results and 2.03 ns for the last flop of each chain to reach scan_out.
 These values are also the partition's ``[[timing.port]]`` limits, so a budget can only be changed in both places.
 
 
@@ -325,10 +329,10 @@ Every exception has its reason written beside it in the SDC.
      - Reason
    * - ``set_case_analysis 0`` on test_mode and scan_en
      - both levels, func_a and func_b
-     - both are low whenever the streams run, which selects clk_a or clk_b for clk_core and aclk for the control domain
+     - both are low whenever the streams run, which selects clk_a or clk_b for clk_core and aclk for the control domain, and leaves the partition's funnel shifter on the SRAM data
    * - ``set_case_analysis 1`` on test_mode and scan_en
      - both levels, shift
-     - the tester holds both high through the shift, which selects scan_clk in both muxes, holds every reset inactive and opens every clock gate
+     - the tester holds both high through the shift, which selects scan_clk in both muxes, holds every synchronized reset inactive, opens every clock gate and puts the funnel shifter on its bypass copy
    * - ``set_max_delay 7.2727 -ignore_clock_latency`` between clock families
      - top, every mode
      - every crossing is a synchronizer or held data qualified by a synchronized handshake, so the data must only settle within one clk_a period, the shortest in the block
@@ -380,16 +384,16 @@ It does not pass ``u_core_select``, where clk_core is defined.
 Two exceptions exist in the top's flow SDC only.
 The false paths between aclk and scan_clk also take precedence over the crossing bounds, which would otherwise hold the AXI4-Lite outputs launched on scan_clk to 7.2727 ns less their output delay.
 The false path from test_mode keeps the flow from repairing the reset bypass as if test_mode switched at speed.
-Without it, test_mode would reach the partitions' rst_n pins more than 4 ns after the clock edge, against their 1.50 ns budget.
+Without it, test_mode would reach the partitions' rst_n pins more than 4 ns after the clock edge, against their 1.70 ns budget.
 
 The SDC must be read again after clock tree synthesis, with ``clock_tree_built`` set to 1, so that the budgets take their reference pins from the built tree.
-Because test_mode selects clk_core ahead of those reference pins, a report that starts from test_mode does not end, so the flow must skip the stock metric reports.
+OpenROAD's path reports from an input that selects the clock ahead of its reference pin are known not to end, and test_mode is such an input, so the flow should skip the stock metric reports.
 
 
 Checks
 ------
 
-We synthesized each level with Yosys into the slow Liberty (the SRAM and, at the top, ``aperture_channel`` as black boxes) and ran the sign-off early check on each netlist in all three modes.
+We synthesized each level with Yosys into the slow Liberty, with the SRAM taken from its kit Liberty and, at the top, ``aperture_channel`` as a black box, and ran the sign-off early check on each netlist in all three modes.
 Every SDC was also read in OpenSTA against its netlist.
 
 .. list-table::
@@ -404,6 +408,11 @@ Every SDC was also read in OpenSTA against its netlist.
    * - ``lamoille_bc``
      - SIGNOFF PARTIAL, lock, sdc, constrained and exceptions passed
      - no warning of a name that matches nothing in any of the four SDCs
+
+At the top, OpenSTA's ``check_setup`` still lists three kinds of item, none of them a name that matches nothing.
+rst_n and aresetn have no input delay, because set_max_delay bounds them.
+The control-domain registers show two clocks, because that check ignores case analysis, while the timing reports of the functional modes hold no path from scan_clk.
+The endpoints fed by the partitions' outputs stay unconstrained until the partition has a timing view, and the scan outputs until the chains are stitched.
 
 A copy of the partition SDC with the aperture budget at 35% and the case analysis without its reason failed the early check on both counts, as it should.
 

@@ -3,3 +3,78 @@ design = "designs/lamoille_bc.json"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "aperture_channel"
+
+[[mode]]
+name = "func_a"
+sdc = ["constraints/lamoille_bc.func_a.sdc"]
+
+[[mode]]
+name = "func_b"
+sdc = ["constraints/lamoille_bc.func_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lamoille_bc.shift.sdc"]
+
+[timing]
+max_delay_ns = 7.2727
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the place-and-route flow, and the RTL ties the scan outputs low"
+
+# clock mux
+[[crossing]]
+scheme = "synchroniser"
+from = ["mode_select"]
+reason = "the mode register's clock select, taken into the clk_a and clk_b halves of the clock mux by two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.busy_a", "u_clock_mux.busy_b"]
+reason = "break-before-make handshake between the clk_a and clk_b halves of the clock mux"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["running_a", "running_b"]
+reason = "the clock gate enables, single flops never high together, synchronized into aclk for the source field of MODE"
+
+# configuration and status handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.request", "u_config.acknowledge", "u_config.core_ready", "u_status.request", "u_status.acknowledge"]
+reason = "toggle request and acknowledge of the configuration and status handshakes, and the ready flag of the clk_core side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.held_settings", "u_config.held_offsets", "u_config.held_toggles"]
+reason = "held in aclk from the send until the acknowledge returns, and taken into clk_core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.held_status"]
+reason = "held in clk_core from the send until the acknowledge returns, and taken into aclk only on the synchronized request"
+
+# resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["aresetn"]
+to = ["u_regs.u_write_guard*"]
+reason = "aresetn blocks the mode register's write enable through two flops that only rst_n resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func_a", "func_b"]
+reason = "asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "test_mode holds every synchronized reset inactive in shift, and the raw resets reach only the synchronizer flops"

@@ -1,0 +1,24 @@
+# Lamoille-BC top, place and route: mode A timing with test_mode and scan_en free
+
+set core_source clk_a
+set sdc_dir [file dirname [info script]]
+source [file join $sdc_dir lamoille_bc.clocks.tcl]
+
+set axil_clock aclk
+set axil_share {0.50 0.50}
+source [file join $sdc_dir lamoille_bc.ports.tcl]
+
+source [file join $sdc_dir lamoille_bc.crossings.tcl]
+
+# With test_mode free, u_aclk_select passes both aclk and scan_clk into the
+# control domain. Only one of them is ever selected, so no path runs between
+# the two. We cut them with false paths, which also take precedence over the
+# crossing bounds above, while each clock is still timed against itself.
+set_false_path -from [get_clocks aclk] -to [get_clocks scan_clk]
+set_false_path -from [get_clocks scan_clk] -to [get_clocks aclk]
+
+# test_mode is static. The tester sets it with the clocks stopped, and every
+# sign-off mode holds it by case analysis. We cut its paths here so that the
+# flow does not repair the reset bypass from the south edge as if it switched
+# at speed.
+set_false_path -from [get_ports test_mode]
