@@ -189,18 +189,18 @@ def copied_inside(tops, lines):
 
 
 def acquire_case():
-    # aperture n arrives delays[n] slots after aperture 0; at line 1300 aperture 1 moves 32 slots later
+    # aperture n arrives delays[n] slots after aperture 0; at line 1900 aperture 1 moves 32 slots later
     base = np.ones(64, dtype=np.int64)
     base[10:13] = (15, 12, 6)
     base[30] = 5
-    lines = 2400
+    lines = 3600
     first = model.periodic_stream(lines, [np.roll(base, d) for d in (0, 5, 17, 40)], 0)
     second = model.periodic_stream(lines, [np.roll(base, d) for d in (0, 37, 17, 40)], 0)
     stream = first
-    stream.counts[1, 1300:] = second.counts[1, 1300:]
+    stream.counts[1, 1900:] = second.counts[1, 1900:]
 
     setup = settings_writes(fold=0x0040, gains=(16, 24, 16, 12), offsets=(2048,) * 4)
-    events = [(400, model.TRACK, 1), (1600, model.TRACK, 1)]
+    events = [(400, model.TRACK, 1), (2000, model.TRACK, 1)]
     tops = run_variants(stream, setup, events, wait=200)
     copied_inside(tops, lines)
     check_peaks(tops, 0.05)

@@ -4,7 +4,7 @@ import numpy as np
 
 SLOTS = 16
 BINS = 64
-LANES = 8
+LANES = 4
 APERTURES = 4
 FIXED_COUNT = 10
 

@@ -82,7 +82,7 @@ def test_offset_step_zeroes_previous_word():
     assert soft[11, 0] == x(176 - 31) + 7 * x(176 - 32)
 
 
-def acquire(delays, starts, lines=1200):
+def acquire(delays, starts, lines=1800):
     base = np.ones(64, dtype=np.int64)
     base[10:13] = (15, 12, 6)
     base[30] = 5

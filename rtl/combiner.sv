@@ -27,50 +27,45 @@ module combiner
   logic tree_user;
 
   // edge 8, next to the partitions
-  always_ff @(posedge clk_core) begin
-    input_data <= soft_tdata;
-  end
-
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
+      input_data <= '0;
       input_valid <= '0;
       input_user <= '0;
     end else begin
+      input_data <= soft_tdata;
       input_valid <= soft_tvalid;
       input_user <= soft_tuser;
     end
   end
 
   // edge 9, first level
-  always_ff @(posedge clk_core) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      sum_low[s] <= 9'(input_data[0][8*s +: 8]) + 9'(input_data[1][8*s +: 8]);
-      sum_high[s] <= 9'(input_data[2][8*s +: 8]) + 9'(input_data[3][8*s +: 8]);
-    end
-  end
-
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
+      sum_low <= '0;
+      sum_high <= '0;
       tree_valid <= 1'b0;
       tree_user <= 1'b0;
     end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        sum_low[s] <= 9'(input_data[0][8*s +: 8]) + 9'(input_data[1][8*s +: 8]);
+        sum_high[s] <= 9'(input_data[2][8*s +: 8]) + 9'(input_data[3][8*s +: 8]);
+      end
       tree_valid <= |input_valid;
       tree_user <= input_user[reference];
     end
   end
 
   // edge 10, output register
-  always_ff @(posedge clk_core) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      out_tdata[10*s +: 10] <= 10'(sum_low[s]) + 10'(sum_high[s]);
-    end
-  end
-
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
+      out_tdata <= '0;
       out_tvalid <= 1'b0;
       out_tuser <= 1'b0;
     end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        out_tdata[10*s +: 10] <= 10'(sum_low[s]) + 10'(sum_high[s]);
+      end
       out_tvalid <= tree_valid;
       out_tuser <= tree_user;
     end

@@ -44,9 +44,15 @@ module funnel_shifter (
   assign joined = {current_word, previous_kept};
   assign shifted = 68'(joined >> {~slot_offset, 2'b00});
 
-  always_ff @(posedge clk) begin
-    previous_word <= current_word;
-    window <= shifted;
+  // reset so that no word from before rst_n leaves the channel
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_word <= '0;
+      window <= '0;
+    end else begin
+      previous_word <= current_word;
+      window <= shifted;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

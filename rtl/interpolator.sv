@@ -26,18 +26,28 @@ module interpolator
   assign newer_weight = 4'd8 - {1'b0, fraction};
 
   // weighted sum, at most 8 x 15
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      weighted[i] <= 7'(newer_weight) * 7'(window[4 * i + 4 +: 4]) + 7'(fraction) * 7'(window[4 * i +: 4]);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        weighted[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        weighted[i] <= 7'(newer_weight) * 7'(window[4 * i + 4 +: 4]) + 7'(fraction) * 7'(window[4 * i +: 4]);
+      end
     end
   end
 
   // gain, shift and saturation
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      logic [10:0] scaled;
-      scaled = 11'((15'(gain) * 15'(weighted[i])) >> 4);
-      soft_counts[8 * i +: 8] <= (scaled[10:8] != 3'd0) ? 8'hFF : scaled[7:0];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      soft_counts <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        logic [10:0] scaled;
+        scaled = 11'((15'(gain) * 15'(weighted[i])) >> 4);
+        soft_counts[8 * i +: 8] <= (scaled[10:8] != 3'd0) ? 8'hFF : scaled[7:0];
+      end
     end
   end
 

@@ -58,6 +58,7 @@ module tracker
 );
 
   localparam int PASSES = BINS / CORRELATOR_LANES;
+  localparam int PASS_BITS = $clog2(PASSES);
   localparam logic [5:0] FINE_BASE = 6'(BINS - CORRELATOR_LANES / 2);
   localparam logic [6:0] SEARCH_RESULTS = 7'(BINS);
 
@@ -109,7 +110,7 @@ module tracker
   logic [5:0] launch_base;
   logic launch_fine;
   logic [5:0] pass_cycle;
-  logic [2:0] pass_index;
+  logic [PASS_BITS-1:0] pass_index;
   logic pass_end;
   logic collecting;
   logic [6:0] result_count;
@@ -228,7 +229,7 @@ module tracker
       end
       COARSE_RUN: begin
         if (pass_end) begin
-          if (pass_index == 3'(PASSES - 1)) begin
+          if (pass_index == PASS_BITS'(PASSES - 1)) begin
             state_next = COARSE_RESULTS;
           end else begin
             launch = 1'b1;
@@ -339,7 +340,7 @@ module tracker
       if (state == COARSE_WAIT) begin
         pass_index <= '0;
       end else if (launch) begin
-        pass_index <= pass_index + 3'd1;
+        pass_index <= pass_index + 1'b1;
       end
 
       if (state == COARSE_WAIT) begin
