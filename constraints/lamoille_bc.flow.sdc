@@ -22,3 +22,8 @@ set_false_path -from [get_clocks scan_clk] -to [get_clocks aclk]
 # flow does not repair the reset bypass from the south edge as if it switched
 # at speed.
 set_false_path -from [get_ports test_mode]
+
+# scan_en is a constant in every sign-off mode as well (0 in func_a and
+# func_b, 1 in shift), so its fanout is buffered for slew but not timed as
+# data at the func_a period.
+set_false_path -setup -from [get_ports scan_en]

@@ -47,7 +47,6 @@ module correlator
   logic        fine;
 
   logic [5:0]  read_bin;
-  logic [5:0]  next_bin;
   logic [15:0] channel_bin;
   logic        multiply_valid;
   logic        multiply_first;
@@ -140,13 +139,19 @@ module correlator
   end
 
   // Channel bin read. The 64:1 mux, the shift and the saturation have c + 1 to themselves, because the Booth rows
-  // and the accumulate fill c + 2.
-  assign read_bin = pass_start ? 6'd0 - base_reg : next_bin;
+  // and the accumulate fill c + 2. The read address is formed from the pins and registered in c + 1, so the mux
+  // select comes straight from flops: decoding it after the strobe registers cost 0.6 ns at placement.
+  always_ff @(posedge clk) begin
+    if (template_valid && template_first) begin
+      read_bin <= 6'd0 - search_base;
+    end else begin
+      read_bin <= read_bin + 6'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     logic [19:0] scaled;
     scaled = bank[read_bin] >> hist_shift;
-    next_bin <= read_bin + 6'd1;
     channel_bin <= (scaled[19:16] != 4'd0) ? 16'hFFFF : scaled[15:0];
   end
 
