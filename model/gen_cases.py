@@ -126,10 +126,13 @@ def random_stream(rng, lines, period_code, valid=None):
     return stream
 
 
-def static_case(name, seed, lines, offsets, gains, period_code, mode=0, reference=0, valid=None):
+def static_case(name, seed, lines, offsets, gains, period_code, mode=0, reference=0, valid=None, gain_last=False):
     rng = np.random.default_rng(seed)
     stream = random_stream(rng, lines, period_code, valid)
     setup = settings_writes(fold=period_code, gains=gains, loop=(8, 12, reference), offsets=offsets)
+    if gain_last:
+        # GAIN alone as the last write, so that it must reach clk_core by itself
+        setup = [write for write in setup if write[0] != model.GAIN] + [write for write in setup if write[0] == model.GAIN]
     settings = model.Settings()
     for address, data in setup:
         settings.write(address, data)
@@ -242,29 +245,37 @@ def histogram_limits_case():
     write_case("histogram_limits", stream, setup, events=events, final=final, wait=1500)
 
 
-def pulse(delay, centre=20, width=1.5):
-    slot = np.arange(64)
-    distance = (slot - centre - delay + 32) % 64 - 32
+def pulse(delay, centre=20, width=1.5, period_code=0):
+    period = model.BINS << period_code
+    slot = np.arange(period)
+    distance = (slot - centre - delay + period // 2) % period - period // 2
     return np.minimum(np.rint(1 + 15 * np.exp(-distance ** 2 / (2 * width ** 2))), 15).astype(np.int64)
 
 
-def tracking_case():
-    # fractional arrival delays against aperture 0; the loop should end near 2048 - delay
-    delays = (0, 2.375, 5.75, -3.125)
-    lines = 4000
+def tracking_case(name="tracking", period_code=0, delays=(0, 2.375, 5.75, -3.125), reference=0, loop=(8, 12),
+                  gains=(16, 16, 16, 20), lines=4000, settled=2000, margin=1):
+    # Fractional arrival delays against the reference, in bins. The loop should end near 2048 less the delay.
+    # The pulse and its delays scale with the bin width, so every period code sees the same shape in bins.
+    scale = 1 << period_code
     wait = 50
     tail = 300
-    stream = model.periodic_stream(lines, [pulse(d) for d in delays], 0)
-    setup = settings_writes(fold=0x0030, corr=0x0400, gains=(16, 16, 16, 20), offsets=(2048,) * 4)
+    patterns = [pulse(d * scale, 20 * scale, 1.5 * scale, period_code) for d in delays]
+    stream = model.periodic_stream(lines, patterns, period_code)
+    integration = max(3 - period_code, 0)
+    setup = settings_writes(fold=period_code | (integration << 4), corr=0x0400, gains=gains,
+                            loop=loop + (reference,), offsets=(2048,) * 4)
     events = [(300, model.TRACK, 3)]
     tops = run_variants(stream, setup, events, wait=wait, tail=tail)
 
-    # envelope of the offsets from line 2000 to the end of the reads, one code wider each side
-    final = [exact(model.OFFSET, 2048 * 8)]
-    for n in (1, 2, 3):
-        seen = [offsets[n] for top in tops for word, offsets, _ in top.history[2000:]]
-        low, high = min(seen) - 1, max(seen) + 1
-        assert low <= model.offset_code(2048 - delays[n]) <= high
+    # envelope of the offsets once settled to the end of the reads, widened by margin codes each side
+    final = [exact(model.OFFSET + 4 * reference, 2048 * 8)]
+    for n in range(model.APERTURES):
+        if n == reference:
+            continue
+        seen = [offsets[n] for top in tops for word, offsets, _ in top.history[settled:]]
+        low, high = min(seen) - margin, max(seen) + margin
+        target = (delays[n] - delays[reference]) * scale
+        assert low <= model.offset_code(2048 - target) <= high
         final.append((model.OFFSET + 4 * n, 0x7FFF, low, high))
         print("  aperture {} offset {:.3f} to {:.3f}".format(n, low / 8, high / 8))
 
@@ -272,15 +283,63 @@ def tracking_case():
     counts = [status >> 16 for top in tops for word, _, status in top.history[lines + wait:]]
     final.append((model.STATUS, 0xFFFF0000, int(min(counts) * 0.8) << 16, int(max(counts) * 1.2) << 16))
     final.append(exact(model.STATUS, 0x2, 0xFFFF))
-    final.append(exact(model.LAG, 0))
+    final.append(exact(model.LAG + 4 * reference, 0))
     print("  fine updates {} to {}".format(min(counts), max(counts)))
-    write_case("tracking", stream, setup, events=events, final=final, wait=wait)
+    write_case(name, stream, setup, events=events, final=final, wait=wait)
+
+
+def near_tie_case(name, period_code, integration, reference, shifts, seed):
+    # Every channel other than the reference sees the reference pattern at two lags with nearly equal weight, so
+    # the coarse peak is decided by a few counts and any bin that is folded or scaled wrongly moves it.
+    rng = np.random.default_rng(seed)
+    period = model.BINS << period_code
+    words = model.symbol_words(period_code)
+    lines = 300 + (3 + (1 << integration)) * words + 4096 // model.LANES + 40
+    base = rng.integers(0, 16, size=period)
+    hist_shift, template_shift, corr_shift = shifts
+    fold = period_code | (integration << 4) | (hist_shift << 8) | (template_shift << 12)
+    gains = tuple(int(g) for g in rng.integers(12, 40, size=model.APERTURES))
+    offsets = tuple(int(d) for d in rng.integers(1500, 2600, size=model.APERTURES))
+    setup = settings_writes(fold=fold, corr=corr_shift, gains=gains, loop=(8, 12, reference), offsets=offsets)
+    events = [(300, model.TRACK, 1)]
+
+    patterns = [base] * model.APERTURES
+    for n in range(model.APERTURES):
+        if n == reference:
+            continue
+        best = None
+        for _ in range(40):
+            first, second = rng.integers(0, period, size=2)
+            weight = rng.uniform(0.4, 0.6)
+            mixed = weight * np.roll(base, first) + (1 - weight) * np.roll(base, second)
+            trial = list(patterns)
+            trial[n] = np.clip(np.rint(mixed), 0, 15).astype(np.int64)
+            top = model.Top(model.periodic_stream(lines, trial, period_code), setup, events, wait=100).run()
+            ordered = sorted(top.peaks[n], reverse=True)
+            margin = (ordered[0] - ordered[1]) / abs(ordered[0])
+            if best is None or abs(margin - 0.004) < abs(best[0] - 0.004):
+                best = (margin, trial[n])
+            if 0.001 < margin < 0.01:
+                break
+        patterns[n] = best[1]
+    stream = model.periodic_stream(lines, patterns, period_code)
+
+    tops = run_variants(stream, setup, events, wait=100)
+    copied_inside(tops, lines)
+    addresses = [model.OFFSET + 4 * n for n in range(4)] + [model.LAG + 4 * n for n in range(4)]
+    reads = agreed_reads(tops, addresses + [model.STATUS, model.SEARCH])
+    for results in tops[0].peaks:
+        ordered = sorted(results, reverse=True)
+        assert ordered[0] > ordered[1] and ordered[0] < 2 ** 31 - 1
+    final = [exact(address, reads[address]) for address in addresses + [model.STATUS, model.SEARCH]]
+    print("  lags {}".format([reads[model.LAG + 4 * n] for n in range(4)]))
+    write_case(name, stream, setup, events=events, final=final, wait=100)
 
 
 def main():
-    static_case("latency_a", 11, 2500, (0, 37.375, 200.625, 1234.5), (16, 23, 9, 200), 2, mode=0)
+    static_case("latency_a", 11, 2500, (0, 37.375, 200.625, 1234.5), (16, 23, 9, 200), 2, mode=0, gain_last=True)
     static_case("latency_b", 12, 2500, (0, 5.5, 16.125, 511.875), (16, 40, 12, 100), 3, mode=1)
-    static_case("delay_limits", 13, 900, (4095.875, 4080.875, 4079.875, 16.875), (16, 16, 30, 7), 4)
+    static_case("delay_limits", 13, 900, (4095.875, 4080.875, 4079.875, 16.875), (16, 16, 30, 7), 4, reference=3)
     rng = np.random.default_rng(14)
     static_case("offset_steps", 14, 1600, (0.875, 15.875, 2053.25, 700.5), (20, 16, 16, 50), 1,
                 reference=2, valid=offset_steps_valid(rng, 1600))
@@ -289,6 +348,9 @@ def main():
     acquire_case()
     tracking_case()
     histogram_limits_case()
+    tracking_case("tracking_k1", period_code=1, loop=(5, 8), settled=2500, margin=3)
+    tracking_case("tracking_k2", period_code=2, reference=2, loop=(7, 5), settled=2500, margin=3)
+    near_tie_case("acquire_k4", 4, 2, 0, (2, 1, 0), 104)
 
 
 if __name__ == "__main__":
