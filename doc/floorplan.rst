@@ -20,32 +20,34 @@ We take the partition's area from its floorplan database, after the ABC buffers 
      - Partition
      - Top
    * - cells after synthesis
-     - 112,471
-     - 41,598
+     - 48,192
+     - 41,664
    * - of which ABC buffers
-     - 58,571
-     - 10,692
+     - 9,819
+     - 10,661
    * - cells without ABC buffers
-     - 53,900
-     - 30,906
+     - 38,373
+     - 31,003
    * - area without ABC buffers (um2)
-     - 706,760
-     - 518,146
+     - 559,543
+     - 517,641
    * - flops
-     - 5,424
-     - 5,726
+     - 5,247
+     - 5,728
    * - cells at the floorplan, with scan flops
-     - 61,536
-     - not yet measured
+     - 42,859
+     - 34,960
    * - area at the floorplan, with scan flops (um2)
-     - 848,818
-     - about 630,000
+     - 668,008
+     - 629,470
    * - target utilization
      - 52%
      - 54%
 
-The partition gained about 7,600 tie cells at the floorplan, because every flop without a reset gets a tie cell on its reset pin, and scan added 14.5 um2 to each flop (sg13g2_dfrbpq_1 to sg13g2_sdfrbpq_1).
-For the top we took the synthesized area plus the same scan increase (601,260 um2) and allowed about 5% for tie cells.
+These figures are for four correlator lanes.
+At the floorplan the tie cells are spread and scan adds 14.5 um2 to each flop (sg13g2_dfrbpq_1 to sg13g2_sdfrbpq_1).
+The top was sized before its floorplan existed, from its synthesized area with the scan increase (598,872 um2) and 5.7% for tie cells, as the previous netlist of the partition showed, about 633,000 um2.
+Its floorplan now measures 629,470 um2, which fills the top region to 53.7%.
 Note that both levels are well above the early estimate of 17,000 cells and 420,000 um2 for a partition, so the outlines below are larger than first planned.
 
 
@@ -56,8 +58,10 @@ Outline
 ~~~~~~~
 
 Each SRAM (RM_IHPSG13_2P_256x32_c2_bm_bist) is 702.83 x 136.97 um and keeps a 40 um halo on its logic sides, so each takes 742.83 x 176.97 = 131,459 um2 of the core.
-At 52% the cells need 848,818 / 0.52 = 1,632,342 um2, and with both SRAMs the core is 1,895,260 um2.
-We keep the core 155 rows tall (585.90 um, rows of 3.78 um), which sets the die aspect ratio of the top near 1.5, and the core width is then 3,235.2 um.
+The core was sized from the previous netlist, with 674,093 um2 of cells at the floorplan, which at 52% need 1,296,333 um2, and with both SRAMs the core is 1,559,251 um2.
+We keep the core 142 rows tall (536.76 um, rows of 3.78 um), which brings the die of the top to 1.5 times as wide as it is tall, and the core width is then 2,904.96 um.
+The current netlist fills it to 51.5%.
+The core's lower left corner must lie on a row boundary (a multiple of 3.78 um), so the margin is 9.60 um at the sides and 11.34 um at the bottom and top.
 
 .. list-table::
    :header-rows: 1
@@ -66,25 +70,26 @@ We keep the core 155 rows tall (585.90 um, rows of 3.78 um), which sets the die 
      - x (um)
      - y (um)
    * - die
-     - 0 to 3,254.40
-     - 0 to 608.58
+     - 0 to 2,924.16
+     - 0 to 559.44
    * - core
-     - 9.60 to 3,244.80
-     - 11.34 to 597.24
+     - 9.60 to 2,914.56
+     - 11.34 to 548.10
    * - south SRAM, MX
      - 9.60 to 712.43
      - 11.34 to 148.31
    * - north SRAM, R0
      - 9.60 to 712.43
-     - 460.27 to 597.24
+     - 411.13 to 548.10
    * - channel between the SRAMs
      - 9.60 to 712.43
-     - 148.31 to 460.27
+     - 148.31 to 411.13
 
-Both SRAMs sit at the west end with their pin rows facing each other across a channel of 312 um, 232 um inside the halos.
+Both SRAMs sit at the west end with their pin rows facing each other across a channel of 263 um, 183 um inside the halos.
 The channel input register, the read data registers and the funnel shifter are placed there, and the interpolator, histogram and correlator fill the core towards the east edge.
 The macro script finds the SRAMs by their master name, puts the first by instance name in the south and the second in the north, and fixes both.
-Rows are cut under each SRAM and its halo, and the kit needs no tap cells.
+Rows are cut under each SRAM and its halo, and each halo also gets a hard placement blockage, because the global placer does not read the row cuts.
+The kit needs no tap cells.
 
 Pins
 ~~~~
@@ -136,7 +141,7 @@ Power grid
      - straps over the whole core, which are the partition's VDD and VSS pins
 
 The SRAMs' VDD! and VDDARRAY! pins join VDD, and VSS! joins VSS.
-VDD! covers only the lower third of each Metal4 supply column and VDDARRAY! the rest, so the 15 um pitch puts at least two VDD straps across each of them.
+VDD! covers only the third of each Metal4 supply column next to the pin edge and VDDARRAY! the rest, so the 15 um pitch puts at least three VDD straps across each of them.
 Signals route on Metal2 to Metal5 (``MAX_ROUTING_LAYER = Metal5``), so TopMetal1 is left to the grid.
 
 Scan
@@ -154,9 +159,10 @@ Top
 Outline
 ~~~~~~~
 
-The partition die is 3,254.40 x 608.58 um.
-The four partitions form a column with 20 um channels, 4 x 608.58 + 3 x 20 = 2,494.32 um, which fits in a top core of 660 rows (2,494.80 um).
-At 54%, about 630,000 um2 of top cells need 1,167,000 um2, which over that height is a region 468 um wide.
+The partition die is 2,924.16 x 559.44 um.
+The four partitions form a column with 20 um channels, 4 x 559.44 + 3 x 20 = 2,297.76 um, which fits in a top core of 608 rows (2,298.24 um).
+Each partition keeps a 10 um halo, so the partitions and their halos take a column 2,944.16 um wide over the whole core height, 6,766,344 um2.
+At 54%, the estimated 633,000 um2 of top cells need 1,172,222 um2 more, which sets the core width to 3,454.08 um and leaves a top region 490 um wide.
 A 30 um strip at the west edge holds the port buffers of the aperture inputs.
 
 .. list-table::
@@ -166,29 +172,29 @@ A 30 um strip at the west edge holds the port buffers of the aperture inputs.
      - x (um)
      - y (um)
    * - die
-     - 0 to 3,781.44
-     - 0 to 2,517.48
+     - 0 to 3,473.28
+     - 0 to 2,320.92
    * - core
-     - 9.60 to 3,771.84
-     - 11.34 to 2,506.14
+     - 9.60 to 3,463.68
+     - 11.34 to 2,309.58
    * - ``u_channel0``
-     - 39.60 to 3,294.00
-     - 11.34 to 619.92
+     - 39.60 to 2,963.76
+     - 11.34 to 570.78
    * - ``u_channel1``
-     - 39.60 to 3,294.00
-     - 639.92 to 1,248.50
+     - 39.60 to 2,963.76
+     - 590.78 to 1,150.22
    * - ``u_channel2``
-     - 39.60 to 3,294.00
-     - 1,268.50 to 1,877.08
+     - 39.60 to 2,963.76
+     - 1,170.22 to 1,729.66
    * - ``u_channel3``
-     - 39.60 to 3,294.00
-     - 1,897.08 to 2,505.66
+     - 39.60 to 2,963.76
+     - 1,749.66 to 2,309.10
    * - top region
-     - 3,304.00 to 3,771.84
-     - 11.34 to 2,506.14
+     - 2,973.76 to 3,463.68
+     - 11.34 to 2,309.58
 
 The die is 1.50 times as wide as it is tall.
-Each partition keeps a 10 um halo, so the 20 um channels hold no cells and only route, and 20 um of the west strip has rows.
+The 20 um channels are covered by the halos, so they hold no cells and only route, and 20 um of the west strip has rows.
 The macro script finds the partitions by master name and stacks them by instance name from the south.
 
 Pins
@@ -235,8 +241,8 @@ Clock structure
 ---------------
 
 clk_a, clk_b and scan_clk enter at mid-height on the east edge, next to the clock mux in the top region, and clk_core leaves the mux towards the four partition clock pins and the top's own registers.
-Each partition's ``clk_core`` pin is at the middle of its east edge, so the longest leg from the east clock pins to a partition pin runs to ``u_channel0`` or ``u_channel3``, about 1,260 um of Manhattan distance.
-Inside a partition the tree has to reach the SRAMs and the channel input register at the west end, about 3,200 um from the clock pin.
+Each partition's ``clk_core`` pin is at the middle of its east edge, so the longest leg from the east clock pins to a partition pin runs to ``u_channel0`` or ``u_channel3``, about 510 um west and 870 um south or north of the pins.
+Inside a partition the tree has to reach the SRAMs and the channel input register at the west end, about 2,900 um from the clock pin.
 Both distances are longer than in the early plan (950 um and 2,400 um), which leaves less margin in the insertion-delay budget.
 
 

@@ -1,0 +1,113 @@
+# Implementation flow on OpenROAD-flow-scripts
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD_DIR ?= $(CURDIR)/build/flow
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+CHANNEL = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/aperture_channel/config.mk WORK_HOME=$(BUILD_DIR)/aperture_channel
+TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lamoille_bc/config.mk WORK_HOME=$(BUILD_DIR)/lamoille_bc
+
+PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+CHANNEL_RESULTS = $(BUILD_DIR)/aperture_channel/results/ihp-sg13g2/aperture_channel/base
+TOP_RESULTS = $(BUILD_DIR)/lamoille_bc/results/ihp-sg13g2/lamoille_bc/base
+
+# ORFS redoes a stage when a prerequisite it knows of is newer. These hooks and settings are
+# not among them, so a stale result is removed here first.
+FLOORPLAN_HOOKS = flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl flow/scripts/scan_replace.tcl
+PLACE_HOOKS = flow/scripts/global_place_post.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl
+
+$(CHANNEL_RESULTS)/2_1_floorplan.odb: flow/aperture_channel/config.mk $(FLOORPLAN_HOOKS)
+	rm -f $@
+$(CHANNEL_RESULTS)/3_3_place_gp.odb: $(PLACE_HOOKS)
+	rm -f $@
+$(TOP_RESULTS)/2_1_floorplan.odb: flow/lamoille_bc/config.mk $(FLOORPLAN_HOOKS)
+	rm -f $@
+$(TOP_RESULTS)/3_3_place_gp.odb: $(PLACE_HOOKS)
+	rm -f $@
+
+# ORFS copies the SDC into its results folder, so the flow gets a file that sources the
+# project's SDC where it lies.
+CHANNEL_SDC = $(BUILD_DIR)/aperture_channel/aperture_channel.flow.sdc
+TOP_SDC = $(BUILD_DIR)/lamoille_bc/lamoille_bc.flow.sdc
+
+$(CHANNEL_SDC): constraints/aperture_channel.flow.sdc $(wildcard constraints/aperture_channel.*.tcl)
+	mkdir -p $(dir $@)
+	echo "source $(CURDIR)/constraints/aperture_channel.flow.sdc" > $@
+$(TOP_SDC): constraints/lamoille_bc.flow.sdc $(wildcard constraints/lamoille_bc.*.tcl)
+	mkdir -p $(dir $@)
+	echo "source $(CURDIR)/constraints/lamoille_bc.flow.sdc" > $@
+
+CHANNEL_STALE = $(CHANNEL_SDC) $(CHANNEL_RESULTS)/2_1_floorplan.odb $(CHANNEL_RESULTS)/3_3_place_gp.odb
+TOP_STALE = $(TOP_SDC) $(TOP_RESULTS)/2_1_floorplan.odb $(TOP_RESULTS)/3_3_place_gp.odb
+
+.PHONY: synth-channel place-channel abstract-channel synth-top place-top ci-flow check-floorplan check-floorplan-bad picture-channel
+
+# Partition
+synth-channel: $(CHANNEL_SDC)
+	$(CHANNEL) synth
+
+place-channel: $(CHANNEL_STALE)
+	$(CHANNEL) place
+
+# The placed abstract is written one corner a session, because a session with both corners
+# loaded gives the fast view the slow clock-to-output. Each view's library is renamed after
+# its corner, since OpenSTA keeps only the first of two libraries with one name.
+abstract-channel: place-channel
+	$(CHANNEL) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
+	$(CHANNEL) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
+	sed -i 's/^library (aperture_channel)/library (aperture_channel_slow)/' $(CHANNEL_RESULTS)/aperture_channel_slow.lib
+	sed -i 's/^library (aperture_channel)/library (aperture_channel_fast)/' $(CHANNEL_RESULTS)/aperture_channel_fast.lib
+
+# Top; its netlist needs no partition views, but linking it into a database does.
+synth-top: $(TOP_SDC)
+	$(TOP) $(TOP_RESULTS)/1_2_yosys.v
+
+place-top: abstract-channel $(TOP_STALE)
+	$(TOP) place
+
+# CI: partition through global placement, then the floorplan and scan targets. It runs as a
+# flow variant of its own without timing-driven placement, which would take most of the time.
+CI_RESULTS = $(BUILD_DIR)/aperture_channel/results/ihp-sg13g2/aperture_channel/ci
+
+$(CI_RESULTS)/2_1_floorplan.odb: flow/aperture_channel/config.mk $(FLOORPLAN_HOOKS)
+	rm -f $@
+$(CI_RESULTS)/3_3_place_gp.odb: $(PLACE_HOOKS)
+	rm -f $@
+
+ci-flow: $(CHANNEL_SDC) $(CI_RESULTS)/2_1_floorplan.odb $(CI_RESULTS)/3_3_place_gp.odb
+	$(CHANNEL) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 3_3_place_gp
+	$(MAKE) --no-print-directory check-floorplan CHANNEL_PLACED=$(CI_RESULTS)/3_3_place_gp.odb
+
+# Picture of the placed partition
+picture-channel:
+	echo "read_db $(CHANNEL_RESULTS)/3_place.odb; write_def $(BUILD_DIR)/aperture_channel/3_place.def" | \
+	  openroad -exit -no_init -threads 1
+	klayout -zz -rd def_file=$(BUILD_DIR)/aperture_channel/3_place.def \
+	  -rd lefs="$(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef $(SRAM_LEF)" \
+	  -rd png=runs/aperture_channel_placed.png -r flow/scripts/layout_image.py
+
+# Floorplan and scan targets on the latest placed database of each level; the top is
+# checked once it has been placed.
+CHANNEL_PLACED = $(firstword $(wildcard $(CHANNEL_RESULTS)/3_place.odb $(CHANNEL_RESULTS)/3_3_place_gp.odb) $(CHANNEL_RESULTS)/3_3_place_gp.odb)
+TOP_PLACED = $(firstword $(wildcard $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_3_place_gp.odb))
+
+check-floorplan:
+	CHECK_LEVEL=aperture_channel CHECK_DB=$(CHANNEL_PLACED) CHECK_CONFIG=flow/aperture_channel/config.mk \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+ifneq ($(TOP_PLACED),)
+	CHECK_LEVEL=lamoille_bc CHECK_DB=$(TOP_PLACED) CHECK_CONFIG=flow/lamoille_bc/config.mk \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+endif
+
+# The check must reject the deliberately bad partition floorplan.
+check-floorplan-bad:
+	mkdir -p $(BUILD_DIR)
+	! CHECK_LEVEL=aperture_channel CHECK_DB=tests/cases/floorplan_bad/aperture_channel.def \
+	  CHECK_CONFIG=tests/cases/floorplan_bad/config.mk \
+	  CHECK_LEFS="$(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef $(SRAM_LEF)" \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > $(BUILD_DIR)/floorplan_bad.log 2>&1
+	grep -q "floorplan check failed" $(BUILD_DIR)/floorplan_bad.log
+	grep "^FAIL" $(BUILD_DIR)/floorplan_bad.log

@@ -1,0 +1,64 @@
+# Aperture channel partition, hardened once and placed four times in the top
+
+export DESIGN_NAME = aperture_channel
+export DESIGN_NICKNAME = aperture_channel
+export PLATFORM = ihp-sg13g2
+
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+# Sources and constraints
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/aperture_channel.json))
+# ORFS copies the SDC into its results folder, where the SDC's own relative sources would not
+# resolve, so the flow reads a one-line file from the root Makefile that sources it in place.
+export SDC_FILE ?= $(WORK_HOME)/aperture_channel.flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# Delay-line SRAM views, which the platform folder does not carry
+SRAM_NAME = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export CORNERS = slow fast
+
+# Synthesis maps against the slow corner, where sign-off judges setup.
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+
+export NUM_CORES ?= 8
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 7272.7
+export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 0
+
+# Floorplan
+export DIE_AREA = 0 0 2924.16 559.44
+export CORE_AREA = 9.60 11.34 2914.56 548.10
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export REMOVE_ABC_BUFFERS = 1
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/channel_pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+
+# Macros and power grid
+export MACRO_PLACE_HALO = 40 40
+export MACRO_KEEPOUT = $(MACRO_PLACE_HALO)
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/channel_macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/channel_pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST_PORT = 0
+
+export SKIP_REPORT_METRICS ?= 0

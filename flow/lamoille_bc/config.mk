@@ -1,0 +1,71 @@
+# Lamoille-BC top: the four aperture channels as placed abstracts, and the top logic east of them
+
+export DESIGN_NAME = lamoille_bc
+export DESIGN_NICKNAME = lamoille_bc
+export PLATFORM = ihp-sg13g2
+
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+# Sources and constraints
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/lamoille_bc.json))
+# Read through a one-line file from the root Makefile, as at the partition
+export SDC_FILE ?= $(WORK_HOME)/lamoille_bc.flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# Partition abstract, from the partition's placed database
+export CHANNEL_ABSTRACT_DIR ?= $(PROJECT_DIR)/build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/base
+export SYNTH_BLACKBOXES = aperture_channel
+export ADDITIONAL_LEFS = $(CHANNEL_ABSTRACT_DIR)/aperture_channel.lef
+export ADDITIONAL_SLOW_LIBS = $(CHANNEL_ABSTRACT_DIR)/aperture_channel_slow.lib
+export ADDITIONAL_FAST_LIBS = $(CHANNEL_ABSTRACT_DIR)/aperture_channel_fast.lib
+export CORNERS = slow fast
+
+# Synthesis maps against the slow corner, where sign-off judges setup. The SRAM's view is
+# read only so that the front end knows the macro inside the blackboxed partition.
+SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+
+export NUM_CORES ?= 8
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 7272.7
+export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 0
+
+# Floorplan
+export DIE_AREA = 0 0 3473.28 2320.92
+export CORE_AREA = 9.60 11.34 3463.68 2309.58
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export REMOVE_ABC_BUFFERS = 1
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+
+# Partitions and power grid
+export CHANNEL_WEST_STRIP = 30.0
+export CHANNEL_SPACING = 20.0
+export MACRO_PLACE_HALO = 10 10
+export MACRO_KEEPOUT = $(MACRO_PLACE_HALO)
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.64
+# Routability-driven placement inflated the top region's cells until the overflow rose again
+# and the wirelength grew fivefold, so the top places for wirelength and timing alone.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST_PORT = 16
+export SCAN_EXCLUDE = u_clock_mux*
+export SCAN_AVOID_LAST = *meta* *stages?0?*
+export SCAN_OWN_CHAIN_CLOCK = aclk
+
+export SKIP_REPORT_METRICS ?= 0
