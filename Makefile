@@ -111,3 +111,8 @@ check-floorplan-bad:
 	  openroad -exit -no_init scripts/check_floorplan.tcl > $(BUILD_DIR)/floorplan_bad.log 2>&1
 	grep -q "floorplan check failed" $(BUILD_DIR)/floorplan_bad.log
 	grep "^FAIL" $(BUILD_DIR)/floorplan_bad.log
+
+# The project's test command, which CI runs
+.PHONY: test
+test:
+	scripts/run_tests.sh

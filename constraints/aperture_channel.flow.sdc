@@ -11,3 +11,7 @@ source [file join $sdc_dir aperture_channel.ports.tcl]
 # shift), so its 5,000-flop fanout is not timed as data at the func_a period.
 # repair_design still buffers it for slew and fanout.
 set_false_path -setup -from [get_ports scan_en]
+
+# test_mode is static too (the tester sets it with the clocks stopped), so the
+# SRAM bypass select it drives is not timed as data at the func_a period.
+set_false_path -setup -from [get_ports test_mode]

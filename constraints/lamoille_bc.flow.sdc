@@ -18,12 +18,19 @@ set_false_path -from [get_clocks aclk] -to [get_clocks scan_clk]
 set_false_path -from [get_clocks scan_clk] -to [get_clocks aclk]
 
 # test_mode is static. The tester sets it with the clocks stopped, and every
-# sign-off mode holds it by case analysis. We cut its paths here so that the
-# flow does not repair the reset bypass from the south edge as if it switched
-# at speed.
-set_false_path -from [get_ports test_mode]
+# sign-off mode holds it by case analysis. We cut its setup paths here so that
+# the flow does not repair the reset bypass from the south edge as if it
+# switched at speed, and keep its hold checks so that no endpoint behind it
+# is left unconstrained.
+set_false_path -setup -from [get_ports test_mode]
 
 # scan_en is a constant in every sign-off mode as well (0 in func_a and
 # func_b, 1 in shift), so its fanout is buffered for slew but not timed as
 # data at the func_a period.
 set_false_path -setup -from [get_ports scan_en]
+
+# aresetn is also the data input of the mode register's guard synchronizer.
+# OpenSTA leaves an endpoint whose only startpoint is an unclocked port
+# unconstrained, so the flow gives aresetn a clocked startpoint at aclk; the
+# set_max_delay of the crossing file still sets its bound.
+set_input_delay 0.0 -clock aclk [get_ports aresetn]

@@ -434,8 +434,9 @@ Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1 with their test en
 Floorplan and clocking
 ----------------------
 
-Every figure in this section is an estimate from the register and cell counts of the plan.
-The figures measured at the first synthesis will replace them.
+Every figure in this section is an estimate from the register and cell counts of the plan, kept because the budgets below were derived from it.
+The first synthesis came out far larger (a partition places at 42,859 cells and 668,008 um2, the top at 34,960 cells), and the outlines built from those measured figures are given in :doc:`floorplan`: a partition of 2,924 x 559 um and a die of 3,473 x 2,321 um.
+The clock legs grow with the die, to about 1,380 um in the top and 2,900 um across a partition, so the insertion and skew budgets below must be derived again before the clock tree is built.
 
 Cell area and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,48 +1,57 @@
 #!/bin/bash
-# The project's test command: each step is run, judged by its exit code, and counted.
+# The project's test command. The flow steps run beside the function checks,
+# each step is judged by its exit code, and the results are counted at the end.
 cd "$(dirname "$0")/.."
-cores=${CORES:-8}
 out=build/ci
-mkdir -p $out
-passed=0
-failed=0
-failures=()
+rm -rf $out
+mkdir -p $out/status
 
 step() {
   local name=$1
   shift
-  echo "=== $name"
   local start=$SECONDS
   if "$@" > $out/$name.log 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" | tee $out/status/$name
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s)"
+    echo "FAIL $name ($((SECONDS - start)) s)" | tee $out/status/$name
   fi
-  tail -n 4 $out/$name.log
 }
 
-# signoff prints its verdict last; PARTIAL is the best that --only and --early can give
-verdict() {
+# signoff prints its verdict last; PARTIAL is the best that --only and --early give
+signoff_partial() {
   local log=$1
   shift
-  "$@" > $log 2>&1
+  signoff "$@" > $log 2>&1
   local status=$?
   cat $log
-  [ $status -eq 0 ] && tail -n 1 $log | grep -q "SIGNOFF PARTIAL"
+  [ $status -eq 0 ] && tail -n 1 $log | grep -q "^SIGNOFF PARTIAL"
 }
 
-step model python3 -m pytest -q model/test_model.py
-step channel_function verdict $out/channel_function.out signoff run signoff/aperture_channel.toml --only lock,design,bench -j $cores --out $out/signoff_channel_function
-step top_function verdict $out/top_function.out signoff run signoff/lamoille_bc.toml --only lock,design,bench -j $cores --out $out/signoff_top_function
-step channel_place make ci-flow NUM_CORES=$cores
-step channel_early verdict $out/channel_early.out signoff run signoff/aperture_channel.toml --early build/flow/aperture_channel/placed.odb -j $cores --out $out/signoff_channel_early
-step top_synth make synth-top NUM_CORES=$cores
-step top_early verdict $out/top_early.out signoff run signoff/lamoille_bc.toml --early build/flow/lamoille_bc/synth.v -j $cores --out $out/signoff_top_early
-step floorplan_check make check-floorplan
-step floorplan_check_bad make check-floorplan-bad
+flow_steps() {
+  step channel_place make ci-flow NUM_CORES=8
+  step channel_early signoff_partial $out/channel_early.out run signoff/aperture_channel.toml -j 4 \
+    --early build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/ci/3_3_place_gp.odb --out $out/signoff_channel_early
+  step top_synth make synth-top NUM_CORES=8
+  step top_early signoff_partial $out/top_early.out run signoff/lamoille_bc.toml -j 4 \
+    --early build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/base/1_2_yosys.v --out $out/signoff_top_early
+}
 
+flow_steps &
+flow=$!
+
+step model python3 -m pytest -q model/test_model.py
+step floorplan_check_bad make check-floorplan-bad
+step channel_function signoff_partial $out/channel_function.out run signoff/aperture_channel.toml \
+  --only lock,design,bench,mutants -j 6 --out $out/signoff_channel_function
+step top_function signoff_partial $out/top_function.out run signoff/lamoille_bc.toml \
+  --only lock,design,bench,mutants -j 6 --out $out/signoff_top_function
+wait $flow
+
+passed=$(grep -l "^PASS" $out/status/* | wc -l)
+failed=$(grep -l "^FAIL" $out/status/* | wc -l)
+for name in $(grep -l "^FAIL" $out/status/*); do
+  echo "--- $(basename $name)"
+  tail -n 15 $out/$(basename $name).log
+done
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,0 +1,63 @@
+Runs
+====
+
+Each row is a run that decided something, at the slow corner (1.08 V, 125 C) in func_a unless noted.
+Placement runs have ideal clocks and no timing repair yet, so hold misses at the SRAM inputs are expected there.
+Overflow, DRC and routed figures are empty until a level is routed.
+The flow scripts of the first two runs are those of commit 31e6b3d less its SDC changes, and the later runs use the flow as committed with their records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`channel_place_1`
+     - c261a19
+     - partition
+     - detailed placement
+     - -3.07
+     - -8,138
+     - -0.50
+     -
+     -
+     - 668,008
+   * - :doc:`top_place_1`
+     - c261a19
+     - top
+     - detailed placement
+     - -15.13
+     - -5,666
+     - not read
+     -
+     -
+     - 629,470
+   * - :doc:`channel_place_2`
+     - 3e71dc1
+     - partition
+     - detailed placement
+     - -0.15
+     - -0.25
+     - -0.46
+     -
+     -
+     - 668,008
+   * - :doc:`top_place_2`
+     - 3e71dc1
+     - top
+     - detailed placement
+     - see record
+     - see record
+     - not read
+     -
+     -
+     - see record
+
+The function checks are recorded in :doc:`mutants_1`.
