@@ -53,11 +53,11 @@ The flow scripts of the first two runs are those of commit 31e6b3d less its SDC 
      - 3e71dc1
      - top
      - detailed placement
-     - see record
-     - see record
+     - -8.90
+     - -5,038
      - not read
      -
      -
-     - see record
+     - 629,470
 
 The function checks are recorded in :doc:`mutants_1`.
