@@ -59,5 +59,15 @@ The flow scripts of the first two runs are those of commit 31e6b3d less its SDC 
      -
      -
      - 629,470
+   * - :doc:`top_place_3`
+     - 3e71dc1
+     - top
+     - detailed placement
+     - -8.15
+     - -4,717
+     - not read
+     -
+     -
+     - 629,470
 
 The function checks are recorded in :doc:`mutants_1`.

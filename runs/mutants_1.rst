@@ -43,4 +43,4 @@ An integrator that saturates negative and recovers needs over 100 fine updates, 
 The next test is an exact check of fine updates against the model, which needs one pass timing that the model and the RTL share.
 One weak spot was found on the way: in ``tracking_k1`` the RTL settles one code outside the range of the model's nine timing variants, so the two new tracking cases allow three codes each side while the original keeps one.
 
-``signoff run --only coverage`` on the top passed (90% of lines and branches), with 5 points in constant functions not counted.
+``signoff run --only coverage`` passed at both levels (90% of lines and branches); on the top 5 points in constant functions were not counted.

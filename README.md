@@ -21,7 +21,7 @@ Figures come from the runs in `runs/` on the RTL of commit 3e71dc1 (the RTL has 
 | Tracking update, last accumulate to effect | at most 10 cycles | 7 to the read, 10 to the interpolator, by construction | specification, tracking loop latency |
 | Coarse search | 4,096 / L cycles | 1,024 at L = 4 (SEARCH register) | bench run `acquire` |
 | Setup at the slow corner, func_a, partition | met | -0.15 ns placed, before timing repair | `runs/channel_place_2.rst` |
-| Setup at the slow corner, func_a, top | met | -8.90 ns placed, from scan_in and the partition reset distribution | `runs/top_place_2.rst` |
+| Setup at the slow corner, func_a, top | met | -8.15 ns placed, from a partition abstract arc and the partition reset distribution | `runs/top_place_3.rst` |
 | Setup and hold in all three modes, both levels | met | not yet measured (no routed layout) | |
 | clk_core skew | at most 0.7 ns | not yet measured (no clock tree) | |
 | Insertion delay | at most 4.6 ns | not yet measured (no clock tree) | |
@@ -29,7 +29,7 @@ Figures come from the runs in `runs/` on the RTL of commit 3e71dc1 (the RTL has 
 | Static IR drop | 1.5% a level | not yet measured | |
 | Starting utilization | 52% partition, 54% top region | 51.5%, 53.7% placed | `runs/channel_place_2.rst`, `runs/top_place_2.rst` |
 | Mode switch, shortest clk_core pulse | at least half a clk_a period | RTL simulation of the mux only (3.636 ns); gate-level simulation not yet run | |
-| Coverage of the RTL | 90% lines and branches | passed | `signoff run --only coverage` |
+| Coverage of the RTL | 90% lines and branches | passed at both levels | `signoff run --only coverage`, `runs/mutants_1.rst` |
 | Mutants caught | 26 of 30, 14 of 20 control | top 23 and 15, partition 21 and passed | `runs/mutants_1.rst` |
 | Placed cells | about 83,000 | 4 x 42,859 + 34,960 = 206,396 at placement | `doc/floorplan.rst` |
 
