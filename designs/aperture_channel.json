@@ -4,6 +4,7 @@
     "rtl/lamoille_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_2p_256x32.sv",
+    "rtl/reset_stage.sv",
     "rtl/channel_input.sv",
     "rtl/delay_line.sv",
     "rtl/funnel_shifter.sv",

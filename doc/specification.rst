@@ -190,7 +190,7 @@ In the table, cycle c is the cycle in which the top drives the pin from its own 
      - the aperture stream, straight from the top's input ports
    * - ``clk_core``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - east
-     - rst_n is asserted asynchronously and released synchronously by the top
+     - rst_n is asserted asynchronously and released synchronously by the top, then re-timed by one register inside the partition
    * - ``soft_tdata``, ``soft_tvalid``, ``soft_tuser``
      - east
      - the partition output register (edge 7)
@@ -232,6 +232,11 @@ Assertion is asynchronous and release synchronous, with two exceptions given bel
 While rst_n is asserted neither source is enabled.
 After its release the mux enables the selected source, and only once clk_core runs is the clk_core reset released.
 The mode register is reset by rst_n only, so a reset of the control domain alone never moves clk_core.
+
+The clk_core synchronizer drives only one reset register in each partition and one in the top, and each of these five drives the clk_core flops of its own level.
+A single synchronizer cannot reach the 21,000 partition flops within one cycle, and with one register at each level the partition's reset tree is timed inside the partition.
+All clk_core flops with a reset therefore leave reset on the same edge, one cycle after the synchronizer.
+Assertion still passes through asynchronously, and under test_mode the reset registers are held inactive like the synchronizers.
 
 aresetn first blocks the mode register's write enable through two synchronizing flops that aresetn itself does not reset, and only one aclk cycle later resets the AXI4-Lite slave.
 This keeps an asynchronous assertion of aresetn, which clears the slave's write enable and data flops at slightly different times, from writing a wrong value into the mode register.

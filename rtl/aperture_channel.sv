@@ -82,9 +82,21 @@ module aperture_channel
   // Chains are stitched by the flow, so scan_in has no load and scan_out is tied low here.
   assign scan_out = '0;
 
+  // The partition's reset: one stage here re-times the top's synchronized rst_n, so that
+  // the top's path ends at this register and the partition's flops are reached from it
+  // within a cycle of their own.
+  logic local_rst_n;
+
+  reset_stage u_reset_stage (
+    .clk      (clk_core),
+    .rst_n    (rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(local_rst_n)
+  );
+
   // offset and settings, registered every cycle
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_core or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       offset_integer_reg <= '0;
       offset_fraction_reg <= '0;
       period_code_reg <= '0;
@@ -106,7 +118,7 @@ module aperture_channel
   // edge 1
   channel_input u_input (
     .clk        (clk_core),
-    .rst_n      (rst_n),
+    .rst_n           (local_rst_n),
     .ap_tdata   (ap_tdata),
     .ap_tvalid  (ap_tvalid),
     .ap_tuser   (ap_tuser),
@@ -118,7 +130,7 @@ module aperture_channel
   // edges 2 and 3
   delay_line u_delay_line (
     .clk             (clk_core),
-    .rst_n           (rst_n),
+    .rst_n                (local_rst_n),
     .word            (input_word),
     .word_valid      (input_valid),
     .word_user       (input_user),
@@ -138,7 +150,7 @@ module aperture_channel
   // edge 4
   funnel_shifter u_funnel (
     .clk           (clk_core),
-    .rst_n         (rst_n),
+    .rst_n              (local_rst_n),
     .test_mode     (test_mode),
     .read_data     (read_data),
     .bypass_data   (bypass_data),
@@ -158,7 +170,7 @@ module aperture_channel
   // edges 5 and 6
   interpolator u_interpolator (
     .clk          (clk_core),
-    .rst_n        (rst_n),
+    .rst_n             (local_rst_n),
     .window       (window),
     .fraction     (window_fraction),
     .window_valid (window_valid),
@@ -170,8 +182,8 @@ module aperture_channel
   );
 
   // edge 7, partition output register
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_core or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       soft_tdata <= '0;
       soft_tvalid <= 1'b0;
       soft_tuser <= 1'b0;
@@ -184,7 +196,7 @@ module aperture_channel
 
   histogram u_histogram (
     .clk         (clk_core),
-    .rst_n       (rst_n),
+    .rst_n            (local_rst_n),
     .scan_en     (scan_en),
     .soft_word   (soft_tdata),
     .fold_phase  (fold_phase),
@@ -196,7 +208,7 @@ module aperture_channel
 
   correlator u_correlator (
     .clk               (clk_core),
-    .rst_n             (rst_n),
+    .rst_n                  (local_rst_n),
     .scan_en           (scan_en),
     .bank              (bank),
     .template_window   (template_window),

@@ -57,6 +57,7 @@ module lamoille_bc
   logic running_a;
   logic running_b;
   logic mode_select;
+  logic core_sync_n;
   logic core_reset_n;
   logic control_reset_n;
   logic rst_aclk_n;
@@ -156,6 +157,15 @@ module lamoille_bc
   reset_sync u_reset_core (
     .clk      (clk_core),
     .rst_n    (rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(core_sync_n)
+  );
+
+  // Distribution: the synchronizer drives this stage and the stage inside each partition,
+  // so that the top's clk_core flops and the partitions' leave reset on the same edge.
+  reset_stage u_reset_core_stage (
+    .clk      (clk_core),
+    .rst_n    (core_sync_n),
     .test_mode(test_mode),
     .rst_n_out(core_reset_n)
   );
@@ -344,7 +354,7 @@ module lamoille_bc
   // apertures
   aperture_channel u_channel0 (
     .clk_core         (clk_core),
-    .rst_n            (core_reset_n),
+    .rst_n            (core_sync_n),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[3:0]),
@@ -380,7 +390,7 @@ module lamoille_bc
 
   aperture_channel u_channel1 (
     .clk_core         (clk_core),
-    .rst_n            (core_reset_n),
+    .rst_n            (core_sync_n),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[7:4]),
@@ -416,7 +426,7 @@ module lamoille_bc
 
   aperture_channel u_channel2 (
     .clk_core         (clk_core),
-    .rst_n            (core_reset_n),
+    .rst_n            (core_sync_n),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[11:8]),
@@ -452,7 +462,7 @@ module lamoille_bc
 
   aperture_channel u_channel3 (
     .clk_core         (clk_core),
-    .rst_n            (core_reset_n),
+    .rst_n            (core_sync_n),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[15:12]),
