@@ -311,8 +311,9 @@ An acquisition starts with a write of ACQUIRE and runs:
 A search is either a coarse search or a fine pass, and the correlation banks and the template are frozen during both.
 ACQUIRE during an acquisition is ignored.
 ACQUIRE while tracking stops the tracking and starts a new acquisition.
-TRACK set while the tracker is idle starts tracking with no acquisition.
+TRACK set while the tracker is idle has no effect until the next acquisition, since tracking always follows an acquisition.
 TRACK cleared during a fine pass lets the pass complete and its update be applied, and the tracker then goes idle.
+A pass that is still waiting for its start phase when TRACK is cleared is dropped.
 The template folds the reference aperture while the tracker is idle or acquires, and the combined stream while it tracks.
 When tracking starts, the integration in progress is discarded at the next symbol end, so the first fine pass uses a template folded wholly on the combined stream.
 
@@ -328,6 +329,13 @@ With rshift(x, s) = (x + 2^(s-1)) >>> s for s > 0 and rshift(x, 0) = x:
 
 A clamp sets the channel's sticky saturation bit, and a clamp in the same cycle as a CLEAR leaves the bit set.
 The integration in progress is not restarted after a fine update.
+
+The tracker's own timing, counted in clk_core cycles, is fixed as follows, and the testbench checks it word by word against the model:
+
+- a fine pass starts at the first start phase of the table above that lies at least 13 cycles after the last word of the copied integration
+- the channel offset registers change 71 cycles after the pass starts, and the output shows the new offset from cycle 81
+- an integration end that arrives within 74 cycles of a pass start is not copied
+- after a coarse search the restart of the integration applies 1,040 cycles after the search starts, and the new offsets reach the output at 1,047
 A software write of an offset loads A with that offset and clears its guard bits, and it wins over a tracker update in the same cycle.
 
 Tracking loop latency

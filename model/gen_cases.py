@@ -14,7 +14,8 @@
 #               the data of such a word is random, because the channel must take it as zero.
 #   expect.hex  one line per stream line, 41 digits, {out_tuser, out_tvalid,
 #               out_tdata[159:0]}: line i is on the output ports 10 cycles after stream
-#               line i was on the input ports. Only in cases whose offsets do not move.
+#               line i was on the input ports. Only in cases whose offsets stay put or move on
+#               the tracker timing of the model alone, with no dependence on write arrival.
 #   final.hex   register reads after the stream, 26 digits, {addr[7:0], mask[31:0],
 #               low[31:0], high[31:0]}; a read passes if low <= (read & mask) <= high,
 #               unsigned. The list ends with addr FF.
@@ -158,15 +159,14 @@ def offset_steps_valid(rng, lines):
 
 # periodic streams for the tracker
 
+# Cycles from the stream line that starts a write to its arrival in clk_core, which the bench does not fix
+WRITE_DELAYS = range(0, 49, 6)
+
+
 def run_variants(stream, setup, events, wait, tail=0):
-    """The model under the timing choices that the specification leaves to the design."""
-    tops = []
-    for write_delay in (0, 16, 40):
-        for ready, first_new in ((model.TEMPLATE_READY, model.FINE_FIRST_NEW_WORD), (2, 75), (16, 89)):
-            top = model.Top(stream, setup, events, wait=wait, write_delay=write_delay, tail=tail,
-                            template_ready=ready, fine_first_new_word=first_new)
-            tops.append(top.run())
-    return tops
+    """The model at every write arrival that the bench may give."""
+    return [model.Top(stream, setup, events, wait=wait, write_delay=delay, tail=tail).run()
+            for delay in WRITE_DELAYS]
 
 
 def agreed_reads(tops, addresses):
@@ -288,6 +288,102 @@ def tracking_case(name="tracking", period_code=0, delays=(0, 2.375, 5.75, -3.125
     write_case(name, stream, setup, events=events, final=final, wait=wait)
 
 
+def tracked_output(top):
+    settings = top.settings
+    channels = [model.channel_output(top.stream, n, top.offsets[n], settings.gains[n], 0, top.stream.lines)
+                for n in range(model.APERTURES)]
+    return model.combine(channels, settings.reference)
+
+
+def fine_update_case(name, period_code, delays, loop, corr, lines, stop_line, gains=(16, 16, 16, 20), reference=0,
+                     moved=None):
+    # Acquisition and tracking on one-symbol integrations, checked word for word. Every fine update must first show
+    # in the last word of a symbol, and TRACK cleared during the last pass lets that pass apply its update.
+    # moved = (aperture, first line, last line, bins) shifts one aperture's pulse for a while, which the correlation
+    # bank must not see while it is frozen for the coarse search.
+
+    # a random floor under the pulse gives the guard word, and so the update, something to show
+    rng = np.random.default_rng(200 + period_code)
+    scale = 1 << period_code
+    words = model.symbol_words(period_code)
+    patterns = [np.minimum(pulse(d * scale, 20 * scale, 1.5 * scale, period_code)
+                           + rng.integers(0, 3, size=model.BINS * scale), 15) for d in delays]
+    stream = model.periodic_stream(lines, patterns, period_code)
+    if moved is not None:
+        aperture, first, last, bins = moved
+        patterns[aperture] = np.roll(patterns[aperture], bins * scale)
+        shifted = model.periodic_stream(lines, patterns, period_code)
+        stream.counts[aperture, first:last] = shifted.counts[aperture, first:last]
+    setup = settings_writes(fold=period_code, corr=corr, gains=gains, loop=loop + (reference,), offsets=(2048,) * 4)
+    events = [(300, model.TRACK, 3), (stop_line, model.TRACK, 0)]
+    tops = run_variants(stream, setup, events, wait=100)
+
+    outputs = [tracked_output(top) for top in tops]
+    for output in outputs[1:]:
+        assert all(np.array_equal(a, b) for a, b in zip(output, outputs[0]))
+    top = tops[0]
+    assert all(other.fine_updates == top.fine_updates for other in tops)
+    assert top.state == "idle" and top.stream.lines > top.fine_updates[-1][0]
+
+    # the moved words reach the output during the coarse search
+    if moved is not None:
+        search = [start for kind, start in top.passes if kind == "coarse"][0]
+        assert search < first + 2048 // 16 and last + 2048 // 16 < search + 4096 // model.LANES
+
+    # each update lands on the last word of a symbol, and a word early or late would change the output
+    visible = 0
+    for word, _ in top.fine_updates:
+        assert top.phases[word] == words - 1, (word, top.phases[word])
+        before = [top.offsets[n][word - 1] for n in range(model.APERTURES)]
+        after = [top.offsets[n][word] for n in range(model.APERTURES)]
+        if before == after:
+            continue
+        shown = []
+        for changed, code in ((word - 1, after), (word, before)):
+            channels = []
+            for n in range(model.APERTURES):
+                codes = np.array(top.offsets[n][:word + 2], dtype=np.int64)
+                codes[changed] = code[n]
+                channels.append(model.channel_output(stream, n, codes, top.settings.gains[n], word - 2, word + 2))
+            shown.append(model.combine(channels, reference)[0])
+        expected = outputs[0][0][word - 2:word + 2]
+        if all(not np.array_equal(other, expected) for other in shown):
+            visible += 1
+    assert visible >= 3, visible
+
+    addresses = [model.OFFSET + 4 * n for n in range(4)] + [model.LAG + 4 * n for n in range(4)]
+    reads = agreed_reads(tops, addresses + [model.STATUS, model.SEARCH])
+    assert reads[model.STATUS] >> 16 == len(top.fine_updates)
+    final = [exact(address, reads[address]) for address in addresses + [model.STATUS, model.SEARCH]]
+    print("  {} fine updates, {} visible a word either side, last at word {}".format(
+        len(top.fine_updates), visible, top.fine_updates[-1][0]))
+    print("  offsets {}".format([reads[model.OFFSET + 4 * n] / 8 for n in range(4)]))
+    write_case(name, stream, setup, events=events, final=final, wait=100, output=outputs[0])
+
+
+def settled_case(name, period_code, delays, loop, corr, lines, reference):
+    # Tracking on one-symbol integrations until the offsets stand still, then TRACK cleared. The periodic stream
+    # gives every write arrival the same updates, so the offsets and the update count are checked exactly.
+    rng = np.random.default_rng(300 + period_code)
+    scale = 1 << period_code
+    patterns = [np.minimum(pulse(d * scale, 20 * scale, 1.5 * scale, period_code)
+                           + rng.integers(0, 3, size=model.BINS * scale), 15) for d in delays]
+    stream = model.periodic_stream(lines, patterns, period_code)
+    setup = settings_writes(fold=period_code, corr=corr, loop=loop + (reference,), offsets=(2048,) * 4)
+    events = [(300, model.TRACK, 3), (lines - 100, model.TRACK, 0)]
+    tops = run_variants(stream, setup, events, wait=100)
+    copied_inside(tops, lines)
+    for top in tops:
+        assert top.state == "idle"
+        assert top.fine_updates[-1][1] == top.fine_updates[-2][1]
+    addresses = [model.OFFSET + 4 * n for n in range(4)] + [model.LAG + 4 * n for n in range(4)]
+    reads = agreed_reads(tops, addresses + [model.STATUS, model.SEARCH])
+    final = [exact(address, reads[address]) for address in addresses + [model.STATUS, model.SEARCH]]
+    print("  {} fine updates, offsets {}".format(reads[model.STATUS] >> 16,
+                                                [reads[model.OFFSET + 4 * n] / 8 for n in range(4)]))
+    write_case(name, stream, setup, events=events, final=final, wait=100)
+
+
 def near_tie_case(name, period_code, integration, reference, shifts, seed):
     # Every channel other than the reference sees the reference pattern at two lags with nearly equal weight, so
     # the coarse peak is decided by a few counts and any bin that is folded or scaled wrongly moves it.
@@ -351,6 +447,15 @@ def main():
     tracking_case("tracking_k1", period_code=1, loop=(5, 8), settled=2500, margin=3)
     tracking_case("tracking_k2", period_code=2, reference=2, loop=(7, 5), settled=2500, margin=3)
     near_tie_case("acquire_k4", 4, 2, 0, (2, 1, 0), 104)
+    near_tie_case("acquire_k0", 0, 3, 1, (0, 0, 1), 100)
+    near_tie_case("acquire_k1", 1, 3, 1, (0, 1, 1), 101)
+    near_tie_case("acquire_k2", 2, 2, 2, (1, 0, 2), 102)
+    near_tie_case("acquire_k3", 3, 1, 3, (0, 2, 0), 103)
+    settled_case("settled_k1", 1, (1.625, -2.25, 4.5, 0.375), (1, 15), 0x0600, 3000, 3)
+    settled_case("settled_k2", 2, (-1.375, 0.5, 3.25, 2.125), (3, 15), 0x0800, 3000, 1)
+    fine_update_case("fine_k5", 5, (1.625, -2.25, 4.5, 0), (1, 3), 0x0B00, 2900, 2738, gains=(20, 16, 12, 16),
+                     reference=3, moved=(0, 700, 1300, 9))
+    fine_update_case("fine_k6", 6, (0, 2.375, 5.75, -3.125), (0, 4), 0x0C00, 4000, 3890)
 
 
 if __name__ == "__main__":

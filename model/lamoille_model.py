@@ -28,13 +28,22 @@ LAG = 0x30
 SEARCH = 0x40
 ID_VALUE = 0x4C420100
 
-# cycles from a copied integration to the first accumulate of the pass that uses it
-TEMPLATE_READY = 8
-# fine pass, counted from the pass start (template window of pass cycle 0)
+# Tracker timing in clk_core cycles, with word w in the output register in cycle w. The design decides the fold
+# phase, end and copy of word w in cycle w - 5, so a copy is refused for every word whose decision falls in a search.
+OFFSET_TO_WORD = 10
+
+# earliest pass start after the last word of a copied integration, 8 for the template and the rest for the sequencer
+PASS_START = 13
+
+# fine pass, from its start (template window of pass cycle 0)
 FINE_OFFSET_REGISTER = 71
-FINE_FIRST_NEW_WORD = 81
-# coarse search, last accumulate to the offset register (L results, 4 cycles, compare, add)
-COARSE_TO_CORRECTION = LANES + 4 + 4
+FINE_FIRST_NEW_WORD = FINE_OFFSET_REGISTER + OFFSET_TO_WORD
+FINE_COPY_AGAIN = 74
+
+# coarse search, from the start of its first pass: the last result comes LANES + 4 cycles after the last
+# accumulate, then one cycle to count it, one to apply and two to the offset register
+COARSE_OFFSET_REGISTER = 1037
+COARSE_RESTART = 1040
 
 
 def saturate(value, bits):
@@ -284,15 +293,13 @@ class Top:
     """Fold phase, integrations and tracker, run word by word over a stream.
 
     Word i is the word on the output ports 10 cycles after stream line i was on the
-    input ports, and offsets[n][i] is the offset that word was read with. setup is a list of (address, data) written before the stream, events a list of
-    (stream line, address, data). A write takes effect write_delay words after its line.
+    input ports, and offsets[n][i] is the offset that word was read with. setup is a
+    list of (address, data) written before the stream, events a list of (stream line,
+    address, data). A write takes effect write_delay words after its line.
     """
 
-    def __init__(self, stream, setup, events=(), wait=0, write_delay=12, tail=0,
-                 template_ready=TEMPLATE_READY, fine_first_new_word=FINE_FIRST_NEW_WORD):
+    def __init__(self, stream, setup, events=(), wait=0, write_delay=12, tail=0):
         self.stream = stream
-        self.template_ready = template_ready
-        self.fine_first_new_word = fine_first_new_word
         self.settings = Settings()
         for address, data in setup:
             self.settings.write(address, data)
@@ -318,6 +325,9 @@ class Top:
         self.copies = []
         self.peaks = []
         self.discs = []
+        self.passes = []
+        self.stopping = False
+        self.fine_updates = []
 
     def set_offset(self, aperture, code, word):
         self.offsets[aperture, word:] = code
@@ -373,35 +383,39 @@ class Top:
             self.peaks.append(results)
             step = self.pending_lags[n] << (settings.period_code + 11)
             steps.append(0 if n == settings.reference else step)
-        first = word + self.template_ready
-        last = first + (BINS // LANES) * BINS - 1
-        self.scheduled.append((last + COARSE_TO_CORRECTION, "correct", steps, last - first + 1))
-        self.busy_until = last + COARSE_TO_CORRECTION
+        start = word + PASS_START
+        search = (BINS // LANES) * BINS
+        self.scheduled.append((start + COARSE_OFFSET_REGISTER, "correct", steps, search))
+        self.scheduled.append((start + COARSE_RESTART, "restart", None, None))
+        self.busy_until = start + COARSE_RESTART - 1
+        self.passes.append(("coarse", start))
 
     def fine(self, word, banks, template):
         settings = self.settings
         words = symbol_words(settings.period_code)
-        start = word + self.template_ready
-        start += (fine_start_phase(settings.period_code) - self.phases[word] - self.template_ready) % words
+        start = word + PASS_START
+        start += (fine_start_phase(settings.period_code) - self.phases[word] - PASS_START) % words
         discs = [discriminator(correlate(banks[n], template), settings.disc_shift)
                  for n in range(APERTURES)]
         errors = [disc - discs[settings.reference] for disc in discs]
         self.discs.append(discs)
-        register = start + self.fine_first_new_word - (FINE_FIRST_NEW_WORD - FINE_OFFSET_REGISTER)
-        self.scheduled.append((register, "update", errors, start + self.fine_first_new_word))
-        self.busy_until = register
+        register = start + FINE_OFFSET_REGISTER
+        self.scheduled.append((register, "update", errors, start + FINE_FIRST_NEW_WORD))
+        self.busy_until = start + FINE_COPY_AGAIN - 1
+        self.passes.append(("fine", start))
 
     def run_scheduled(self, word):
         settings = self.settings
         for item in [item for item in self.scheduled if item[0] == word]:
             self.scheduled.remove(item)
-            if item[1] == "correct":
+            if item[1] == "restart":
+                self.restart = True
+            elif item[1] == "correct":
                 clamped = [self.filters[n].add(item[2][n]) for n in range(APERTURES)]
-                self.apply_filters(word, clamped)
+                self.apply_filters(word + OFFSET_TO_WORD, clamped)
                 self.lags = list(self.pending_lags)
                 self.search = item[3]
                 self.acquiring = False
-                self.restart = True
                 if settings.track:
                     self.state = "tracking"
                     self.template_source = "combined"
@@ -416,6 +430,14 @@ class Top:
                     clamped.append(self.filters[n].update(item[2][n], settings.kp_shift, settings.ki_shift))
                 self.apply_filters(item[3], clamped)
                 self.updates += 1
+                self.fine_updates.append((item[3], [loop.offset for loop in self.filters]))
+                if self.stopping:
+                    self.stop_tracking()
+
+    def stop_tracking(self):
+        self.state = "idle"
+        self.template_source = "reference"
+        self.stopping = False
 
     def run_events(self, word):
         for line, address, data in self.events:
@@ -435,6 +457,15 @@ class Top:
                 for loop in self.filters:
                     loop.integrator = 0
                 self.restart = True
+            elif address == TRACK and not data & 2 and self.state == "tracking":
+                # a pass that has started completes and applies its update, one still waiting is dropped
+                waiting = [item for item in self.scheduled if item[1] == "update"]
+                if waiting and self.passes[-1][1] <= word:
+                    self.stopping = True
+                else:
+                    for item in waiting:
+                        self.scheduled.remove(item)
+                    self.stop_tracking()
 
     def run(self):
         settings = self.settings

@@ -136,3 +136,36 @@ def test_folding_without_lost_counts():
         bins = model.fold(soft, np.arange(words), period_code)
         expected = [16 * value[b * words_per_bin:(b + 1) * words_per_bin].sum() for b in range(64)]
         assert list(bins) == expected
+
+
+def test_fine_pass_start_table():
+    table = {0: 2, 1: 6, 2: 14, 3: 14, 4: 46, 5: 46, 6: 174}
+    assert {k: model.fine_start_phase(k) for k in range(7)} == table
+
+
+def track(period_code, lines):
+    # the reference on slot 20 of the symbol, aperture 1 a third of a bin later, one-symbol integrations
+    period = model.BINS << period_code
+    base = np.ones(period, dtype=np.int64)
+    late = np.ones(period, dtype=np.int64)
+    base[20 << period_code] = 15
+    late[(20 << period_code) + (1 << period_code) // 3] = 15
+    stream = model.periodic_stream(lines, [base, late, base, base], period_code)
+    setup = [(model.FOLD, period_code), (model.CORR, 0x0800), (model.LOOP, 0x0200)]
+    setup += [(model.OFFSET + 4 * n, 2048 * 8) for n in range(4)]
+    return model.Top(stream, setup, [(300, model.TRACK, 3)], wait=50).run()
+
+
+def test_fine_update_on_last_word():
+    # at k = 5 and 6 every copied symbol gives one update, and its first word is the symbol's last
+    for period_code in (5, 6):
+        words = model.symbol_words(period_code)
+        top = track(period_code, 3600)
+        starts = [start for kind, start in top.passes if kind == "fine"]
+        assert len(top.fine_updates) >= 3
+        for start, (word, _) in zip(starts, top.fine_updates):
+            assert top.phases[start] == model.fine_start_phase(period_code)
+            assert word == start + 81
+            assert top.phases[word] == words - 1
+        spacing = {b[0] - a[0] for a, b in zip(top.fine_updates, top.fine_updates[1:])}
+        assert spacing == {words}
