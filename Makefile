@@ -14,6 +14,14 @@ SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_
 CHANNEL_RESULTS = $(BUILD_DIR)/aperture_channel/results/ihp-sg13g2/aperture_channel/base
 TOP_RESULTS = $(BUILD_DIR)/lamoille_bc/results/ihp-sg13g2/lamoille_bc/base
 
+# A new checkout dates every file anew. Inputs whose content is unchanged since the last
+# successful flow target get their recorded dates back, so that only a changed input makes
+# ORFS and the rules below redo a stage.
+FLOW_INPUTS := $(sort $(wildcard rtl/*.sv designs/*.json constraints/* flow/*/config.mk flow/scripts/*))
+FRESH = python3 scripts/fresh_inputs.py $(BUILD_DIR)/inputs.json
+FRESH_RESTORED := $(shell $(FRESH) restore $(FLOW_INPUTS))
+RECORD = $(FRESH) record $(FLOW_INPUTS)
+
 # ORFS redoes a stage when a prerequisite it knows of is newer. These hooks and settings are
 # not among them, so a stale result is removed here first.
 FLOORPLAN_HOOKS = flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl flow/scripts/scan_replace.tcl
@@ -43,30 +51,74 @@ $(TOP_SDC): constraints/lamoille_bc.flow.sdc $(wildcard constraints/lamoille_bc.
 CHANNEL_STALE = $(CHANNEL_SDC) $(CHANNEL_RESULTS)/2_1_floorplan.odb $(CHANNEL_RESULTS)/3_3_place_gp.odb
 TOP_STALE = $(TOP_SDC) $(TOP_RESULTS)/2_1_floorplan.odb $(TOP_RESULTS)/3_3_place_gp.odb
 
-.PHONY: synth-channel place-channel abstract-channel synth-top place-top ci-flow check-floorplan check-floorplan-bad picture-channel
+.PHONY: synth-channel place-channel cts-channel route-channel final-channel views-channel-cts \
+  views-channel synth-top place-top cts-top route-top final-top ci-flow check-floorplan \
+  check-floorplan-bad picture-channel
 
 # Partition
 synth-channel: $(CHANNEL_SDC)
 	$(CHANNEL) synth
+	$(RECORD)
 
 place-channel: $(CHANNEL_STALE)
 	$(CHANNEL) place
+	$(RECORD)
 
-# The placed abstract is written one corner a session, because a session with both corners
-# loaded gives the fast view the slow clock-to-output. Each view's library is renamed after
-# its corner, since OpenSTA keeps only the first of two libraries with one name.
-abstract-channel: place-channel
-	$(CHANNEL) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
-	$(CHANNEL) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
-	sed -i 's/^library (aperture_channel)/library (aperture_channel_slow)/' $(CHANNEL_RESULTS)/aperture_channel_slow.lib
-	sed -i 's/^library (aperture_channel)/library (aperture_channel_fast)/' $(CHANNEL_RESULTS)/aperture_channel_fast.lib
+cts-channel: place-channel
+	$(CHANNEL) cts
+	$(RECORD)
 
-# Top; its netlist needs no partition views, but linking it into a database does.
+route-channel: cts-channel
+	$(CHANNEL) route
+	$(RECORD)
+
+final-channel: route-channel
+	$(CHANNEL) finish
+	$(RECORD)
+
+# Timing views, one openroad session a corner, since with several corners loaded every view
+# gets the slow corner's clock-to-output. The views of the clock-tree database let the top
+# place and build its tree while the partition routes; the top routes with the final views.
+CHANNEL_VIEWS = $(BUILD_DIR)/aperture_channel/views
+VIEW_RUN = PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+  openroad -exit -no_init -threads 4 flow/scripts/write_views.tcl
+
+views-channel-cts: cts-channel
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DB=$(CHANNEL_RESULTS)/4_cts.odb VIEW_DIR=$(CHANNEL_VIEWS)/cts \
+	    $(VIEW_RUN) > $(CHANNEL_VIEWS)/cts_$$corner.log 2>&1 || exit 1; \
+	done
+
+views-channel: final-channel
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DB=$(CHANNEL_RESULTS)/6_final.odb VIEW_SPEF=$(CHANNEL_RESULTS)/6_final.spef \
+	    VIEW_DIR=$(CHANNEL_VIEWS)/final $(VIEW_RUN) > $(CHANNEL_VIEWS)/final_$$corner.log 2>&1 || exit 1; \
+	done
+
+# Top; its netlist needs no partition views, but linking it into a database does. The early
+# views serve placement and the clock tree, and routing needs the final ones.
+TOP_VIEWS ?= $(CHANNEL_VIEWS)/final
+TOP_FLOW = $(TOP) CHANNEL_VIEW_DIR=$(TOP_VIEWS)
+
 synth-top: $(TOP_SDC)
 	$(TOP) $(TOP_RESULTS)/1_2_yosys.v
+	$(RECORD)
 
-place-top: abstract-channel $(TOP_STALE)
-	$(TOP) place
+place-top: $(TOP_STALE)
+	$(TOP_FLOW) place
+	$(RECORD)
+
+cts-top: place-top
+	$(TOP_FLOW) cts
+	$(RECORD)
+
+route-top: cts-top
+	$(TOP_FLOW) route
+	$(RECORD)
+
+final-top: route-top
+	$(TOP_FLOW) finish
+	$(RECORD)
 
 # CI: partition through global placement, then the floorplan and scan targets. It runs as a
 # flow variant of its own without timing-driven placement, which would take most of the time.
@@ -116,3 +168,16 @@ check-floorplan-bad:
 .PHONY: test
 test:
 	scripts/run_tests.sh
+
+# Own gate-level checks on the final netlists: scan shift through every chain, the
+# four-state reset simulation and the mode-switch simulation, then each on a broken netlist.
+CHANNEL_FINAL = $(CHANNEL_RESULTS)/6_final.odb
+TOP_FINAL = $(TOP_RESULTS)/6_final.odb
+
+.PHONY: check-gatesim
+check-gatesim:
+	scripts/gatesim/scan_shift.sh $(CHANNEL_FINAL)
+	scripts/gatesim/scan_shift.sh $(TOP_FINAL) $(CHANNEL_FINAL)
+	scripts/gatesim/reset_four_state.sh $(TOP_FINAL) $(CHANNEL_FINAL)
+	scripts/gatesim/mode_switch_gates.sh $(TOP_FINAL) $(CHANNEL_FINAL)
+	scripts/gatesim/bad_inputs.sh $(TOP_FINAL) $(CHANNEL_FINAL)

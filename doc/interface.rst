@@ -185,6 +185,8 @@ Top-level ports
      - south
      - scan chain outputs, numbered as scan_in
 
+During scan shift the tester holds rst_n and aresetn high, because the reset registers on the chains still take those pins at their clear inputs.
+
 
 Register map
 ------------

@@ -441,6 +441,8 @@ Test
 Every flop is on a scan chain except the clock mux's own and the reset synchronizers of the clk_a and clk_b domains, which no scan clock reaches.
 There are 20 chains, four in each partition and four in the top.
 test_mode selects scan_clk for clk_core and for the aclk domain, and holds every reset inactive.
+The reset synchronizers and reset registers are themselves on the chains and still take rst_n and aresetn at their clear pins, so the tester holds both pins high while it shifts.
+The aclk flops form the last of the top's four chains on their own, so no chain passes from the clk_core tree to the aclk tree and no lockup latch is needed.
 Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1 with their test enable on scan_en.
 
 

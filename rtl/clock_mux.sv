@@ -120,7 +120,7 @@ module clock_mux (
   );
 
   // join and test mux
-  sg13g2_or2_1 u_join (
+  sg13g2_or2_2 u_join (
     .A(gated_a),
     .B(gated_b),
     .X(joined)

@@ -42,8 +42,8 @@ module template_histogram
   logic [SLOTS-1:0][13:0] lane_next;
   logic [SLOTS-1:0][13:0] lane;
   logic [1:0] group_next;
-  logic [1:0] group;
   logic [GROUPS-1:0] group_hit;
+  logic [GROUPS-1:0] read_select;
   logic end_two;
   logic copy_two;
   logic [TOTAL_BITS-1:0] total;
@@ -55,6 +55,7 @@ module template_histogram
 
   logic converting;
   logic [1:0] convert_group;
+  logic [GROUPS-1:0] convert_select;
   logic loading;
   logic [1:0] load_group;
   logic [SLOTS-1:0][BIN_BITS:0] difference;
@@ -115,7 +116,6 @@ module template_histogram
 
   always_ff @(posedge clk_core) begin
     lane <= lane_next;
-    group <= group_next;
   end
 
   // The total runs one stage ahead of the bins, so it already holds the last word when the bins see it.
@@ -142,10 +142,28 @@ module template_histogram
     end
   end
 
+  // The group read by the lane adders is selected one-hot, and a fresh group is not read at all.
+  // Both are decided a cycle early from the fresh flags that the coming edge writes, because a
+  // binary group select and the fresh lookup in front of the 22-bit adders missed the period.
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      read_select <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        read_select[g] <= group_next == 2'(g) && !end_two && !(fresh[g] && !group_hit[g]);
+      end
+    end
+  end
+
   // lane adders on the group in use
   always_comb begin
     for (int l = 0; l < SLOTS; l++) begin
-      lane_sum[l] = (fresh[group] ? '0 : bin_count[SLOTS*group + l]) + BIN_BITS'(lane[l]);
+      logic [BIN_BITS-1:0] previous;
+      previous = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        previous |= read_select[g] ? bin_count[SLOTS*g + l] : '0;
+      end
+      lane_sum[l] = previous + BIN_BITS'(lane[l]);
     end
   end
 
@@ -183,24 +201,33 @@ module template_histogram
     if (!core_reset_n) begin
       converting <= 1'b0;
       convert_group <= '0;
+      convert_select <= GROUPS'(1);
       loading <= 1'b0;
       load_group <= '0;
     end else begin
       if (end_two && copy_two) begin
         converting <= 1'b1;
         convert_group <= '0;
+        convert_select <= GROUPS'(1);
       end else if (converting) begin
         converting <= convert_group != 2'd3;
         convert_group <= convert_group + 2'd1;
+        convert_select <= {convert_select[GROUPS-2:0], convert_select[GROUPS-1]};
       end
       loading <= converting;
       load_group <= convert_group;
     end
   end
 
+  // The group under conversion is also selected one-hot, for the same reason as the lane adders.
   always_ff @(posedge clk_core) begin
     for (int l = 0; l < SLOTS; l++) begin
-      difference[l] <= (BIN_BITS + 1)'(bin_count[SLOTS*convert_group + l]) - (BIN_BITS + 1)'(mean);
+      logic [BIN_BITS-1:0] converted;
+      converted = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        converted |= convert_select[g] ? bin_count[SLOTS*g + l] : '0;
+      end
+      difference[l] <= (BIN_BITS + 1)'(converted) - (BIN_BITS + 1)'(mean);
     end
   end
 

@@ -1,6 +1,11 @@
 include = "signoff/aperture_channel.limits.toml"
 design = "designs/aperture_channel.json"
 
+[files]
+synth = "build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/base/1_2_yosys.v"
+odb = "build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/base/6_final.odb"
+gds = "build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/base/6_final.gds"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

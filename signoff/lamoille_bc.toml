@@ -1,11 +1,20 @@
 include = "signoff/lamoille_bc.limits.toml"
 design = "designs/lamoille_bc.json"
 
+[files]
+synth = "build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/base/1_2_yosys.v"
+odb = "build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/base/6_final.odb"
+gds = "build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/base/6_final.gds"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the hardened partition, from its own flow run
 [[macro]]
 name = "aperture_channel"
+lef = "build/flow/aperture_channel/views/final/aperture_channel.lef"
+gds = "build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/base/6_final.gds"
+lib = { slow = "build/flow/aperture_channel/views/final/aperture_channel_slow.lib", typical = "build/flow/aperture_channel/views/final/aperture_channel_typ.lib", fast = "build/flow/aperture_channel/views/final/aperture_channel_fast.lib" }
 
 [[mode]]
 name = "func_a"

@@ -62,3 +62,20 @@ export SCAN_CHAINS = 4
 export SCAN_FIRST_PORT = 0
 
 export SKIP_REPORT_METRICS ?= 0
+
+# Clock tree. The cells' fanout limit of 8 binds the tree too, so leaves take 8 sinks at most.
+export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+# Port budgets count from the built tree, so timing is repaired after the SDC is read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+# Sign-off extracts the routed partition about 0.45 ns slower than the flow's own estimate
+# on the configuration fan-out paths, so setup is repaired with that margin.
+export SETUP_SLACK_MARGIN = 0.45
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_post.tcl
+# Decap cells break Metal1 spacing in the kit's rules, so the fill is fill cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

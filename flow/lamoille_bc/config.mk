@@ -13,12 +13,14 @@ export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import j
 export SDC_FILE ?= $(WORK_HOME)/lamoille_bc.flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 
-# Partition abstract, from the partition's placed database
-export CHANNEL_ABSTRACT_DIR ?= $(PROJECT_DIR)/build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/base
+# Partition views, one Liberty file a corner, written by flow/scripts/write_views.tcl
+export CHANNEL_VIEW_DIR ?= $(PROJECT_DIR)/build/flow/aperture_channel/views/final
 export SYNTH_BLACKBOXES = aperture_channel
-export ADDITIONAL_LEFS = $(CHANNEL_ABSTRACT_DIR)/aperture_channel.lef
-export ADDITIONAL_SLOW_LIBS = $(CHANNEL_ABSTRACT_DIR)/aperture_channel_slow.lib
-export ADDITIONAL_FAST_LIBS = $(CHANNEL_ABSTRACT_DIR)/aperture_channel_fast.lib
+export ADDITIONAL_LEFS = $(CHANNEL_VIEW_DIR)/aperture_channel.lef
+export ADDITIONAL_SLOW_LIBS = $(CHANNEL_VIEW_DIR)/aperture_channel_slow.lib
+export ADDITIONAL_FAST_LIBS = $(CHANNEL_VIEW_DIR)/aperture_channel_fast.lib
+export ADDITIONAL_TYP_LIBS = $(CHANNEL_VIEW_DIR)/aperture_channel_typ.lib
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/base/6_final.gds
 export CORNERS = slow fast
 
 # Synthesis maps against the slow corner, where sign-off judges setup. The SRAM's view is
@@ -39,7 +41,7 @@ export SYNTH_HIERARCHICAL = 0
 export DIE_AREA = 0 0 3473.28 2320.92
 export CORE_AREA = 9.60 11.34 3463.68 2309.58
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
-export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute_top.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export REMOVE_ABC_BUFFERS = 1
@@ -69,3 +71,19 @@ export SCAN_AVOID_LAST = *meta* *stages?0?*
 export SCAN_OWN_CHAIN_CLOCK = aclk
 
 export SKIP_REPORT_METRICS ?= 0
+
+# Clock tree. The tree builder reads each partition's clock insertion from its view and
+# balances the top's own registers against it.
+export CTS_BUF_DISTANCE = 150
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export CTS_ROOT_BYPASS = clk_a clk_b
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_post.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -129,6 +129,18 @@ proc connect_pin {inst pin net} {
   $iterm connect $net
 }
 
+# Scan ports get a buffer of their own beside the pin, since a chain stitched after the
+# floorplan would otherwise join the port straight to a flop.
+proc port_buffer {block bterm from_net to_net} {
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set buffer [odb::dbInst_create $block $master "scan_port_buf_[$bterm getId]"]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $from_net
+  [$buffer findITerm X] connect $to_net
+}
+
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL" || $bterm eq ""} {
@@ -159,7 +171,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # Stitch scan_in through every flop's Q to the next SCD
   set port [expr {$first_port + $chain}]
-  set net [[port_net $block "scan_in\[$port\]"] getNet]
+  set in_port [port_net $block "scan_in\[$port\]"]
+  set net [odb::dbNet_create $block "scan_in_buffered_$port"]
+  port_buffer $block $in_port [$in_port getNet] $net
   foreach inst $order {
     connect_pin $inst SCE $enable_net
     connect_pin $inst SCD $net
@@ -174,7 +188,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set out_port [port_net $block "scan_out\[$port\]"]
   set old_net [$out_port getNet]
   $out_port disconnect
-  $out_port connect $net
+  set out_net [odb::dbNet_create $block "scan_out_buffered_$port"]
+  $out_port connect $out_net
+  port_buffer $block $out_port $net $out_net
   if {$old_net ne "NULL" && $old_net ne ""} {
     foreach iterm [$old_net getITerms] {
       set driver [$iterm getInst]
