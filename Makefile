@@ -181,3 +181,36 @@ check-gatesim:
 	scripts/gatesim/reset_four_state.sh $(TOP_FINAL) $(CHANNEL_FINAL)
 	scripts/gatesim/mode_switch_gates.sh $(TOP_FINAL) $(CHANNEL_FINAL)
 	scripts/gatesim/bad_inputs.sh $(TOP_FINAL) $(CHANNEL_FINAL)
+
+# Own timing checks through the hierarchy, on the netlists and parasitics that the sign-off
+# runs of both levels wrote: flat timing in every mode and corner, clk_core skew and
+# insertion, port-register clock arrivals, and utilization.
+SIGNOFF_OUT = build/signoff
+STA_SPEF = build/checks/sta/spef
+STA_LEVELS = --top-netlist $(SIGNOFF_OUT)/lamoille_bc/layout/final.v --top-spef $(STA_SPEF)/lamoille_bc_{corner}.spef \
+  --channel-netlist $(SIGNOFF_OUT)/aperture_channel/layout/final.v --channel-spef $(STA_SPEF)/aperture_channel_{corner}.spef
+
+.PHONY: check-sta
+check-sta:
+	mkdir -p $(STA_SPEF)
+	for level in lamoille_bc aperture_channel; do \
+	  ln -sfn $(CURDIR)/$(SIGNOFF_OUT)/$$level/parasitics/slow_1p08V_125C.spef $(STA_SPEF)/$${level}_slow.spef; \
+	  ln -sfn $(CURDIR)/$(SIGNOFF_OUT)/$$level/parasitics/typ_1p20V_25C.spef $(STA_SPEF)/$${level}_typ.spef; \
+	  ln -sfn $(CURDIR)/$(SIGNOFF_OUT)/$$level/parasitics/fast_1p32V_m40C.spef $(STA_SPEF)/$${level}_fast.spef; \
+	done
+	python3 scripts/sta/utilization.py
+	python3 scripts/sta/port_arrivals.py $(STA_LEVELS)
+	python3 scripts/sta/clock_insertion.py $(STA_LEVELS)
+	python3 scripts/sta/clock_skew.py $(STA_LEVELS)
+	python3 scripts/sta/flat_timing.py $(STA_LEVELS)
+
+# Everything from a clean checkout: both levels to GDS, the sign-off command on each level,
+# then the own checks. The partition is signed off first, since the top's levels check reads
+# its run.
+.PHONY: signoff
+signoff:
+	$(MAKE) views-channel
+	$(MAKE) final-top
+	signoff run signoff/aperture_channel.toml -j $(NUM_CORES)
+	signoff run signoff/lamoille_bc.toml -j $(NUM_CORES)
+	$(MAKE) -k check-gatesim check-sta

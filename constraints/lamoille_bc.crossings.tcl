@@ -7,7 +7,10 @@
 # the shortest in the block, so that held data settles before the
 # synchronized qualifier uses it, and cut hold, which has no meaning there.
 set families [list [list $core_source clk_core]]
-foreach clock {clk_a clk_b aclk scan_clk} {
+if {![info exists control_clock]} {
+    set control_clock {}
+}
+foreach clock [concat {clk_a clk_b aclk scan_clk} $control_clock] {
     if {$clock ne $core_source} {
         lappend families [list $clock]
     }

@@ -88,12 +88,12 @@ Runs marked as planned do not exist yet and are listed with the flow step that w
      - Rise and fall asymmetry narrows steady clk_a pulses to about 3.59 ns, so a pulse check with delays has no margin against half a clk_a period.
      - minor
      - Pulses are checked in a zero-delay netlist simulation, and real widths are left to the timer's minimum pulse width check.
-     - mode-switch gate-level simulation (planned)
+     - mode-switch gate-level simulation, ``make check-gatesim`` (A to B to A at random phase, shortest pulse and latency in both modes)
    * - R15
      - The reset synchronizers in clk_a and clk_b were on scan chains that no scan clock reaches.
      - minor
      - They stay off the chains, with the clock mux's flops.
-     - scan shift simulation (planned)
+     - scan shift simulation through all 20 chains, ``make check-gatesim``
    * - R16
      - Stale delay-line data left after rst_n was marked valid.
      - minor
@@ -103,12 +103,12 @@ Runs marked as planned do not exist yet and are listed with the flow step that w
      - The port budgets referenced the AXI4-Lite ports to clk_core instead of aclk and gave rst_n and aresetn a 40% budget.
      - minor
      - AXI4-Lite budgets are taken against aclk's mean arrival, and rst_n and aresetn are bounded with set_max_delay.
-     - ``signoff run --early`` on both levels (planned)
+     - ``signoff run --early`` on both levels, in the test command
    * - R18
      - With L x 32 result bits per partition about 980 wires crossed the middle of the top region, against about 1,840 vertical tracks (Metal2, Metal4, TopMetal1) that also carry local routing.
      - minor
      - Coarse results go one a cycle on a 32-bit bus during the next pass, and only the 16-bit fine discriminator is in the tracking loop.
-     - global routing of the top without overflow (planned)
+     - global routing of the top without overflow (:doc:`runs/top_route_1`)
    * - C1
      - Each channel folded on its own symbol marker, so the tracker aligned markers rather than streams. With aperture 1 two words late, every D = 2048 and k = 0, both histograms peak in one bin at lag 0 and D1 stays at 2048 instead of moving to 2016.
      - serious
@@ -128,7 +128,7 @@ Runs marked as planned do not exist yet and are listed with the flow step that w
      - For long symbols the update landed mid-symbol (at k = 6 about word 74 of 256).
      - serious
      - Held for the plan. Each fine pass starts at a fold phase given per k, so the first word read with the new offset is the last word of a symbol.
-     - ``tracking`` at k = 5 or 6 (planned), model
+     - ``tracking`` cases ``fine_k5`` and ``fine_k6``, word by word against the model, and the model's fine-pass timing check
    * - C5
      - Counters cannot rebuild TVALID gaps across a long delay (W = 128 with 10 valid words, 3 idle, 20 valid and 5 idle).
      - serious
@@ -138,4 +138,4 @@ Runs marked as planned do not exist yet and are listed with the flow step that w
      - An asynchronous assertion of aresetn clears the slave's write enable and data at slightly different times, so it could write a wrong value into the mode register and switch clk_core.
      - serious
      - Held for the plan. Two synchronizing flops that aresetn does not reset block the mode register's write enable, and the slave is reset one aclk cycle later. The minimum length of aresetn covers both.
-     - ``resets`` with aresetn alone in func_b, four-state reset simulation (planned)
+     - ``resets`` with aresetn alone in func_b, four-state reset simulation in ``make check-gatesim``

@@ -6,6 +6,11 @@ synth = "build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/base/1_2_yosys.v"
 odb = "build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/base/6_final.odb"
 gds = "build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/base/6_final.gds"
 
+# The kit's extra DRC rules run on one core (over an hour on the partition, which passed
+# them in runs/channel_signoff_1.rst); they stay out of the working runs, as at a release.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

@@ -41,7 +41,7 @@ export SYNTH_HIERARCHICAL = 0
 export DIE_AREA = 0 0 3473.28 2320.92
 export CORE_AREA = 9.60 11.34 3463.68 2309.58
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
-export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute_top.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export REMOVE_ABC_BUFFERS = 1
@@ -70,7 +70,9 @@ export SCAN_EXCLUDE = u_clock_mux*
 export SCAN_AVOID_LAST = *meta* *stages?0?*
 export SCAN_OWN_CHAIN_CLOCK = aclk
 
-export SKIP_REPORT_METRICS ?= 0
+# The stage reports never finish at the top: report_checks from a register stalls where the
+# clock mux's select input sits ahead of the generated clock (25 minutes at global route).
+export SKIP_REPORT_METRICS ?= 1
 
 # Clock tree. The tree builder reads each partition's clock insertion from its view and
 # balances the top's own registers against it.
@@ -84,6 +86,8 @@ export CTS_ROOT_BYPASS = clk_a clk_b
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 
-# Routing
+# Routing. The floorplan stores the partitions' capacity reductions in the database, and the
+# top's own are set again just ahead of global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/fastroute_top.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_post.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
