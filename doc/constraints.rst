@@ -81,7 +81,7 @@ Its latency is then traced only through those arcs, and never through the clock 
 
 The timer stops every other clock at the pin where clk_core is defined.
 Registers behind the mux therefore see clk_core alone, while the clock mux's own flops see clk_a and clk_b directly.
-The control domain needs no generated clock: ``u_aclk_select`` passes aclk when test_mode is low and scan_clk when it is high.
+``u_aclk_select`` passes aclk to the control domain when test_mode is low and scan_clk when it is high. Only the shift SDC names a clock at its output (``scan_control``), for the reason given under Exceptions.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -157,7 +157,7 @@ Every input, the clock ports included, is driven by sg13g2_buf_4, and every outp
 
 Values are in ns for ``func_a``, ``func_b`` and ``shift`` in that order, and every ``-min`` is 0.
 test_mode and scan_en are held by case analysis in every sign-off mode, so only the place-and-route SDC times scan_en against its budget.
-scan_in and scan_out are timed against clk_core in every mode, because scan_clk reaches no register in the functional modes.
+scan_in and scan_out are timed against clk_core in every mode, because scan_clk reaches no register in the functional modes, and outside shift only the hold of scan_in is timed.
 
 
 Partition pin budgets
@@ -351,6 +351,12 @@ Every exception has its reason written beside it in the SDC.
    * - ``set_false_path -from`` test_mode
      - top, place-and-route SDC only
      - test_mode is static, set by the tester with the clocks stopped and held by case analysis in every sign-off mode
+   * - ``set_false_path -setup -from`` scan_in
+     - top, func_a, func_b and the place-and-route SDC
+     - scan_in reaches only scan data pins, which capture only while scan_en is high, and the SDC stops with an error if its fan-out ever ends on any other pin (``scripts/check_scan_in_bad.sh`` shows it stopping on a netlist with a D pin moved onto scan_in). Hold stays timed
+   * - ``create_generated_clock scan_control`` at the u_aclk_select mux
+     - top, shift
+     - the control domain's tree from scan_clk reaches its flops about 3 ns before clk_core's. Its flops form their own scan chain, so no shift path runs between the two trees, and the handshake paths between them end at D pins that scan_en deselects. With a clock of its own the control domain is a family of its own, and those paths are bounded as crossings
 
 A clock family is clk_core with its source, and every other clock on its own.
 The crossings are bounded, never cut, so a path that grows across the die still shows.
@@ -365,11 +371,11 @@ The crossings are bounded, never cut, so a path that grows across the die still 
    * - ``func_b``
      - {clk_b, clk_core}, {clk_a}, {aclk}, {scan_clk}
    * - ``shift``
-     - {scan_clk, clk_core}, {clk_a}, {clk_b}, {aclk}
+     - {scan_clk, clk_core}, {scan_control}, {clk_a}, {clk_b}, {aclk}
 
 In ``func_a`` the crossings are the mode register into the clock mux's select synchronizers (aclk to clk_a and clk_b), the busy handshake between the clk_a and clk_b halves of the mux, the running flags into the status synchronizer (clk_a and clk_b to aclk), and the configuration and status handshakes between aclk and clk_core.
-In ``shift`` the control domain and clk_core both run from scan_clk, so the handshakes are timed as ordinary paths.
-Only the paths into and out of the clock mux's own flops, which are on no chain, remain asynchronous there.
+In ``shift`` the control domain and clk_core both run from scan_clk, through different muxes and trees, and the handshakes between them are bounded as crossings between {scan_clk, clk_core} and {scan_control}.
+The paths into and out of the clock mux's own flops, which are on no chain, are asynchronous there too.
 The partition has one clock and no crossing, and its only exceptions are the case analysis.
 
 

@@ -47,8 +47,6 @@ module correlator
   logic        fine;
 
   logic [5:0]  read_bin;
-  logic [5:0]  read_bin_next;
-  logic [BINS-1:0] read_select;
   logic [15:0] channel_bin;
   logic        multiply_valid;
   logic        multiply_first;
@@ -143,27 +141,17 @@ module correlator
   // Channel bin read. The 64:1 mux, the shift and the saturation have c + 1 to themselves, because the Booth rows
   // and the accumulate fill c + 2. The read address is formed from the pins and registered in c + 1, so the mux
   // select comes straight from flops: decoding it after the strobe registers cost 0.6 ns at placement.
-  // The address is also kept one-hot, decoded before the register, because the binary
-  // select fanned out to 1,280 mux inputs and missed by 0.07 ns at sign-off.
-  always_comb begin
-    read_bin_next = (template_valid && template_first) ? 6'd0 - search_base : read_bin + 6'd1;
-  end
-
   always_ff @(posedge clk) begin
-    read_bin <= read_bin_next;
-    for (int b = 0; b < BINS; b++) begin
-      read_select[b] <= read_bin_next == 6'(b);
+    if (template_valid && template_first) begin
+      read_bin <= 6'd0 - search_base;
+    end else begin
+      read_bin <= read_bin + 6'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [19:0] selected;
     logic [19:0] scaled;
-    selected = '0;
-    for (int b = 0; b < BINS; b++) begin
-      selected |= read_select[b] ? bank[b] : '0;
-    end
-    scaled = selected >> hist_shift;
+    scaled = bank[read_bin] >> hist_shift;
     channel_bin <= (scaled[19:16] != 4'd0) ? 16'hFFFF : scaled[15:0];
   end
 
