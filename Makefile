@@ -53,7 +53,7 @@ TOP_STALE = $(TOP_SDC) $(TOP_RESULTS)/2_1_floorplan.odb $(TOP_RESULTS)/3_3_place
 
 .PHONY: synth-channel place-channel cts-channel route-channel final-channel views-channel-cts \
   views-channel synth-top place-top cts-top route-top final-top ci-flow check-floorplan \
-  check-floorplan-bad picture-channel
+  check-floorplan-bad pictures
 
 # Partition
 synth-channel: $(CHANNEL_SDC)
@@ -133,13 +133,13 @@ ci-flow: $(CHANNEL_SDC) $(CI_RESULTS)/2_1_floorplan.odb $(CI_RESULTS)/3_3_place_
 	$(CHANNEL) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 3_3_place_gp
 	$(MAKE) --no-print-directory check-floorplan CHANNEL_PLACED=$(CI_RESULTS)/3_3_place_gp.odb
 
-# Picture of the placed partition
-picture-channel:
-	echo "read_db $(CHANNEL_RESULTS)/3_place.odb; write_def $(BUILD_DIR)/aperture_channel/3_place.def" | \
-	  openroad -exit -no_init -threads 1
-	klayout -zz -rd def_file=$(BUILD_DIR)/aperture_channel/3_place.def \
-	  -rd lefs="$(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef $(SRAM_LEF)" \
-	  -rd png=runs/aperture_channel_placed.png -r flow/scripts/layout_image.py
+# Layout pictures in runs/, from the flow's final images, reduced with ImageMagick
+.PHONY: pictures
+pictures:
+	convert build/flow/aperture_channel/reports/ihp-sg13g2/aperture_channel/base/final_all.webp.png \
+	  -resize 1200x -colors 64 runs/aperture_channel_routed.png
+	convert build/flow/lamoille_bc/reports/ihp-sg13g2/lamoille_bc/base/final_all.webp.png \
+	  -resize 900x -colors 64 runs/lamoille_bc_routed.png
 
 # Floorplan and scan targets on the latest placed database of each level; the top is
 # checked once it has been placed.
@@ -174,12 +174,24 @@ test:
 CHANNEL_FINAL = $(CHANNEL_RESULTS)/6_final.odb
 TOP_FINAL = $(TOP_RESULTS)/6_final.odb
 
-.PHONY: check-gatesim
-check-gatesim:
+GATE_CHECKS = check-scan-partition check-scan-top check-reset-four-state check-mode-switch check-gate-bad-inputs
+
+.PHONY: check-gatesim $(GATE_CHECKS)
+check-gatesim: $(GATE_CHECKS)
+
+check-scan-partition:
 	scripts/gatesim/scan_shift.sh $(CHANNEL_FINAL)
+
+check-scan-top:
 	scripts/gatesim/scan_shift.sh $(TOP_FINAL) $(CHANNEL_FINAL)
+
+check-reset-four-state:
 	scripts/gatesim/reset_four_state.sh $(TOP_FINAL) $(CHANNEL_FINAL)
+
+check-mode-switch:
 	scripts/gatesim/mode_switch_gates.sh $(TOP_FINAL) $(CHANNEL_FINAL)
+
+check-gate-bad-inputs:
 	scripts/gatesim/bad_inputs.sh $(TOP_FINAL) $(CHANNEL_FINAL)
 
 # Own timing checks through the hierarchy, on the netlists and parasitics that the sign-off
@@ -190,18 +202,32 @@ STA_SPEF = build/checks/sta/spef
 STA_LEVELS = --top-netlist $(SIGNOFF_OUT)/lamoille_bc/layout/final.v --top-spef $(STA_SPEF)/lamoille_bc_{corner}.spef \
   --channel-netlist $(SIGNOFF_OUT)/aperture_channel/layout/final.v --channel-spef $(STA_SPEF)/aperture_channel_{corner}.spef
 
-.PHONY: check-sta
-check-sta:
+STA_CHECKS = check-utilization check-port-arrivals check-insertion check-skew check-flat-timing
+
+.PHONY: check-sta check-sta-inputs $(STA_CHECKS)
+check-sta: $(STA_CHECKS)
+
+check-sta-inputs:
 	mkdir -p $(STA_SPEF)
 	for level in lamoille_bc aperture_channel; do \
 	  ln -sfn $(CURDIR)/$(SIGNOFF_OUT)/$$level/parasitics/slow_1p08V_125C.spef $(STA_SPEF)/$${level}_slow.spef; \
 	  ln -sfn $(CURDIR)/$(SIGNOFF_OUT)/$$level/parasitics/typ_1p20V_25C.spef $(STA_SPEF)/$${level}_typ.spef; \
 	  ln -sfn $(CURDIR)/$(SIGNOFF_OUT)/$$level/parasitics/fast_1p32V_m40C.spef $(STA_SPEF)/$${level}_fast.spef; \
 	done
+
+check-utilization:
 	python3 scripts/sta/utilization.py
+
+check-port-arrivals: check-sta-inputs
 	python3 scripts/sta/port_arrivals.py $(STA_LEVELS)
+
+check-insertion: check-sta-inputs
 	python3 scripts/sta/clock_insertion.py $(STA_LEVELS)
+
+check-skew: check-sta-inputs
 	python3 scripts/sta/clock_skew.py $(STA_LEVELS)
+
+check-flat-timing: check-sta-inputs
 	python3 scripts/sta/flat_timing.py $(STA_LEVELS)
 
 # Everything from a clean checkout: both levels to GDS, the sign-off command on each level,

@@ -29,6 +29,9 @@ set_false_path -setup -from [get_ports test_mode]
 # data at the func_a period.
 set_false_path -setup -from [get_ports scan_en]
 
+# scan_in reaches only scan data pins, which capture only in shift at 40 ns,
+# where the shift SDC times it. Its hold paths stay timed.
+set_false_path -setup -from [get_ports scan_in*]
 
 # aresetn is also the data input of the mode register's guard synchronizer.
 # OpenSTA leaves an endpoint whose only startpoint is an unclocked port

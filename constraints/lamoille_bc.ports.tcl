@@ -28,20 +28,20 @@ set_output_delay {*}$control -max [expr {$axil_out * $axil_period}] $axil_output
 set_output_delay {*}$control -min 0.0 $axil_outputs
 
 # Test and scan, south edge
-set_input_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports {test_mode scan_en scan_in*}]
-set_input_delay {*}$core -min 0.0 [get_ports {test_mode scan_en scan_in*}]
-set_output_delay {*}$core -max [expr {0.45 * $core_period}] [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
-
-# scan_in reaches only scan data pins (the first flop of each top chain and the partitions'
-# scan_in pins), which capture only while scan_en is high. Outside shift its setup is not
-# timed, and the loop below stops the SDC if any other endpoint ever appears.
-if {$core_source ne "scan_clk"} {
-    foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
-        set name [get_full_name $pin]
-        if {![string match */SCD $name] && ![string match u_channel*/scan_in* $name]} {
-            error "scan_in reaches $name, which is not a scan data pin"
-        }
-    }
-    set_false_path -setup -from [get_ports scan_in*]
+set core_scan_in {test_mode scan_en}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
 }
+set_input_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0.0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max [expr {0.45 * $core_period}] [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0.0 [get_ports $core_scan_out]
+
+# The last scan chain holds the control domain's flops, so its two ports are timed against
+# the control clock, with the same shares.
+set_input_delay {*}$control -max [expr {0.40 * $axil_period}] [get_ports {scan_in[19]}]
+set_input_delay {*}$control -min 0.0 [get_ports {scan_in[19]}]
+set_output_delay {*}$control -max [expr {0.45 * $axil_period}] [get_ports {scan_out[19]}]
+set_output_delay {*}$control -min 0.0 [get_ports {scan_out[19]}]

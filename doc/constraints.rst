@@ -157,7 +157,7 @@ Every input, the clock ports included, is driven by sg13g2_buf_4, and every outp
 
 Values are in ns for ``func_a``, ``func_b`` and ``shift`` in that order, and every ``-min`` is 0.
 test_mode and scan_en are held by case analysis in every sign-off mode, so only the place-and-route SDC times scan_en against its budget.
-scan_in and scan_out are timed against clk_core in every mode, because scan_clk reaches no register in the functional modes, and outside shift only the hold of scan_in is timed.
+scan_in and scan_out are timed against clk_core in every mode, because scan_clk reaches no register in the functional modes, except scan_in[19] and scan_out[19], which serve the control domain's own chain and are timed against the control clock.
 
 
 Partition pin budgets
@@ -351,9 +351,6 @@ Every exception has its reason written beside it in the SDC.
    * - ``set_false_path -from`` test_mode
      - top, place-and-route SDC only
      - test_mode is static, set by the tester with the clocks stopped and held by case analysis in every sign-off mode
-   * - ``set_false_path -setup -from`` scan_in
-     - top, func_a, func_b and the place-and-route SDC
-     - scan_in reaches only scan data pins, which capture only while scan_en is high, and the SDC stops with an error if its fan-out ever ends on any other pin (``scripts/check_scan_in_bad.sh`` shows it stopping on a netlist with a D pin moved onto scan_in). Hold stays timed
    * - ``create_generated_clock scan_control`` at the u_aclk_select mux
      - top, shift
      - the control domain's tree from scan_clk reaches its flops about 3 ns before clk_core's. Its flops form their own scan chain, so no shift path runs between the two trees, and the handshake paths between them end at D pins that scan_en deselects. With a clock of its own the control domain is a family of its own, and those paths are bounded as crossings

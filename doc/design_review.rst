@@ -8,7 +8,6 @@ Rows C1 to C6 come from a second review of the revised plan, and every one of th
 All fixes are in the specification, which is the plan of record.
 
 In the last column a plain name (``acquire``, ``resets`` and so on) is a run of the top-level testbench ``tb/lamoille_bc_tb.sv``, and a model check is one of the self-checks in ``model/test_model.py``.
-Runs marked as planned do not exist yet and are listed with the flow step that will provide them.
 
 .. list-table::
    :header-rows: 1
@@ -48,17 +47,17 @@ Runs marked as planned do not exist yet and are listed with the flow step that w
      - The top's named registers alone (3,900 scan flops, 248,700 um2) left 6.4 um2 for each logic cell, and the SRAMs need 40 um halos rather than 10 um.
      - serious
      - Areas are estimated from register counts at 63.5 um2 a scan flop and 11 um2 a logic cell. The partition core is about 2,400 x 450 um and the die about 2,850 x 1,900 um.
-     - cell counts of the first synthesis, utilization script at both levels (planned)
+     - cell counts of the first synthesis, ``make check-utilization`` (51.3% and 52.8% at the floorplan, 59.9% and 65.1% routed)
    * - R7
      - The mux's three cells take about 0.6 ns at the slow corner, not 0.4 ns. With an 880 um leg from clock pins on the south edge, the port driver and the 5% derate, insertion came to about 4.5 ns of 4.6 ns. OCV on 3 ns of divergence costs about 0.3 ns of the 0.7 ns skew.
      - serious
      - Clock pins are on the east edge beside the mux. Insertion is budgeted at 3.8 ns (4.0 ns derated). Skew is measured with derates on the unshared path, and the tree gets 0.2 ns per level.
-     - clock insertion and skew scripts in ``func_a`` and ``func_b`` (planned)
+     - ``make check-insertion`` and ``make check-skew`` in ``func_a`` and ``func_b``: 5.28 ns and 0.94 ns on the routed levels, both open in the pending list
    * - R8
      - A 40-bit carry-propagate add with shift and saturation needs about 6.2 ns of the 5.95 ns available, and a loop filter with shift, add and clamp about 6.5 ns.
      - serious
      - The channel resolves late minus early itself. Resolve, error, and the two loop-filter stages get a cycle each, so the loop takes 7 cycles to the read and 10 to the interpolator.
-     - loop latency measured in ``tracking``, placed timing of those stages at the slow corner (planned)
+     - loop latency checked word by word in ``tracking`` (``fine_k5``, ``fine_k6``), and routed timing of those stages in :doc:`runs/top_signoff_1`
    * - R9
      - aresetn alone in func_b returned the mode register to func_a and switched clk_core under traffic. The toggle handshakes then loaded defaults or not depending on the parity of past writes. A mux leaving rst_n with clk_a enabled could also release clk_core's reset before the select for clk_b arrived.
      - serious

@@ -69,5 +69,36 @@ The flow scripts of the first two runs are those of commit 31e6b3d less its SDC 
      -
      -
      - 629,470
+   * - :doc:`channel_signoff_1`
+     - 5b56abb
+     - partition
+     - GDS, whole sign-off
+     - -0.467
+     - not read
+     - met
+     - 0
+     - 0
+     - 774,800
+   * - :doc:`channel_signoff_2`
+     - 834576c
+     - partition
+     - GDS, whole sign-off
+     - -0.074
+     - -0.074
+     - met
+     - 0
+     - 0
+     - not read
+   * - :doc:`top_signoff_1`
+     - e738ef4
+     - top
+     - GDS, whole sign-off
+     - -0.974
+     - -52.03
+     - 0.038
+     - 0
+     - 0
+     - 763,574
 
+Figures of the routed runs are sign-off's, at the slow corner in func_a, with its own extraction.
 The function checks are recorded in :doc:`mutants_1`.

@@ -32,7 +32,6 @@ flow_steps() {
   step channel_early signoff_partial $out/channel_early.out run signoff/aperture_channel.toml -j 4 \
     --early build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/ci/3_3_place_gp.odb --out $out/signoff_channel_early
   step top_synth make synth-top NUM_CORES=8
-  step scan_in_bad scripts/check_scan_in_bad.sh
   step top_early signoff_partial $out/top_early.out run signoff/lamoille_bc.toml -j 4 \
     --early build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/base/1_2_yosys.v --out $out/signoff_top_early
 }

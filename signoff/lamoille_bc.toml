@@ -36,6 +36,18 @@ sdc = ["constraints/lamoille_bc.shift.sdc"]
 [timing]
 max_delay_ns = 7.2727
 
+# AXI4-Lite answers only OKAY and SLVERR, so bit 0 of each response is always low, and
+# registers are word-aligned, so address bits 1:0 are not decoded.
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32 bits at word-aligned addresses, and address bits 1:0 are ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -78,7 +90,7 @@ reason = "held in clk_core from the send until the acknowledge returns, and take
 [[crossing]]
 scheme = "synchroniser"
 from = ["aresetn"]
-to = ["u_regs.u_write_guard*"]
+to = ["u_regs.guard*"]
 reason = "aresetn blocks the mode register's write enable through two flops that only rst_n resets"
 
 [[crossing]]

@@ -1,0 +1,32 @@
+name,figure,value
+aperture_channel,bench_cycles,4000
+aperture_channel,bench_latency_cycles,10
+aperture_channel,bench_slots_per_cycle,16
+aperture_channel,cell_area_um2,776322
+aperture_channel,core_area_um2,1.55927e+06
+aperture_channel,die_area_um2,1.63589e+06
+aperture_channel,excepted_endpoints,0
+aperture_channel,exceptions,6
+aperture_channel,hold_slack_ns,0.051667
+aperture_channel,period_ns,7.2727
+aperture_channel,power_mw,63.5807
+aperture_channel,setup_slack_ns,-0.074051
+aperture_channel,synth_cells,47865
+aperture_channel,timed_endpoints,34833
+aperture_channel,wire_length_um,2.26811e+06
+lamoille_bc,bench_cycles,4000
+lamoille_bc,bench_latency_cycles,10
+lamoille_bc,bench_slots_per_cycle,16
+lamoille_bc,cell_area_um2,763574
+lamoille_bc,core_area_um2,7.9383e+06
+lamoille_bc,die_area_um2,8.06121e+06
+lamoille_bc,excepted_endpoints,1716
+lamoille_bc,exceptions,10
+lamoille_bc,hold_slack_ns,0.038359
+lamoille_bc,max_delays_ns,7.2727
+lamoille_bc,period_ns,7.2727
+lamoille_bc,power_mw,310.986
+lamoille_bc,setup_slack_ns,-0.974293
+lamoille_bc,synth_cells,39504
+lamoille_bc,timed_endpoints,40914
+lamoille_bc,wire_length_um,2.9568e+06
