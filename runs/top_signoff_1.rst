@@ -54,4 +54,20 @@ The fix is a register for the source select inside the template histogram; becau
 The capacitance misses are the configuration registers in ``u_config``, each of which drives all four partitions across the die height.
 The flow's own repair saw them within limits, so they need buffering against the sign-off parasitics.
 
+The own checks then ran on the netlists and parasitics of the two sign-off runs (``make check-gatesim``, ``make check-sta``)::
+
+   PASS scan_shift: 20 chains, 488 to 1743 flops, 26707 in all (top, 2432 cycles, 766 s)
+   PASS reset_four_state: 11 control output bits known in every clk_a cycle from the release (seed 1, 65 s)
+   PASS mode_switch_gates: 4 switches, shortest clk_core high 3.636 ns, low 3.636 ns (limit 3.636), latency A 10 10 10, B 10 10 cycles (seed 1, 78 s)
+   PASS bad_inputs: 3 of 3 broken netlists caught
+   PASS utilization: partition 51.3% at the floorplan, 59.9% final; top region 52.8% at the floorplan, 65.1% final
+   FAIL port_arrivals: lamoille_bc func_a -0.338 ns, ... aperture_channel func_a -0.201 ns (window 0.3 ns)
+   FAIL clock_insertion: func_a slow 5.276 ns, func_b slow 5.257 ns (limit 4.6 ns)
+   FAIL clock_skew: func_a slow 0.937 ns, func_b slow 0.937 ns (limit 0.7 ns)
+   FAIL flat_timing: setup WNS -0.974 ns (func_a slow) TNS -54.00 ns, hold WNS 0.036 ns (shift fast) TNS 0.00 ns
+
+Flat timing finds the same setup miss as the top's own run and no path across a partition boundary that misses, so the partition views held.
+The insertion is set by the partition's own tree (about 2.5 ns, up to 17 levels along the 2.9 mm partition) on top of about 2.6 ns from the clock pins through the mux and across the top.
+Bringing it under 4.6 ns needs a shallower partition tree, for example a spine along the partition's length driven from its east edge, and a top tree that is no longer padded to the gated branches.
+
 Not checked here: the kit's extra DRC rules, which a top of over 10,000 cells leaves out.

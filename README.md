@@ -27,6 +27,7 @@ The bench, coverage and mutant figures come from the testbench and model of comm
 | Coarse search | 4,096 / L cycles | 1,024 at L = 4 | bench run `acquire` |
 | Setup and hold, partition, all modes and corners | met | setup -0.074 ns at one endpoint in func_a, hold met | `runs/channel_signoff_2.rst` |
 | Setup and hold, top, all modes and corners | met | setup -0.974 ns in func_a (267 endpoints), met in func_b and shift; hold met (+0.038 ns) | `runs/top_signoff_1.rst` |
+| Flat timing through the hierarchy | met | setup -0.974 ns in func_a (the same top path), hold met, no boundary path misses | `make check-flat-timing` |
 | clk_core skew through the hierarchy | at most 0.7 ns | 0.937 ns, open | `make check-sta` |
 | clk_core insertion through the mux | at most 4.6 ns | 5.28 ns in func_a, 5.26 ns in func_b, open | `make check-sta` |
 | Port-register clock arrivals | within 0.3 ns of the median | top 0.338 ns (open), partition 0.201 ns | `make check-sta` |
