@@ -133,6 +133,9 @@ ci-flow: $(CHANNEL_SDC) $(CI_RESULTS)/2_1_floorplan.odb $(CI_RESULTS)/3_3_place_
 	$(CHANNEL) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 3_3_place_gp
 	$(MAKE) --no-print-directory check-floorplan CHANNEL_PLACED=$(CI_RESULTS)/3_3_place_gp.odb
 
+# Scripted ECO on a routed level against its sign-off parasitics, as a flow variant
+include flow/eco.mk
+
 # Layout pictures in runs/, from the flow's final images, reduced with ImageMagick
 .PHONY: pictures
 pictures:
@@ -229,6 +232,21 @@ check-skew: check-sta-inputs
 
 check-flat-timing: check-sta-inputs
 	python3 scripts/sta/flat_timing.py $(STA_LEVELS)
+
+# Sequential equivalence of the tracker against commit ec2a5b4, whose source select was
+# a decode of the state. The register that replaced it must change no output in any cycle.
+# The bad case drops one state from the registered decode and must fail.
+EQUIV_BAD = $(BUILD_DIR)/equiv_bad
+
+.PHONY: check-equiv check-equiv-bad
+check-equiv:
+	scripts/equiv/against_revision.sh ec2a5b4 tracker
+
+check-equiv-bad:
+	mkdir -p $(EQUIV_BAD)
+	sed 's/FINE_WAIT, FINE_RUN, FINE_RESULT};$$/FINE_WAIT, FINE_RUN};/' rtl/tracker.sv > $(EQUIV_BAD)/tracker.sv
+	! cmp -s rtl/tracker.sv $(EQUIV_BAD)/tracker.sv
+	! scripts/equiv/against_revision.sh ec2a5b4 tracker $(EQUIV_BAD)/tracker.sv
 
 # Everything from a clean checkout: both levels to GDS, the sign-off command on each level,
 # then the own checks. The partition is signed off first, since the top's levels check reads

@@ -38,3 +38,9 @@ set_false_path -setup -from [get_ports scan_in*]
 # unconstrained, so the flow gives aresetn a clocked startpoint at aclk; the
 # set_max_delay of the crossing file still sets its bound.
 set_input_delay 0.0 -clock aclk [get_ports aresetn]
+
+# Sign-off allows 300 fF on any pin. The configuration registers drive all four
+# partitions across the die, and the flow's estimates read those nets below the
+# extracted load (394 fF in sign-off where the flow saw them within the cell
+# limits), so the flow repairs every driver to 250 fF.
+set_max_capacitance 0.25 [current_design]

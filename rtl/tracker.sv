@@ -194,7 +194,16 @@ module tracker
 
   // sequencer
   assign copy_allowed = state inside {IDLE, ACQUIRE_RESTART, ACQUIRE_COPY, TRACK_RESTART, TRACK_COPY};
-  assign template_source_combined = state inside {TRACK_RESTART, TRACK_COPY, FINE_WAIT, FINE_RUN, FINE_RESULT};
+  // The template's source select drives a 160-bit mux, so it comes from a register of its own. The register loads
+  // the decode of state_next when state loads state_next and resets with it to the decode of IDLE, so it equals the
+  // decode of state in every cycle and no cycle of the template changes.
+  always_ff @(posedge clk_core or negedge control_reset_n) begin
+    if (!control_reset_n) begin
+      template_source_combined <= 1'b0;
+    end else begin
+      template_source_combined <= state_next inside {TRACK_RESTART, TRACK_COPY, FINE_WAIT, FINE_RUN, FINE_RESULT};
+    end
+  end
   assign acquire_start = (acquire || acquire_waiting) && state inside {IDLE, TRACK_RESTART, TRACK_COPY, FINE_WAIT};
   assign wait_done = &wait_count;
   assign pass_end = template_valid && pass_cycle == 6'd63;

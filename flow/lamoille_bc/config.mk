@@ -75,15 +75,22 @@ export SCAN_OWN_CHAIN_CLOCK = aclk
 export SKIP_REPORT_METRICS ?= 1
 
 # Clock tree. The tree builder reads each partition's clock insertion from its view and
-# balances the top's own registers against it.
-export CTS_BUF_DISTANCE = 150
+# balances the top's own registers against it. A buffer every 500 um, as in the partition,
+# keeps the trunk to the partitions short.
+export CTS_BUF_DISTANCE = 500
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export CTS_ROOT_BYPASS = clk_a clk_b
+export CTS_CORE_MUX = u_clock_mux.u_core_select.u_mux
+export CTS_BALANCE_GATES = u_template.gen_group*.u_bin_gate.u_cell
 export SETUP_SLACK_MARGIN = 0.05
+# The rebuffer move strung 45 buf_1 cells on one adder bit into the template bins (5 ns at
+# the slow corner) and then failed on it, so setup repair at the top only sizes, swaps,
+# clones and splits loads. repair_design still buffers long wires and large fanouts.
+export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone,split
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing. The floorplan stores the partitions' capacity reductions in the database, and the

@@ -1,0 +1,44 @@
+# ECO stage on a routed level, as a flow variant of its own
+
+ECO_LEVEL ?= aperture_channel
+ECO_BASE ?= base
+ECO_VARIANT ?= eco
+
+# The repair times new and split nets without their new wire, so setup keeps 0.1 ns in hand.
+ECO_SETUP_MARGIN ?= 0.1
+ECO_HOLD_MARGIN ?= 0.05
+
+# The detailed router's result depends on its thread count, so it is fixed to repeat a run.
+ECO_THREADS = 4
+
+ECO_WORK = $(BUILD_DIR)/$(ECO_LEVEL)
+ECO_FOLDER = ihp-sg13g2/$(ECO_LEVEL)
+
+# Inputs. The parasitics belong to the sign-off run's own copy of the database, which stays
+# as it was when the flow's 6_final.odb is rebuilt.
+ECO_SIGNOFF = $(CURDIR)/build/signoff/$(ECO_LEVEL)
+ECO_ODB ?= $(ECO_SIGNOFF)/layout/final.odb
+ECO_SLOW_SPEF ?= $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+ECO_FAST_SPEF ?= $(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+ECO_SDC ?= $(ECO_WORK)/$(ECO_LEVEL).flow.sdc
+ECO_INPUTS = ECO_ODB=$(ECO_ODB) ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) \
+  ECO_SDC=$(ECO_SDC) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(ECO_THREADS) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(ECO_LEVEL)/config.mk WORK_HOME=$(ECO_WORK) \
+  FLOW_VARIANT=$(ECO_VARIANT) CHANNEL_VIEW_DIR=$(TOP_VIEWS)
+ECO_RESULTS = $(ECO_WORK)/results/$(ECO_FOLDER)/$(ECO_VARIANT)
+ECO_OBJECTS = $(ECO_WORK)/objects/$(ECO_FOLDER)/$(ECO_VARIANT)
+
+.PHONY: eco
+eco: $(ECO_SDC)
+	test "$(ECO_VARIANT)" != "$(ECO_BASE)"
+	mkdir -p $(ECO_OBJECTS)
+	cp -a $(ECO_WORK)/objects/$(ECO_FOLDER)/$(ECO_BASE)/. $(ECO_OBJECTS)/
+# The layer file finds its LEFs relative to the results folder. Left pointing at the base
+# variant, the GDS would lose its vias with only a warning.
+	sed -i 's|/$(ECO_BASE)/klayout_tech.lef|/$(ECO_VARIANT)/klayout_tech.lef|' $(ECO_OBJECTS)/klayout.lyt
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(ECO_INPUTS)
+	$(ECO_FLOW) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	test "$$(grep -c 'Invalid via' $(ECO_WORK)/logs/$(ECO_FOLDER)/$(ECO_VARIANT)/6_1_merge.log)" = 0
