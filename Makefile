@@ -175,7 +175,7 @@ test:
 # Own gate-level checks on the final netlists: scan shift through every chain, the
 # four-state reset simulation and the mode-switch simulation, then each on a broken netlist.
 CHANNEL_FINAL = $(CHANNEL_RESULTS)/6_final.odb
-TOP_FINAL = $(TOP_RESULTS)/6_final.odb
+TOP_FINAL = $(BUILD_DIR)/lamoille_bc/results/ihp-sg13g2/lamoille_bc/eco/6_final.odb
 
 GATE_CHECKS = check-scan-partition check-scan-top check-reset-four-state check-mode-switch check-gate-bad-inputs
 
@@ -248,13 +248,27 @@ check-equiv-bad:
 	! cmp -s rtl/tracker.sv $(EQUIV_BAD)/tracker.sv
 	! scripts/equiv/against_revision.sh ec2a5b4 tracker $(EQUIV_BAD)/tracker.sv
 
-# Everything from a clean checkout: both levels to GDS, the sign-off command on each level,
-# then the own checks. The partition is signed off first, since the top's levels check reads
-# its run.
+# The top's ECO reads the sign-off extraction of the routed flow database. The sign-off
+# configuration names the ECO's result, so that extraction runs from a copy that names the
+# flow database instead and leaves out the frozen comparison.
+TOP_ROUTE_TOML = $(BUILD_DIR)/lamoille_bc.route.toml
+
+.PHONY: eco-top
+eco-top:
+	sed -e 's#/lamoille_bc/eco/6_final#/lamoille_bc/base/6_final#' -e '/^\[frozen\]/,/^keep/d' \
+	  signoff/lamoille_bc.toml > $(TOP_ROUTE_TOML)
+	! grep -q "eco/6_final\|^\[frozen\]" $(TOP_ROUTE_TOML)
+	signoff run $(TOP_ROUTE_TOML) --only parasitics -j $(NUM_CORES) --out build/signoff/lamoille_bc
+	$(MAKE) eco ECO_LEVEL=lamoille_bc ECO_VARIANT=eco
+
+# Everything from a clean checkout: both levels to GDS, the top's ECO round, the sign-off
+# command on each level, then the own checks. The partition is signed off first, since the
+# top's levels check reads its run.
 .PHONY: signoff
 signoff:
 	$(MAKE) views-channel
 	$(MAKE) final-top
+	$(MAKE) eco-top
 	signoff run signoff/aperture_channel.toml -j $(NUM_CORES)
 	signoff run signoff/lamoille_bc.toml -j $(NUM_CORES)
 	$(MAKE) -k check-gatesim check-sta

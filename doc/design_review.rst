@@ -47,12 +47,12 @@ In the last column a plain name (``acquire``, ``resets`` and so on) is a run of 
      - The top's named registers alone (3,900 scan flops, 248,700 um2) left 6.4 um2 for each logic cell, and the SRAMs need 40 um halos rather than 10 um.
      - serious
      - Areas are estimated from register counts at 63.5 um2 a scan flop and 11 um2 a logic cell. The partition core is about 2,400 x 450 um and the die about 2,850 x 1,900 um.
-     - cell counts of the first synthesis, ``make check-utilization`` (51.3% and 52.8% at the floorplan, 59.9% and 65.1% routed)
+     - cell counts of the first synthesis, ``make check-utilization`` (51.3% and 53.0% at the floorplan, 59.7% and 63.8% routed)
    * - R7
      - The mux's three cells take about 0.6 ns at the slow corner, not 0.4 ns. With an 880 um leg from clock pins on the south edge, the port driver and the 5% derate, insertion came to about 4.5 ns of 4.6 ns. OCV on 3 ns of divergence costs about 0.3 ns of the 0.7 ns skew.
      - serious
      - Clock pins are on the east edge beside the mux. Insertion is budgeted at 3.8 ns (4.0 ns derated). Skew is measured with derates on the unshared path, and the tree gets 0.2 ns per level.
-     - ``make check-insertion`` and ``make check-skew`` in ``func_a`` and ``func_b``: 5.28 ns and 0.94 ns on the routed levels, both open in the pending list
+     - ``make check-insertion`` and ``make check-skew`` in ``func_a`` and ``func_b``: insertion 3.60 ns (passes), skew 0.865 ns (open in the pending list) on the routed levels of ``runs/top_signoff_2.rst``
    * - R8
      - A 40-bit carry-propagate add with shift and saturation needs about 6.2 ns of the 5.95 ns available, and a loop filter with shift, add and clamp about 6.5 ns.
      - serious

@@ -9,7 +9,7 @@ ECO_SETUP_MARGIN ?= 0.1
 ECO_HOLD_MARGIN ?= 0.05
 
 # The detailed router's result depends on its thread count, so it is fixed to repeat a run.
-ECO_THREADS = 4
+ECO_THREADS = 8
 
 ECO_WORK = $(BUILD_DIR)/$(ECO_LEVEL)
 ECO_FOLDER = ihp-sg13g2/$(ECO_LEVEL)

@@ -4,6 +4,7 @@ Runs
 Each row is a run that decided something, at the slow corner (1.08 V, 125 C) in func_a unless noted.
 Placement runs have ideal clocks and no timing repair yet, so hold misses at the SRAM inputs are expected there.
 Overflow, DRC and routed figures are empty until a level is routed.
+The RTL is frozen at commit 3e4cff1, whose only change to the top's logic is the registered template source select of :doc:`top_signoff_2`; a later RTL change needs a reason from a report, a review or a failing test.
 The flow scripts of the first two runs are those of commit 31e6b3d less its SDC changes, and the later runs use the flow as committed with their records.
 
 .. list-table::
@@ -99,6 +100,26 @@ The flow scripts of the first two runs are those of commit 31e6b3d less its SDC 
      - 0
      - 0
      - 763,574
+   * - :doc:`channel_signoff_3`
+     - 834576c
+     - partition
+     - GDS, whole sign-off, PASS
+     - +0.031
+     - 0
+     - 0.051
+     - 0
+     - 0
+     - 774,440
+   * - :doc:`top_signoff_2`
+     - 3e4cff1
+     - top
+     - GDS, one ECO round, whole sign-off
+     - -0.349
+     - -9.21
+     - 0.053
+     - 0
+     - 0
+     - 749,480
 
 Figures of the routed runs are sign-off's, at the slow corner in func_a, with its own extraction.
 The function checks are recorded in :doc:`mutants_1`.

@@ -3,8 +3,14 @@ design = "designs/lamoille_bc.json"
 
 [files]
 synth = "build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/base/1_2_yosys.v"
-odb = "build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/base/6_final.odb"
-gds = "build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/base/6_final.gds"
+odb = "build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/eco/6_final.odb"
+gds = "build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/eco/6_final.gds"
+
+# The layout is the routed flow database after one scripted ECO round (make eco), which
+# may only resize cells and add buffers against the sign-off parasitics.
+[frozen]
+start = "build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/base/6_final.odb"
+keep = ["ports", "logic", "pins", "outline"]
 
 # The kit's extra DRC rules run on one core (over an hour on the partition, which passed
 # them in runs/channel_signoff_1.rst); they stay out of the working runs, as at a release.

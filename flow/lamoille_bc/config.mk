@@ -86,6 +86,8 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export CTS_ROOT_BYPASS = clk_a clk_b
 export CTS_CORE_MUX = u_clock_mux.u_core_select.u_mux
 export CTS_BALANCE_GATES = u_template.gen_group*.u_bin_gate.u_cell
+# CTS_BALANCE_MACROS = aperture_channel pads the partitions' clock pins up to the latest one;
+# the routed layout of runs/top_signoff_2.rst was built without it.
 export SETUP_SLACK_MARGIN = 0.05
 # The rebuffer move strung 45 buf_1 cells on one adder bit into the template bins (5 ns at
 # the slow corner) and then failed on it, so setup repair at the top only sizes, swaps,

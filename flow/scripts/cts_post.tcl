@@ -150,6 +150,25 @@ proc ::gate_sinks {gate} {
   return $pins
 }
 
+# Puts a chain of count tree buffers ahead of one clock input, stacked at x, y for the
+# legalizer.
+proc ::insert_delay {block iterm count prefix x y} {
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set previous [$iterm getNet]
+  $iterm disconnect
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $master "${prefix}_$i"]
+    set net [odb::dbNet_create $block "${prefix}_net_$i"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set previous $net
+  }
+  $iterm connect $previous
+}
+
 proc ::mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -158,9 +177,45 @@ proc ::mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# The tree builder reached the partitions' clock pins up to 0.28 ns apart, and each copy
+# adds the same tree inside. Every partition pin gets tree buffers ahead of it up to the
+# latest one, placed beside the buffer that drives it.
+if {[info exists ::env(CTS_BALANCE_MACROS)]} {
+  set block [ord::get_db_block]
+  set clock_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(CTS_BALANCE_MACROS)} {
+      lappend clock_pins [$inst findITerm clk_core]
+    }
+  }
+  if {[llength $clock_pins] == 0} {
+    utl::error FLW 929 "No instance of $::env(CTS_BALANCE_MACROS) found."
+  }
+  set latest 0.0
+  foreach iterm $clock_pins {
+    set arrival([$iterm getInst]) [get_property [get_pins [[$iterm getInst] getName]/clk_core] arrival_max_rise]
+    set latest [expr {max($latest, $arrival([$iterm getInst]))}]
+  }
+  foreach iterm $clock_pins {
+    set inst [$iterm getInst]
+    set count [expr {int(round(($latest - $arrival($inst)) / 0.1))}]
+    utl::info FLW 930 "[$inst getName]/clk_core at [format %.3f $arrival($inst)] ns, $count buffers ahead."
+    if {$count <= 0} {
+      continue
+    }
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    ::insert_delay $block $iterm $count "macrobuf_[$inst getName]" {*}[$driver getLocation]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  foreach iterm $clock_pins {
+    set name [[$iterm getInst] getName]
+    utl::info FLW 931 "$name/clk_core now at [format %.3f [get_property [get_pins $name/clk_core] arrival_max_rise]] ns."
+  }
+}
+
 if {[info exists ::env(CTS_BALANCE_GATES)]} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
   set gates {}
   foreach inst [$block getInsts] {
     foreach pattern $::env(CTS_BALANCE_GATES) {
@@ -198,21 +253,8 @@ if {[info exists ::env(CTS_BALANCE_GATES)]} {
     if {$count <= 0} {
       continue
     }
-    set clock_pin [$gate findITerm CLK]
-    set previous [$clock_pin getNet]
-    $clock_pin disconnect
     set location [$gate getLocation]
-    for {set i 0} {$i < $count} {incr i} {
-      set buffer [odb::dbInst_create $block $master "gatebuf_${index}_$i"]
-      set net [odb::dbNet_create $block "gatenet_${index}_$i"]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $previous
-      [$buffer findITerm X] connect $net
-      $buffer setLocation [lindex $location 0] [lindex $location 1]
-      $buffer setPlacementStatus PLACED
-      set previous $net
-    }
-    $clock_pin connect $previous
+    ::insert_delay $block [$gate findITerm CLK] $count "gatebuf_$index" {*}$location
     incr index
   }
 

@@ -140,7 +140,7 @@ while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 if {![design_is_routed]} {
-  utl::error FLW 931 "The ECO left unrouted nets."
+  utl::error FLW 940 "The ECO left unrouted nets."
 }
 
 filler_placement $::env(FILL_CELLS)

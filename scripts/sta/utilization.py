@@ -39,7 +39,7 @@ def check():
     parser.add_argument("--channel-floorplan", default=f"{CHANNEL}/2_floorplan.odb")
     parser.add_argument("--channel-final", default=f"{CHANNEL}/6_final.odb")
     parser.add_argument("--top-floorplan", default=f"{TOP}/2_floorplan.odb")
-    parser.add_argument("--top-final", default=f"{TOP}/6_final.odb")
+    parser.add_argument("--top-final", default=f"{TOP}/../eco/6_final.odb")
     parser.add_argument("--channel-target", type=float, default=52.0, help="percent")
     parser.add_argument("--top-target", type=float, default=54.0, help="percent")
     parser.add_argument("--tolerance", type=float, default=3.0, help="points either side of the target")

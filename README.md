@@ -10,14 +10,18 @@ The block is built in IHP SG13G2 at 137.5 MHz (mode A, clk_a) and 100 MHz (mode 
 ![Routed aperture channel partition: delay-line SRAMs at the west end, logic towards the east pins](runs/aperture_channel_routed.png)
 
 The design is **not signed off**.
-Both levels are routed to GDS with no routing violations and pass DRC and LVS, and `signoff run` has been made on both.
-The partition's run is OPEN on one setup miss of 0.074 ns, and the top's misses are listed below and in `signoff/pending`, which holds every open item with its figure.
-The RTL is not frozen yet, because the top's setup miss calls for one more change.
+The partition `aperture_channel` is: `signoff run` says SIGNOFF PASS on its routed layout at every corner in func_a, func_b and shift (`runs/channel_signoff_3.rst`).
+The top `lamoille_bc` is routed to GDS with the four partitions and taken through one scripted ECO round, and passes DRC, LVS, the partition's level and every other check but two, which stay open: setup in func_a (-0.349 ns at 87 endpoints, on paths that cross the die from the partitions and the configuration registers into the tracker) and capacitance (11 pins over 300 fF).
+`signoff/pending` holds every open item with its figure.
+
+The RTL is frozen at commit 3e4cff1: the last change registered the template's source select, proven equal in every cycle to the decode it replaced (`make check-equiv`).
+Any later RTL change needs a reason from a report, a review or a failing test.
+The top's remaining setup misses are such a reason, since buffering and sizing did not close them (`runs/top_signoff_2.rst`).
 
 ## Targets and results
 
-The layout figures come from the partition of commit 834576c (`runs/channel_signoff_2.rst`) and the top of commit e738ef4 (`runs/top_signoff_1.rst`), at the slow corner unless noted.
-The bench, coverage and mutant figures come from the testbench and model of commit eb73f14, and the gate-level figures from `make check-gatesim` on the routed layouts above.
+The layout figures come from the partition of `runs/channel_signoff_3.rst` and the top of `runs/top_signoff_2.rst`, both on the RTL of commit 3e4cff1, at the slow corner unless noted.
+The own checks ran on those layouts and the sign-off runs' extraction.
 
 | Target (specification) | Required | Measured | Where |
 | --- | --- | --- | --- |
@@ -25,20 +29,21 @@ The bench, coverage and mutant figures come from the testbench and model of comm
 | Fixed input-to-output count, both modes | at most 12 cycles, equal | 10 and 10; 10 and 10 at gate level | bench runs `latency_a`, `latency_b`; `make check-gatesim` |
 | Tracking update, last accumulate to effect | at most 10 cycles | 7 to the read, 10 to the interpolator | specification, tracking loop latency; bench `fine_k5`, `fine_k6` |
 | Coarse search | 4,096 / L cycles | 1,024 at L = 4 | bench run `acquire` |
-| Setup and hold, partition, all modes and corners | met | setup -0.074 ns at one endpoint in func_a, hold met | `runs/channel_signoff_2.rst` |
-| Setup and hold, top, all modes and corners | met | setup -0.974 ns in func_a (267 endpoints), met in func_b and shift; hold met (+0.038 ns) | `runs/top_signoff_1.rst` |
-| Flat timing through the hierarchy | met | setup -0.974 ns in func_a (the same top path), hold met, no boundary path misses | `make check-flat-timing` |
-| clk_core skew through the hierarchy | at most 0.7 ns | 0.937 ns, open | `make check-sta` |
-| clk_core insertion through the mux | at most 4.6 ns | 5.28 ns in func_a, 5.26 ns in func_b, open | `make check-sta` |
-| Port-register clock arrivals | within 0.3 ns of the median | top 0.338 ns (open), partition 0.201 ns | `make check-sta` |
-| Static IR drop | 1.5% a level | 0.14% partition, 0.28% top | `signoff run` |
-| Starting utilization | 52% partition, 54% top region | 51.3%, 52.8% at the floorplan | `make check-sta` |
-| Mode switch, shortest clk_core pulse | at least half a clk_a period (3.636 ns) | 3.636 ns high and low, 4 switches at random phase, latency 10 cycles in both modes | `make check-gatesim` |
-| Scan shift through every chain | 20 chains | all 20 chains shift exactly (488 to 1,743 flops) | `make check-gatesim` |
-| Four-state reset | no unknown control output | 11 control output bits known from the first clk_a cycle after release | `make check-gatesim` |
+| Setup and hold, partition, all modes and corners | met | met, setup +0.031 ns, hold +0.051 ns (SIGNOFF PASS) | `runs/channel_signoff_3.rst` |
+| Setup and hold, top, all modes and corners | met | setup -0.349 ns in func_a (87 endpoints), met in func_b and shift; hold met | `runs/top_signoff_2.rst` |
+| Pin capacitance, top | at most 300 fF | 11 pins over, worst 441.6 fF | `runs/top_signoff_2.rst` |
+| Flat timing through the hierarchy | met | setup -0.524 ns in func_a (a partition-to-tracker path), met in every other mode and corner; hold met | `make check-flat-timing` |
+| clk_core insertion through the mux | at most 4.6 ns | 3.60 ns in func_a, 3.51 ns in func_b | `make check-insertion` |
+| clk_core skew through the hierarchy | at most 0.7 ns | 0.865 ns, open | `make check-skew` |
+| Port-register clock arrivals | within 0.3 ns of the median | top 0.431 ns (open), partition 0.185 ns | `make check-port-arrivals` |
+| Static IR drop | 1.5% a level | 0.13% partition, 0.28% top | `signoff run` |
+| Starting utilization | 52% partition, 54% top region | 51.3%, 53.0% at the floorplan | `make check-utilization` |
+| Mode switch, shortest clk_core pulse | at least half a clk_a period (3.636 ns) | 3.636 ns high and low, 4 switches at random phase, latency 10 cycles in both modes | `make check-mode-switch` |
+| Scan shift through every chain | 20 chains | all 20 chains shift exactly (488 to 1,743 flops) | `make check-scan-top` |
+| Four-state reset | no unknown control output | 11 control output bits known from the first clk_a cycle after release | `make check-reset-four-state` |
 | Coverage of the RTL | 90% lines and branches | top 99.0% and 95.3%, partition 99.5% and 94.4% | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 control | top 26 and 19, partition 27 and 19 | `signoff run --only mutants` |
-| Placed cells | about 83,000 | 4 x 49,954 + 43,191 = 243,007 placed (181,445 logic cells) | `doc/floorplan.rst` |
+| Placed cells | about 83,000 | 4 x 50,132 + 42,757 = 243,285 placed (181,980 logic cells), open | `signoff run` |
 
 The partition came out at about 2.5 times its planned 17,000 cells even with four correlator lanes, so both outlines were sized from the measured area: the partition is 2,924.16 x 559.44 um and the die 3,473.28 x 2,320.92 um (8.06 mm2).
 
@@ -59,12 +64,14 @@ It ends with a line `N passed, N failed`.
 | --- | --- |
 | `make final-channel`, `make views-channel` | partition GDS under `build/flow/aperture_channel`, and its LEF and one Liberty view a corner, each written in an openroad session of its own |
 | `make final-top` | top GDS under `build/flow/lamoille_bc`, with the four partitions from their views |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each level, then the own checks below |
+| `make eco-top` | the sign-off extraction of the routed top, then one ECO round against it (`flow/scripts/eco.tcl`) as the flow variant `eco`, which the top's sign-off configuration names |
+| `make check-equiv`, `make check-equiv-bad` | the tracker against its text at commit ec2a5b4, and the same proof on a deliberately broken copy, which must fail |
+| `make signoff` | both levels from a clean checkout to GDS, the top's ECO round, `signoff run` on each level, then the own checks below |
 | `make check-gatesim` | scan shift through all 20 chains, the four-state reset simulation and the mode-switch simulation on the final netlists, then each on a deliberately broken netlist |
 | `make check-sta` | flat timing of both levels in every mode and corner, clk_core skew and insertion through the hierarchy, port-register arrivals and utilization |
 | `make pictures` | the layout pictures in `runs/` |
 
-A whole `make signoff` takes about four hours on 8 threads: the partition's flow about 30 minutes, the top's about 70, and the two sign-off runs about an hour each.
+A whole `make signoff` takes about three hours on 8 threads: the partition's flow about 30 minutes, the top's about 50, its ECO round about 25, the two sign-off runs about 15 minutes each and the own checks about 30.
 Inputs whose content is unchanged get their recorded dates back before any flow target (`scripts/fresh_inputs.py`), so a new checkout redoes only the stages whose inputs changed.
 
 ## Layout of the repository
