@@ -120,6 +120,16 @@ The flow scripts of the first two runs are those of commit 31e6b3d less its SDC 
      - 0
      - 0
      - 749,480
+   * - :doc:`top_trial_1`
+     - 3e4cff1
+     - top
+     - GDS, tighter ECO round, sign-off stopped after timing
+     - -0.932
+     - -103.2
+     - not read
+     - 0
+     - not run
+     - not read
 
 Figures of the routed runs are sign-off's, at the slow corner in func_a, with its own extraction.
 The function checks are recorded in :doc:`mutants_1`.

@@ -64,7 +64,7 @@ The repair judged that buffer without its wire, so one round is not enough, and 
 
 Every other check passed, DRC, LVS and the partition's level included.
 
-The own checks on the same databases (``make check-sta``, ``make check-gatesim``) read:
+The own checks read as follows. Insertion, skew, port arrivals and utilization ran on the flow database before the ECO round (the first three with its sign-off extraction), and flat timing and the gate-level simulations on the ECO's database.
 
 - insertion 3.595 ns in func_a and 3.513 ns in func_b against 4.6 ns, which passes;
 - skew 0.865 ns against 0.7 ns, between the template's ``mean`` register (late) and ``u_channel1``'s input registers (early);
@@ -74,7 +74,7 @@ The own checks on the same databases (``make check-sta``, ``make check-gatesim``
 
 The skew and port misses have one cause.
 The top's tree reached the clock pins of the partitions up to 0.2 ns apart (1.77 ns at ``u_channel1``, 1.97 ns at ``u_channel0``), and each copy adds the same tree inside.
-``flow/scripts/cts_post.tcl`` can now pad each partition pin up to the latest one (``CTS_BALANCE_MACROS``), but this layout was built without it.
+``flow/scripts/cts_post.tcl`` can now pad each partition pin up to the latest one (``CTS_BALANCE_MACROS``), but this layout was built without it, and :doc:`top_trial_1` tried it.
 
 A second ECO round on the database above then tried the ECO with two changes: it kept to 200 fF, and used no buffer below sg13g2_buf_4.
 It added 198 buffers, and ``signoff run --only parasitics,slack,electrical`` on the result read::

@@ -13,6 +13,7 @@ The design is **not signed off**.
 The partition `aperture_channel` is: `signoff run` says SIGNOFF PASS on its routed layout at every corner in func_a, func_b and shift (`runs/channel_signoff_3.rst`).
 The top `lamoille_bc` is routed to GDS with the four partitions and taken through one scripted ECO round, and passes DRC, LVS, the partition's level and every other check but two, which stay open: setup in func_a (-0.349 ns at 87 endpoints, on paths that cross the die from the partitions and the configuration registers into the tracker) and capacitance (11 pins over 300 fF).
 `signoff/pending` holds every open item with its figure.
+A trial with the partitions' clock pins balanced and a tighter ECO round is recorded in `runs/top_trial_1.rst`: it brought the port registers within their limit but made setup worse, so the layout of record is the one above.
 
 The RTL is frozen at commit 3e4cff1: the last change registered the template's source select, proven equal in every cycle to the decode it replaced (`make check-equiv`).
 Any later RTL change needs a reason from a report, a review or a failing test.
