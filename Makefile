@@ -234,8 +234,10 @@ check-flat-timing: check-sta-inputs
 	python3 scripts/sta/flat_timing.py $(STA_LEVELS)
 
 # Sequential equivalence of the tracker against commit ec2a5b4, whose source select was
-# a decode of the state. The register that replaced it must change no output in any cycle.
-# The bad case drops one state from the registered decode and must fail.
+# a decode of the state and whose loop formed the error in the cycle the discriminators
+# arrived. The source select register and the sampled discriminators must change no output
+# in any cycle. One bad case drops one state from the registered decode, and the other forms
+# the error with the reference of cycle 4 in place of the sampled one. Both must fail.
 EQUIV_BAD = $(BUILD_DIR)/equiv_bad
 
 .PHONY: check-equiv check-equiv-bad
@@ -244,9 +246,12 @@ check-equiv:
 
 check-equiv-bad:
 	mkdir -p $(EQUIV_BAD)
-	sed 's/FINE_WAIT, FINE_RUN, FINE_RESULT};$$/FINE_WAIT, FINE_RUN};/' rtl/tracker.sv > $(EQUIV_BAD)/tracker.sv
-	! cmp -s rtl/tracker.sv $(EQUIV_BAD)/tracker.sv
-	! scripts/equiv/against_revision.sh ec2a5b4 tracker $(EQUIV_BAD)/tracker.sv
+	sed 's/FINE_WAIT, FINE_RUN, FINE_RESULT};$$/FINE_WAIT, FINE_RUN};/' rtl/tracker.sv > $(EQUIV_BAD)/decode.sv
+	! cmp -s rtl/tracker.sv $(EQUIV_BAD)/decode.sv
+	! scripts/equiv/against_revision.sh ec2a5b4 tracker $(EQUIV_BAD)/decode.sv
+	sed 's/disc_sample\[16\*sample_reference/disc_sample[16*reference/' rtl/tracker.sv > $(EQUIV_BAD)/reference.sv
+	! cmp -s rtl/tracker.sv $(EQUIV_BAD)/reference.sv
+	! scripts/equiv/against_revision.sh ec2a5b4 tracker $(EQUIV_BAD)/reference.sv
 
 # The top's ECO reads the sign-off extraction of the routed flow database. The sign-off
 # configuration names the ECO's result, so that extraction runs from a copy that names the

@@ -352,9 +352,9 @@ Tracking loop latency
      - 1
    * - shift and saturate, partition output register
      - 2
-   * - error against the reference, in the top
+   * - discriminators and loop settings sampled in the top
      - 3
-   * - loop filter, integrator
+   * - error against the reference, loop filter integrator and operand
      - 4
    * - loop filter, offset accumulator and offset register
      - 5

@@ -126,10 +126,12 @@ module tracker
   logic stage3_fine;
   logic stage4_valid;
   logic stage4_fine;
+  logic [63:0] disc_sample;
+  logic [1:0] sample_reference;
+  logic [3:0] sample_kp_shift;
+  logic [3:0] sample_ki_shift;
   logic [3:0][23:0] operand;
   logic [3:0] operand_round;
-  logic [3:0][16:0] integrator_step;
-  logic [3:0] integrator_round;
   logic [3:0][23:0] integrator;
   logic [3:0][ACCUMULATOR_BITS-1:0] accumulator;
   logic signed [25:0] accumulator_sum [4];
@@ -421,21 +423,31 @@ module tracker
     end
   end
 
+  // The discriminators arrive from partitions up to 2 mm away, so they are sampled here in loop cycle 3, together
+  // with the settings that act on them, and the error is formed in cycle 4. The operand is not read before cycle 5
+  // and the integrator takes the step in cycle 4 as before, so the loop count is unchanged.
+  always_ff @(posedge clk_core) begin
+    disc_sample <= result_disc;
+    sample_reference <= reference;
+    sample_kp_shift <= kp_shift;
+    sample_ki_shift <= ki_shift;
+  end
+
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      error_value[n] = 17'(signed'(result_disc[16*n +: 16])) - 17'(signed'(result_disc[16*reference +: 16]));
-      {proportional[n], proportional_round[n]} = scale(error_value[n], kp_shift);
-      {integral_step[n], integral_round[n]} = scale(error_value[n], ki_shift);
+      error_value[n] = 17'(signed'(disc_sample[16*n +: 16])) - 17'(signed'(disc_sample[16*sample_reference +: 16]));
+      {proportional[n], proportional_round[n]} = scale(error_value[n], sample_kp_shift);
+      {integral_step[n], integral_round[n]} = scale(error_value[n], sample_ki_shift);
     end
   end
 
+  // A fine operand loads in cycle 4 and a coarse one in cycle 3. A coarse apply never follows an arrived
+  // discriminator in the next cycle, so the two loads never meet.
   always_ff @(posedge clk_core) begin
     for (int n = 0; n < 4; n++) begin
-      if (disc_arrived) begin
+      if (stage3_fine) begin
         operand[n] <= 24'(signed'(proportional[n]));
         operand_round[n] <= proportional_round[n];
-        integrator_step[n] <= integral_step[n];
-        integrator_round[n] <= integral_round[n];
       end else if (state == COARSE_APPLY) begin
         operand[n] <= 24'(signed'(peak_lag[n])) << (32'(period_code) + 32'd11);
         operand_round[n] <= 1'b0;
@@ -452,7 +464,7 @@ module tracker
         if (acquire_start) begin
           integrator[n] <= '0;
         end else if (stage3_valid && stage3_fine && update_mask[n]) begin
-          integrator[n] <= saturate24(integrator[n], integrator_step[n], integrator_round[n]);
+          integrator[n] <= saturate24(integrator[n], integral_step[n], integral_round[n]);
         end
       end
     end

@@ -1,6 +1,8 @@
 #!/bin/bash
 # Sequential equivalence of one RTL module against its text at an earlier revision
 # usage: against_revision.sh REVISION MODULE [NEW_FILE]
+# scripts/equiv/MODULE.unmatched, where present, lists signals that are not matched by name
+# because they were retimed; the registers and outputs downstream of them still are.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -9,6 +11,12 @@ module=$2
 new_file=${3:-rtl/$module.sv}
 work=$(mktemp -d)
 trap 'rm -rf $work' EXIT
+
+unmatched=scripts/equiv/$module.unmatched
+touch $work/unmatched
+if [ -f $unmatched ]; then
+  grep -v '^#' $unmatched > $work/unmatched
+fi
 
 git show "$revision:rtl/$module.sv" | sed "s/^module $module\b/module ${module}_gold/" > $work/gold.sv
 
@@ -19,7 +27,7 @@ read_slang rtl/lamoille_pkg.sv $work/gold.sv $new_file --top ${module}_gold --to
 proc
 opt_clean
 async2sync
-equiv_make ${module}_gold $module equiv
+equiv_make -blacklist $work/unmatched ${module}_gold $module equiv
 hierarchy -top equiv
 equiv_simple -seq 5
 equiv_induct -seq 5
