@@ -84,12 +84,14 @@ VIEW_RUN = PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 
   openroad -exit -no_init -threads 4 flow/scripts/write_views.tcl
 
 views-channel-cts: cts-channel
+	mkdir -p $(CHANNEL_VIEWS)
 	for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner VIEW_DB=$(CHANNEL_RESULTS)/4_cts.odb VIEW_DIR=$(CHANNEL_VIEWS)/cts \
 	    $(VIEW_RUN) > $(CHANNEL_VIEWS)/cts_$$corner.log 2>&1 || exit 1; \
 	done
 
 views-channel: final-channel
+	mkdir -p $(CHANNEL_VIEWS)
 	for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner VIEW_DB=$(CHANNEL_RESULTS)/6_final.odb VIEW_SPEF=$(CHANNEL_RESULTS)/6_final.spef \
 	    VIEW_DIR=$(CHANNEL_VIEWS)/final $(VIEW_RUN) > $(CHANNEL_VIEWS)/final_$$corner.log 2>&1 || exit 1; \
