@@ -237,9 +237,9 @@ check-flat-timing: check-sta-inputs
 
 # Sequential equivalence of the tracker against commit ec2a5b4, whose source select was
 # a decode of the state and whose loop formed the error in the cycle the discriminators
-# arrived. The source select register and the sampled discriminators must change no output
-# in any cycle. One bad case drops one state from the registered decode, and the other forms
-# the error with the reference of cycle 4 in place of the sampled one. Both must fail.
+# arrived. The source select register and the sampled error must change no output in any
+# cycle. One bad case drops one state from the registered decode, and the other scales the
+# error by the gain of cycle 4 in place of the sampled one. Both must fail.
 EQUIV_BAD = $(BUILD_DIR)/equiv_bad
 
 .PHONY: check-equiv check-equiv-bad
@@ -251,9 +251,9 @@ check-equiv-bad:
 	sed 's/FINE_WAIT, FINE_RUN, FINE_RESULT};$$/FINE_WAIT, FINE_RUN};/' rtl/tracker.sv > $(EQUIV_BAD)/decode.sv
 	! cmp -s rtl/tracker.sv $(EQUIV_BAD)/decode.sv
 	! scripts/equiv/against_revision.sh ec2a5b4 tracker $(EQUIV_BAD)/decode.sv
-	sed 's/disc_sample\[16\*sample_reference/disc_sample[16*reference/' rtl/tracker.sv > $(EQUIV_BAD)/reference.sv
-	! cmp -s rtl/tracker.sv $(EQUIV_BAD)/reference.sv
-	! scripts/equiv/against_revision.sh ec2a5b4 tracker $(EQUIV_BAD)/reference.sv
+	sed 's/scale(error_sample\[n\], sample_kp_shift)/scale(error_sample[n], kp_shift)/' rtl/tracker.sv > $(EQUIV_BAD)/gain.sv
+	! cmp -s rtl/tracker.sv $(EQUIV_BAD)/gain.sv
+	! scripts/equiv/against_revision.sh ec2a5b4 tracker $(EQUIV_BAD)/gain.sv
 
 # The top's ECO reads the sign-off extraction of the routed flow database. The sign-off
 # configuration names the ECO's result, so that extraction runs from a copy that names the
@@ -262,11 +262,23 @@ TOP_ROUTE_TOML = $(BUILD_DIR)/lamoille_bc.route.toml
 
 .PHONY: eco-top
 eco-top:
-	sed -e 's#/lamoille_bc/eco/6_final#/lamoille_bc/base/6_final#' -e '/^\[frozen\]/,/^keep/d' \
+	sed -e 's#/lamoille_bc/eco2*/6_final#/lamoille_bc/base/6_final#' -e '/^\[frozen\]/,/^keep/d' \
 	  signoff/lamoille_bc.toml > $(TOP_ROUTE_TOML)
-	! grep -q "eco/6_final\|^\[frozen\]" $(TOP_ROUTE_TOML)
+	! grep -q "eco2*/6_final\|^\[frozen\]" $(TOP_ROUTE_TOML)
 	signoff run $(TOP_ROUTE_TOML) --only parasitics -j $(NUM_CORES) --out build/signoff/lamoille_bc
 	$(MAKE) eco ECO_LEVEL=lamoille_bc ECO_VARIANT=eco
+
+# A second round reads the extraction of the first round's layout, in which the nets that
+# the first round made have their wire.
+TOP_ECO_TOML = $(BUILD_DIR)/lamoille_bc.eco.toml
+
+.PHONY: eco2-top
+eco2-top:
+	sed -e 's#/lamoille_bc/eco2/6_final#/lamoille_bc/eco/6_final#' -e '/^\[frozen\]/,/^keep/d' \
+	  signoff/lamoille_bc.toml > $(TOP_ECO_TOML)
+	grep -q "/eco/6_final" $(TOP_ECO_TOML)
+	signoff run $(TOP_ECO_TOML) --only parasitics -j $(NUM_CORES) --out build/signoff/lamoille_bc_eco
+	$(MAKE) eco ECO_LEVEL=lamoille_bc ECO_BASE=eco ECO_VARIANT=eco2 ECO_SIGNOFF=$(CURDIR)/build/signoff/lamoille_bc_eco
 
 # Everything from a clean checkout: both levels to GDS, the top's ECO round, the sign-off
 # command on each level, then the own checks. The partition is signed off first, since the

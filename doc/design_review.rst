@@ -56,8 +56,8 @@ In the last column a plain name (``acquire``, ``resets`` and so on) is a run of 
    * - R8
      - A 40-bit carry-propagate add with shift and saturation needs about 6.2 ns of the 5.95 ns available, and a loop filter with shift, add and clamp about 6.5 ns.
      - serious
-     - The channel resolves late minus early itself. Resolve, error, and the two loop-filter stages get a cycle each, so the loop takes 7 cycles to the read and 10 to the interpolator.
-     - loop latency checked word by word in ``tracking`` (``fine_k5``, ``fine_k6``), and routed timing of those stages in :doc:`runs/top_signoff_1`
+     - The channel resolves late minus early itself. Resolve, error, and the two loop-filter stages get a cycle each, so the loop takes 7 cycles to the read and 10 to the interpolator. The error cycle holds only the subtraction, since its inputs cross the die, and the gain shifts go with the integrator.
+     - loop latency checked word by word in ``tracking`` (``fine_k5``, ``fine_k6``), the split proven cycle-equal at the tracker's outputs (``make check-equiv``), and routed timing of those stages in :doc:`runs/top_signoff_3`
    * - R9
      - aresetn alone in func_b returned the mode register to func_a and switched clk_core under traffic. The toggle handshakes then loaded defaults or not depending on the parity of past writes. A mux leaving rst_n with clk_a enabled could also release clk_core's reset before the select for clk_b arrived.
      - serious

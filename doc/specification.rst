@@ -352,9 +352,9 @@ Tracking loop latency
      - 1
    * - shift and saturate, partition output register
      - 2
-   * - discriminators and loop settings sampled in the top
+   * - error against the reference, in the top
      - 3
-   * - error against the reference, loop filter integrator and operand
+   * - gain shifts, loop filter integrator and operand
      - 4
    * - loop filter, offset accumulator and offset register
      - 5

@@ -126,8 +126,7 @@ module tracker
   logic stage3_fine;
   logic stage4_valid;
   logic stage4_fine;
-  logic [63:0] disc_sample;
-  logic [1:0] sample_reference;
+  logic [3:0][16:0] error_sample;
   logic [3:0] sample_kp_shift;
   logic [3:0] sample_ki_shift;
   logic [3:0][23:0] operand;
@@ -423,21 +422,27 @@ module tracker
     end
   end
 
-  // The discriminators arrive from partitions up to 2 mm away, so they are sampled here in loop cycle 3, together
-  // with the settings that act on them, and the error is formed in cycle 4. The operand is not read before cycle 5
-  // and the integrator takes the step in cycle 4 as before, so the loop count is unchanged.
+  // The discriminators arrive from partitions up to 2 mm away, so cycle 3 only forms and samples the error, with the
+  // gain shifts of the same cycle. Cycle 4 scales it into the operand and the integrator. The operand is first read in
+  // cycle 5, so the loop count is unchanged.
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      error_value[n] = 17'(signed'(result_disc[16*n +: 16])) - 17'(signed'(result_disc[16*reference +: 16]));
+    end
+  end
+
   always_ff @(posedge clk_core) begin
-    disc_sample <= result_disc;
-    sample_reference <= reference;
+    for (int n = 0; n < 4; n++) begin
+      error_sample[n] <= error_value[n];
+    end
     sample_kp_shift <= kp_shift;
     sample_ki_shift <= ki_shift;
   end
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      error_value[n] = 17'(signed'(disc_sample[16*n +: 16])) - 17'(signed'(disc_sample[16*sample_reference +: 16]));
-      {proportional[n], proportional_round[n]} = scale(error_value[n], sample_kp_shift);
-      {integral_step[n], integral_round[n]} = scale(error_value[n], sample_ki_shift);
+      {proportional[n], proportional_round[n]} = scale(error_sample[n], sample_kp_shift);
+      {integral_step[n], integral_round[n]} = scale(error_sample[n], sample_ki_shift);
     end
   end
 
