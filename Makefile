@@ -268,18 +268,6 @@ eco-top:
 	signoff run $(TOP_ROUTE_TOML) --only parasitics -j $(NUM_CORES) --out build/signoff/lamoille_bc
 	$(MAKE) eco ECO_LEVEL=lamoille_bc ECO_VARIANT=eco
 
-# A second round reads the extraction of the first round's layout, in which the nets that
-# the first round made have their wire.
-TOP_ECO_TOML = $(BUILD_DIR)/lamoille_bc.eco.toml
-
-.PHONY: eco2-top
-eco2-top:
-	sed -e 's#/lamoille_bc/eco2/6_final#/lamoille_bc/eco/6_final#' -e '/^\[frozen\]/,/^keep/d' \
-	  signoff/lamoille_bc.toml > $(TOP_ECO_TOML)
-	grep -q "/eco/6_final" $(TOP_ECO_TOML)
-	signoff run $(TOP_ECO_TOML) --only parasitics -j $(NUM_CORES) --out build/signoff/lamoille_bc_eco
-	$(MAKE) eco ECO_LEVEL=lamoille_bc ECO_BASE=eco ECO_VARIANT=eco2 ECO_SIGNOFF=$(CURDIR)/build/signoff/lamoille_bc_eco
-
 # Everything from a clean checkout: both levels to GDS, the top's ECO round, the sign-off
 # command on each level, then the own checks. The partition is signed off first, since the
 # top's levels check reads its run.

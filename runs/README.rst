@@ -4,7 +4,7 @@ Runs
 Each row is a run that decided something, at the slow corner (1.08 V, 125 C) in func_a unless noted.
 Placement runs have ideal clocks and no timing repair yet, so hold misses at the SRAM inputs are expected there.
 Overflow, DRC and routed figures are empty until a level is routed.
-The RTL is frozen at commit 3e4cff1, whose only change to the top's logic is the registered template source select of :doc:`top_signoff_2`; a later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 3e4cff1. One later change, for the setup misses of :doc:`top_signoff_2`, moved the tracker's gain shifts from loop cycle 3 to cycle 4 (commit c909448, :doc:`top_signoff_3`), proven cycle-equal at the tracker's outputs; the RTL is frozen again there, and a later change needs a reason from a report, a review or a failing test.
 The flow scripts of the first two runs are those of commit 31e6b3d less its SDC changes, and the later runs use the flow as committed with their records.
 
 .. list-table::
@@ -130,6 +130,16 @@ The flow scripts of the first two runs are those of commit 31e6b3d less its SDC 
      - 0
      - not run
      - not read
+   * - :doc:`top_signoff_3`
+     - c909448
+     - top
+     - GDS, one ECO round, whole sign-off
+     - -0.171
+     - -1.58
+     - 0.062
+     - 0
+     - 0
+     - 745,350
 
 Figures of the routed runs are sign-off's, at the slow corner in func_a, with its own extraction.
-The function checks are recorded in :doc:`mutants_1`.
+The function checks are recorded in :doc:`mutants_1`, and those of the RTL of commit c909448 in :doc:`top_signoff_3`.

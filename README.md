@@ -11,17 +11,18 @@ The block is built in IHP SG13G2 at 137.5 MHz (mode A, clk_a) and 100 MHz (mode 
 
 The design is **not signed off**.
 The partition `aperture_channel` is: `signoff run` says SIGNOFF PASS on its routed layout at every corner in func_a, func_b and shift (`runs/channel_signoff_3.rst`).
-The top `lamoille_bc` is routed to GDS with the four partitions and taken through one scripted ECO round, and passes DRC, LVS, the partition's level and every other check but two, which stay open: setup in func_a (-0.349 ns at 87 endpoints, on paths that cross the die from the partitions and the configuration registers into the tracker) and capacitance (11 pins over 300 fF).
+The top `lamoille_bc` is routed to GDS with the four partitions and taken through one scripted ECO round, and passes DRC, LVS, the partition's level and every other check but two, which stay open: setup in func_a (-0.171 ns at 18 endpoints, all inside the template histogram) and the electrical limits (26 pins over 300 fF, and two clock buffers of the configuration's gated tree over the fanout limit).
 `signoff/pending` holds every open item with its figure.
-A trial with the partitions' clock pins balanced and a tighter ECO round is recorded in `runs/top_trial_1.rst`: it brought the port registers within their limit but made setup worse, so the layout of record is the one above.
+Trials with the partitions' clock pins balanced (`runs/top_trial_1.rst`, `runs/top_signoff_3.rst`) improved skew and the port registers but made setup worse, so the layout of record is built without them.
 
-The RTL is frozen at commit 3e4cff1: the last change registered the template's source select, proven equal in every cycle to the decode it replaced (`make check-equiv`).
+The RTL is frozen at commit c909448.
+It was first frozen at 3e4cff1, and the setup misses of `runs/top_signoff_2.rst` were the reason for one later change: the tracker forms the error in loop cycle 3 and applies the gain shifts in cycle 4, with the same loop count.
+`make check-equiv` proves the tracker equal at its outputs in every cycle to its text before both changes.
 Any later RTL change needs a reason from a report, a review or a failing test.
-The top's remaining setup misses are such a reason, since buffering and sizing did not close them (`runs/top_signoff_2.rst`).
 
 ## Targets and results
 
-The layout figures come from the partition of `runs/channel_signoff_3.rst` and the top of `runs/top_signoff_2.rst`, both on the RTL of commit 3e4cff1, at the slow corner unless noted.
+The layout figures come from the partition of `runs/channel_signoff_3.rst` (RTL of commit 3e4cff1, rebuilt unchanged on c909448 with the same figures) and the top of `runs/top_signoff_3.rst` (RTL and flow of commit c909448), at the slow corner unless noted.
 The own checks ran on those layouts and the sign-off runs' extraction.
 
 | Target (specification) | Required | Measured | Where |
@@ -31,20 +32,20 @@ The own checks ran on those layouts and the sign-off runs' extraction.
 | Tracking update, last accumulate to effect | at most 10 cycles | 7 to the read, 10 to the interpolator | specification, tracking loop latency; bench `fine_k5`, `fine_k6` |
 | Coarse search | 4,096 / L cycles | 1,024 at L = 4 | bench run `acquire` |
 | Setup and hold, partition, all modes and corners | met | met, setup +0.031 ns, hold +0.051 ns (SIGNOFF PASS) | `runs/channel_signoff_3.rst` |
-| Setup and hold, top, all modes and corners | met | setup -0.349 ns in func_a (87 endpoints), met in func_b and shift; hold met | `runs/top_signoff_2.rst` |
-| Pin capacitance, top | at most 300 fF | 11 pins over, worst 441.6 fF | `runs/top_signoff_2.rst` |
-| Flat timing through the hierarchy | met | setup -0.524 ns in func_a (a partition-to-tracker path), met in every other mode and corner; hold met | `make check-flat-timing` |
-| clk_core insertion through the mux | at most 4.6 ns | 3.60 ns in func_a, 3.51 ns in func_b | `make check-insertion` |
-| clk_core skew through the hierarchy | at most 0.7 ns | 0.865 ns, open | `make check-skew` |
-| Port-register clock arrivals | within 0.3 ns of the median | top 0.431 ns (open), partition 0.185 ns | `make check-port-arrivals` |
-| Static IR drop | 1.5% a level | 0.13% partition, 0.28% top | `signoff run` |
-| Starting utilization | 52% partition, 54% top region | 51.3%, 53.0% at the floorplan | `make check-utilization` |
+| Setup and hold, top, all modes and corners | met | setup -0.171 ns in func_a (18 endpoints), met in func_b and shift; hold met | `runs/top_signoff_3.rst` |
+| Pin capacitance and fanout, top | at most 300 fF, fanout 8 | 26 pins over, worst 372.4 fF; 2 clock buffers at fanout 16 | `runs/top_signoff_3.rst` |
+| Flat timing through the hierarchy | met | setup -0.171 ns in func_a (inside the template histogram), met in every other mode and corner; hold met | `make check-flat-timing` |
+| clk_core insertion through the mux | at most 4.6 ns | 3.53 ns in func_a, 3.47 ns in func_b | `make check-insertion` |
+| clk_core skew through the hierarchy | at most 0.7 ns | 0.736 ns, open | `make check-skew` |
+| Port-register clock arrivals | within 0.3 ns of the median | top 0.327 ns (open), partition 0.185 ns | `make check-port-arrivals` |
+| Static IR drop | 1.5% a level | 0.13% partition, 0.25% top | `signoff run` |
+| Starting utilization | 52% partition, 54% top region | 51.3%, 52.9% at the floorplan | `make check-utilization` |
 | Mode switch, shortest clk_core pulse | at least half a clk_a period (3.636 ns) | 3.636 ns high and low, 4 switches at random phase, latency 10 cycles in both modes | `make check-mode-switch` |
 | Scan shift through every chain | 20 chains | all 20 chains shift exactly (488 to 1,743 flops) | `make check-scan-top` |
 | Four-state reset | no unknown control output | 11 control output bits known from the first clk_a cycle after release | `make check-reset-four-state` |
 | Coverage of the RTL | 90% lines and branches | top 99.0% and 95.3%, partition 99.5% and 94.4% | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | top 26 and 19, partition 27 and 19 | `signoff run --only mutants` |
-| Placed cells | about 83,000 | 4 x 50,132 + 42,757 = 243,285 placed (181,980 logic cells), open | `signoff run` |
+| Mutants caught | 26 of 30, 14 of 20 control | top 26 and 18, partition 27 and 19 | `signoff run --only mutants` |
+| Placed cells | about 83,000 | 4 x 50,132 + 42,156 = 242,684 placed, fill cells and macros left out, open | `runs/top_signoff_3.rst` |
 
 The partition came out at about 2.5 times its planned 17,000 cells even with four correlator lanes, so both outlines were sized from the measured area: the partition is 2,924.16 x 559.44 um and the die 3,473.28 x 2,320.92 um (8.06 mm2).
 
