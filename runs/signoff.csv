@@ -17,16 +17,16 @@ aperture_channel,wire_length_um,2.26316e+06
 lamoille_bc,bench_cycles,4000
 lamoille_bc,bench_latency_cycles,10
 lamoille_bc,bench_slots_per_cycle,16
-lamoille_bc,cell_area_um2,763574
+lamoille_bc,cell_area_um2,745348
 lamoille_bc,core_area_um2,7.9383e+06
 lamoille_bc,die_area_um2,8.06121e+06
-lamoille_bc,excepted_endpoints,1716
+lamoille_bc,excepted_endpoints,1704
 lamoille_bc,exceptions,10
-lamoille_bc,hold_slack_ns,0.038359
+lamoille_bc,hold_slack_ns,0.061516
 lamoille_bc,max_delays_ns,7.2727
 lamoille_bc,period_ns,7.2727
-lamoille_bc,power_mw,310.986
-lamoille_bc,setup_slack_ns,-0.974293
-lamoille_bc,synth_cells,39504
-lamoille_bc,timed_endpoints,40914
-lamoille_bc,wire_length_um,2.9568e+06
+lamoille_bc,power_mw,295.328
+lamoille_bc,setup_slack_ns,-0.170671
+lamoille_bc,synth_cells,39691
+lamoille_bc,timed_endpoints,40940
+lamoille_bc,wire_length_um,2.85003e+06

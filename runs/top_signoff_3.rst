@@ -31,7 +31,7 @@ The layout of record went through one ECO round (``make eco-top``), which added 
          fail capacitance/func_a/slow_1p08V_125C: 26 pins over; worst wire19456/X 372.4 fF (at most 300), wire19471/X 366.3 fF (at most 300)
          fail fanout/func_a/slow_1p08V_125C: 2 pins over; worst clkbuf_0_u_config.capture_clock/X 16 (at most 8), clkbuf_0_u_config.capture_clock_split/X 16 (at most 8)
 
-Every other check passed, DRC, LVS, frozen, levels and the gate-level simulation included.
+Every other check passed, DRC, LVS, frozen, levels and the gate-level simulation included, and the verdict was ``SIGNOFF OPEN`` (``--record`` wrote its figures to ``runs/signoff.csv``).
 Every failing setup endpoint is now inside the template histogram (bin counts, totals, one lane and one quad register), on 6.6 ns of adder logic from ``read_select``.
 The tracker and the boundary paths meet: flat timing reads +0.171 ns on ``u_channel1`` ``result_disc`` into ``u_tracker.error_sample``.
 The two fanout misses are the capture gate's tree in ``u_config``: the stage after the tree splits a buffer over eight loads once, and this tree gave its root 32.
@@ -83,4 +83,4 @@ The own checks ran on this layout with its sign-off extraction:
 - utilization 51.3% and 52.9% at the floorplan, 59.7% and 63.4% routed;
 - 42,156 placed cells in the top and 50,132 in each partition, fill cells and macros left out, so 242,684 in all against about 83,000 planned.
 
-The scan, reset and mode-switch simulations are in the run table of the README.
+On the ECO's netlist, ``make check-gatesim`` passed: all 20 chains shift exactly (488 to 1,744 flops), the 11 control output bits are known from the first clk_a cycle after release, and four switches at random phase gave no clk_core pulse under 3.636 ns and a latency of 10 cycles in both modes. Each of the three checks failed on its deliberately broken netlist.

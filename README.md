@@ -41,7 +41,7 @@ The own checks ran on those layouts and the sign-off runs' extraction.
 | Static IR drop | 1.5% a level | 0.13% partition, 0.25% top | `signoff run` |
 | Starting utilization | 52% partition, 54% top region | 51.3%, 52.9% at the floorplan | `make check-utilization` |
 | Mode switch, shortest clk_core pulse | at least half a clk_a period (3.636 ns) | 3.636 ns high and low, 4 switches at random phase, latency 10 cycles in both modes | `make check-mode-switch` |
-| Scan shift through every chain | 20 chains | all 20 chains shift exactly (488 to 1,743 flops) | `make check-scan-top` |
+| Scan shift through every chain | 20 chains | all 20 chains shift exactly (488 to 1,744 flops) | `make check-scan-top` |
 | Four-state reset | no unknown control output | 11 control output bits known from the first clk_a cycle after release | `make check-reset-four-state` |
 | Coverage of the RTL | 90% lines and branches | top 99.0% and 95.3%, partition 99.5% and 94.4% | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 control | top 26 and 18, partition 27 and 19 | `signoff run --only mutants` |
