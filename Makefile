@@ -253,7 +253,7 @@ check-flat-timing: check-sta-inputs
 # error by the gain of cycle 4 in place of the sampled one. Both must fail.
 # The template histogram is proven against commit c909448, before its bins were split into
 # halves, by k-induction on a miter. Its bad cases write the high half with the low half's
-# group enable, and drop the carry into the high half. Both must fail.
+# group enable, and drop the carry into the high half. Both must fail with a counterexample.
 EQUIV_BAD = $(BUILD_DIR)/equiv_bad
 
 .PHONY: check-equiv check-equiv-bad
@@ -271,10 +271,12 @@ check-equiv-bad:
 	! scripts/equiv/against_revision.sh ec2a5b4 tracker $(EQUIV_BAD)/gain.sv
 	sed 's/\.enable     (high_hit\[g\])/.enable     (group_hit[g])/' rtl/template_histogram.sv > $(EQUIV_BAD)/enable.sv
 	! cmp -s rtl/template_histogram.sv $(EQUIV_BAD)/enable.sv
-	! scripts/equiv/template_proof.sh c909448 $(EQUIV_BAD)/enable.sv
+	! scripts/equiv/template_proof.sh c909448 $(EQUIV_BAD)/enable.sv > $(EQUIV_BAD)/enable.log 2>&1
+	grep "found a counterexample" $(EQUIV_BAD)/enable.log
 	sed 's/+ HIGH_BITS.(carry\[l\]);/;/' rtl/template_histogram.sv > $(EQUIV_BAD)/carry.sv
 	! cmp -s rtl/template_histogram.sv $(EQUIV_BAD)/carry.sv
-	! scripts/equiv/template_proof.sh c909448 $(EQUIV_BAD)/carry.sv
+	! scripts/equiv/template_proof.sh c909448 $(EQUIV_BAD)/carry.sv > $(EQUIV_BAD)/carry.log 2>&1
+	grep "found a counterexample" $(EQUIV_BAD)/carry.log
 
 # The template histogram beside its text at commit c909448 in simulation, with the fold phase
 # as the top counts it (strict) and free (every difference classified)
@@ -293,7 +295,7 @@ eco-top:
 	  signoff/lamoille_bc.toml > $(TOP_ROUTE_TOML)
 	! grep -q "eco2*/6_final\|^\[frozen\]" $(TOP_ROUTE_TOML)
 	signoff run $(TOP_ROUTE_TOML) --only parasitics -j $(NUM_CORES) --out build/signoff/lamoille_bc
-	$(MAKE) eco ECO_LEVEL=lamoille_bc ECO_VARIANT=eco
+	$(MAKE) eco ECO_LEVEL=lamoille_bc ECO_VARIANT=eco ECO_EDITS_TCL=$(CURDIR)/flow/scripts/eco_edits.tcl
 
 # Everything from a clean checkout: both levels to GDS, the top's ECO round, the sign-off
 # command on each level, then the own checks. The partition is signed off first, since the

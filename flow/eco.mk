@@ -8,6 +8,20 @@ ECO_VARIANT ?= eco
 ECO_SETUP_MARGIN ?= 0.1
 ECO_HOLD_MARGIN ?= 0.05
 
+# Edits by hand ahead of the resizer (flow/scripts/eco_edits.tcl), at the top only.
+# The partitions' registers arrive 1.47 ns after their clock pins in the flat timing of the
+# routed top with the sign-off extraction (make check-skew, mean over the 21,008 partition
+# registers less each pin's arrival); the partition's slow view gives 1.272 ns.
+# The configuration's capture gate reached its registers 0.5 ns before the top's mean.
+# A clock move keeps 0.15 ns of the setup slack that it spends. The slew threshold leaves
+# 0.3 ns below the slow corner's limit of 2.507 ns for the extraction of the new wires.
+ECO_EDITS_TCL ?=
+ECO_PARTITION_INSERTION ?= 1.47
+ECO_DELAY_GATES ?= u_config.u_capture_gate.u_cell
+ECO_CLOCK_MARGIN ?= 0.15
+ECO_FANOUT_LIMIT ?= 8
+ECO_PARTITION_SLEW ?= 2.2
+
 # The detailed router's result depends on its thread count, so it is fixed to repeat a run.
 ECO_THREADS = 8
 
@@ -22,7 +36,10 @@ ECO_SLOW_SPEF ?= $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 ECO_FAST_SPEF ?= $(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 ECO_SDC ?= $(ECO_WORK)/$(ECO_LEVEL).flow.sdc
 ECO_INPUTS = ECO_ODB=$(ECO_ODB) ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) \
-  ECO_SDC=$(ECO_SDC) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+  ECO_SDC=$(ECO_SDC) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_EDITS_TCL=$(ECO_EDITS_TCL) ECO_PARTITION_INSERTION=$(ECO_PARTITION_INSERTION) \
+  ECO_DELAY_GATES="$(ECO_DELAY_GATES)" ECO_CLOCK_MARGIN=$(ECO_CLOCK_MARGIN) \
+  ECO_FANOUT_LIMIT=$(ECO_FANOUT_LIMIT) ECO_PARTITION_SLEW=$(ECO_PARTITION_SLEW)
 
 ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(ECO_THREADS) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(ECO_LEVEL)/config.mk WORK_HOME=$(ECO_WORK) \

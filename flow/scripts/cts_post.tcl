@@ -131,56 +131,7 @@ estimate_parasitics -placement
 # tree behind the gate. At the top that put the template bins 0.4 ns ahead of the registers
 # that feed them. Each gate named in CTS_BALANCE_GATES gets a chain of tree buffers ahead of
 # it that brings the mean arrival behind it to the mean of the ungated top registers.
-proc ::gate_sinks {gate} {
-  set pins {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
-        set out_net [[$inst findITerm X] getNet]
-        if {$out_net ne "NULL"} {
-          lappend nets $out_net
-        }
-      } elseif {[[$inst getMaster] isSequential]} {
-        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-  }
-  return $pins
-}
-
-# Puts a chain of count tree buffers ahead of one clock input, stacked at x, y for the
-# legalizer.
-proc ::insert_delay {block iterm count prefix x y} {
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
-  set previous [$iterm getNet]
-  $iterm disconnect
-  for {set i 0} {$i < $count} {incr i} {
-    set buffer [odb::dbInst_create $block $master "${prefix}_$i"]
-    set net [odb::dbNet_create $block "${prefix}_net_$i"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm X] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set previous $net
-  }
-  $iterm connect $previous
-}
-
-proc ::mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
+source [file join [file dirname [info script]] clock_sinks.tcl]
 
 if {[info exists ::env(CTS_BALANCE_GATES)]} {
   set block [ord::get_db_block]
@@ -382,17 +333,7 @@ if {[info exists ::env(CTS_PARTITION_TREE)]} {
   }
   set tap $core_net
   set error [expr {abs([::pin_arrival $channels] - $wanted)}]
-  set net $core_net
-  while {1} {
-    set next {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match "delaybuf_*" [[$iterm getInst] getName]]} {
-        set next [[$iterm getInst] findITerm X]
-      }
-    }
-    if {$next eq ""} {
-      break
-    }
+  foreach next [::delay_chain $core_net] {
     set net [$next getNet]
     [$root findITerm A] disconnect
     [$root findITerm A] connect $net

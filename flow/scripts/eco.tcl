@@ -86,13 +86,20 @@ set cells_before [cell_snapshot $block]
 set nets_before [net_snapshot $block]
 global_route -start_incremental
 
+# Edits by hand for what the resizer would mend badly or not at all
+if {[info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne ""} {
+  source $::env(ECO_EDITS_TCL)
+  report_eco_state $report edits 0 0 0
+}
+
 # A pin swap drops the extracted parasitics of both nets, and the resizer counts the lost wire
 # as a gain, so swaps are left out. Sizing keeps them.
 # The repair times a buffer's new net without wire (EST-0027). With buffering by length and
 # the smallest buffers allowed, one round put a buf_1 on the template's read select (0.8 ns)
 # and left buffers driving 427 fF, so the ECO buffers for load and fanout only, with
-# buf_4 and larger, here and in the timing repair that follows.
-set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1 sg13g2_buf_2]
+# buf_4 and larger, here and in the timing repair that follows. Delay cells serve hold only:
+# the next round mended the same fanout with a sg13g2_dlygate4sd3_1 (1.2 ns on the select).
+set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*]
 repair_design -verbose
 
 # A later round sizes only, since the buffer move stopped (RSZ-0074) on a net that the round
@@ -102,6 +109,7 @@ if {[info exists ::env(ECO_SETUP_SEQUENCE)] && $::env(ECO_SETUP_SEQUENCE) ne ""}
   lappend setup_args -sequence $::env(ECO_SETUP_SEQUENCE)
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap {*}$setup_args -verbose
+unset_dont_use sg13g2_dlygate*
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Legalize the new and resized cells only

@@ -46,13 +46,22 @@ module clock_gate (input logic clk, input logic enable, input logic test_enable,
 endmodule
 MODEL
 
-cat > $work/proof.sby <<SBY
+# Three runs side by side. k-induction at depth 7 splits into its base case, bounded model
+# checking from reset by ABC's bmc3, and its induction step alone, by smtbmc with yices; and
+# ABC's pdr tries the property unbounded. The base case by smtbmc had not finished in two hours
+# on this miter at depth 10. The induction step at depth 10 succeeded with six steps assumed,
+# so depth 7 covers it, and bmc3 took about 16 minutes to frame 7 and doubles a frame.
+# The proof holds if pdr passes, or if both the base case and the induction step pass; a
+# counterexample from any run fails it, and so does a run that ends undecided.
+write_task() {
+  local name=$1 mode=$2 engine=$3
+  cat > $work/$name.sby <<SBY
 [options]
-mode prove
-depth 10
+mode $mode
+depth 7
 
 [engines]
-smtbmc yices
+$engine
 
 [script]
 read_slang lamoille_pkg.sv clock_gate.sv gold.sv new.sv template_miter.sv --top template_miter
@@ -66,14 +75,49 @@ $work/gold.sv
 $work/new.sv
 scripts/equiv/template_miter.sv
 SBY
+}
+write_task basecase bmc "abc bmc3"
+write_task induction prove "smtbmc --induction yices"
+write_task pdr prove "abc pdr"
 
-if timeout 7200 sby -f -d $work/proof $work/proof.sby > $work/sby.log 2>&1 \
-   && grep -q "DONE (PASS" $work/sby.log; then
-  grep "summary\|DONE" $work/sby.log | tail -4
-  echo "PASS template_histogram equals its text at $revision"
-else
-  grep -E "summary|DONE|ERROR|failed" $work/sby.log | tail -12 || true
-  tail -3 $work/sby.log
-  echo "FAIL template_histogram differs from its text at $revision, or the proof did not finish"
-  exit 1
-fi
+runs="basecase induction pdr"
+for name in $runs; do
+  timeout 7200 sby -f -d $work/$name $work/$name.sby > $work/$name.log 2>&1 &
+  eval "pid_$name=\$!"
+done
+trap 'kill $pid_basecase $pid_induction $pid_pdr 2>/dev/null; rm -rf $work' EXIT
+
+finished() { ! kill -0 "$(eval echo \$pid_$1)" 2>/dev/null; }
+passed() {
+  case $1 in
+    induction) grep -q "returned pass for induction" $work/induction.log ;;
+    *) grep -q "DONE (PASS" $work/$1.log ;;
+  esac
+}
+verdict=""
+while [ -z "$verdict" ]; do
+  sleep 20
+  for name in $runs; do
+    if grep -q "DONE (FAIL" $work/$name.log; then
+      verdict="FAIL: $name found a counterexample"
+    fi
+  done
+  if [ -z "$verdict" ]; then
+    if finished pdr && passed pdr; then
+      verdict="PASS: pdr proved the property"
+    elif finished basecase && passed basecase && finished induction && passed induction; then
+      verdict="PASS: base case and induction step at depth 7"
+    elif finished basecase && finished induction && finished pdr; then
+      verdict="FAIL: every run ended undecided or timed out"
+    fi
+  fi
+done
+for name in $runs; do
+  echo "$name: $(grep -E "DONE|returned" $work/$name.log | tail -1)"
+done
+echo "$verdict"
+case $verdict in
+  PASS*) echo "PASS template_histogram equals its text at $revision" ;;
+  *) echo "FAIL template_histogram differs from its text at $revision, or the proof did not finish"
+     exit 1 ;;
+esac
