@@ -154,7 +154,7 @@ include flow/views.mk
 pictures:
 	convert build/flow/aperture_channel/reports/ihp-sg13g2/aperture_channel/base/final_all.webp.png \
 	  -resize 1200x -colors 64 runs/aperture_channel_routed.png
-	convert build/flow/lamoille_bc/reports/ihp-sg13g2/lamoille_bc/base/final_all.webp.png \
+	convert build/flow/lamoille_bc/reports/ihp-sg13g2/lamoille_bc/eco/final_all.webp.png \
 	  -resize 900x -colors 64 runs/lamoille_bc_routed.png
 
 # Floorplan and scan targets on the latest placed database of each level; the top is

@@ -52,7 +52,7 @@ In the last column a plain name (``acquire``, ``resets`` and so on) is a run of 
      - The mux's three cells take about 0.6 ns at the slow corner, not 0.4 ns. With an 880 um leg from clock pins on the south edge, the port driver and the 5% derate, insertion came to about 4.5 ns of 4.6 ns. OCV on 3 ns of divergence costs about 0.3 ns of the 0.7 ns skew.
      - serious
      - Clock pins are on the east edge beside the mux. Insertion is budgeted at 3.8 ns (4.0 ns derated). Skew is measured with derates on the unshared path, and the tree gets 0.2 ns per level.
-     - ``make check-insertion`` and ``make check-skew`` in ``func_a`` and ``func_b``: insertion 3.53 ns (passes), skew 0.736 ns (open in the pending list) on the routed levels of :doc:`runs/top_signoff_3`
+     - ``make check-insertion`` and ``make check-skew`` in ``func_a`` and ``func_b``: insertion 3.657 ns (passes), skew 0.953 ns (open in the pending list, the configuration's gated tree) on the signed-off levels of :doc:`runs/top_signoff_5`; 3.53 ns and 0.736 ns on those of :doc:`runs/top_signoff_3`
    * - R8
      - A 40-bit carry-propagate add with shift and saturation needs about 6.2 ns of the 5.95 ns available, and a loop filter with shift, add and clamp about 6.5 ns.
      - serious
@@ -143,7 +143,7 @@ In the last column a plain name (``acquire``, ``resets`` and so on) is a run of 
 Template histogram split bins
 -----------------------------
 
-The template histogram was changed after the RTL freeze for the setup misses of :doc:`runs/top_signoff_3` (:doc:`runs/top_template_1`), and each round of the change had one review by an engineer who had no part in it, from the specification and the change alone.
+The template histogram was changed after the RTL freeze for the setup misses of :doc:`runs/top_signoff_3` (:doc:`runs/top_template_1`), and each round of the change had one independent review, from the specification and the change alone, that tried to break it.
 This first review covers the split bins and the total, the text of the first round.
 The change keeps each 22-bit template bin as two 11-bit halves.
 The low half is added to in the lanes' cycle, and the high half one cycle later with the low half's carry and the word's top three bits.

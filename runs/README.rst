@@ -6,6 +6,7 @@ Placement runs have ideal clocks and no timing repair yet, so hold misses at the
 Overflow, DRC and routed figures are empty until a level is routed.
 The RTL was frozen at commit 3e4cff1. One later change, for the setup misses of :doc:`top_signoff_2`, moved the tracker's gain shifts from loop cycle 3 to cycle 4 (commit c909448, :doc:`top_signoff_3`), proven cycle-equal at the tracker's outputs. A second, for the template misses of :doc:`top_signoff_3`, split the template's bins into halves and retimed three more paths (commit 09831cb, :doc:`top_template_1`). The RTL is frozen again at 09831cb, and a later change needs a reason from a report, a review or a failing test.
 The flow scripts of the first two runs are those of commit 31e6b3d less its SDC changes, and the later runs use the flow as committed with their records.
+The top of :doc:`top_signoff_5` is the flow database of :doc:`top_signoff_4` (commit e31553f) with the ECO round of commit 116fd59; it is the first top that gives SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -173,13 +174,23 @@ The flow scripts of the first two runs are those of commit 31e6b3d less its SDC 
    * - :doc:`top_signoff_4`
      - 09831cb
      - top
-     - GDS, one ECO round (committed), whole sign-off
+     - GDS, one ECO round, whole sign-off
      - -0.585
      - -37.92
      - 0.047
      - 0
      - 0
      - 815,664
+   * - :doc:`top_signoff_5`
+     - 09831cb
+     - top
+     - GDS, ECO round with edits by hand, whole sign-off, PASS
+     - +0.166
+     - 0
+     - 0.048
+     - 0
+     - 0
+     - 815,709
 
 Figures of the routed runs are sign-off's, at the slow corner in func_a, with its own extraction.
 The function checks are recorded in :doc:`mutants_1`, and those of the RTL of commit c909448 in :doc:`top_signoff_3`.
