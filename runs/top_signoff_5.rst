@@ -146,4 +146,4 @@ Repeat and views
 The round was run a second time from the committed scripts of commit 116fd59 (after the shared clock-tree procedures moved into ``flow/scripts/clock_sinks.tcl``) as the flow variant ``eco_r``: its DEF and netlist equal those of the layout of record line for line.
 ``make views`` then wrote all 28 views from both signed-off layouts, with the verdict PASS for each level in the manifest, and both pin tables matched those in the repository.
 
-``scripts/equiv/template_proof.sh c909448``, the template half of ``make check-equiv``, as committed in 116fd59, proved the template histogram equal to its text at c909448 in 26 minutes (base case to depth 7 by bmc3 in about 19 minutes, induction step by smtbmc in about 26, side by side; ABC's pdr was still running and was stopped); the depth-10 attempt of :doc:`top_signoff_4` had left it undecided. ``make check-equiv-bad`` then found a counterexample in both broken copies of the template and failed both broken copies of the tracker. The tracker half of ``make check-equiv`` was not run again, since neither the tracker nor its script changed.
+``scripts/equiv/template_proof.sh c909448``, the template half of ``make check-equiv``, as committed in 116fd59, proved the template histogram equal to its text at c909448 in 26 minutes (base case to depth 7 by bmc3 in about 19 minutes, induction step by smtbmc in about 26, side by side; ABC's pdr was still running and was stopped); the depth-10 attempt of :doc:`top_signoff_4` had left it undecided. ``make check-equiv-bad`` then found a counterexample in both broken copies of the template and failed both broken copies of the tracker. A whole ``make check-equiv`` at commit 11fad61 then passed both proofs (the tracker against ec2a5b4, and the template again at depth 7) in 29 minutes.
