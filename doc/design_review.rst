@@ -200,7 +200,9 @@ Four broken copies each failed on the first case: the high half clocked by ``gro
        The next copied integration then holds combined words from before the switch (10 integrations in 1,994 constrained switches).
        This holds for both texts.
      - Not this change.
-       Check in the top that the switch cannot fall between the two copies of the discarded end.
+       In the top, read in the RTL and not simulated: the reference markers are the tracker's second fold stage and the combined markers its third, so the reference leads by one word, and the source select changes in the cycle t0 in which the tracker enters ``ACQUIRE_RESTART`` or ``TRACK_RESTART``, the only states entered with a change of source.
+       The switch skips or repeats the fold word of cycle t0 - 3 at the template, while the tracker takes its discarded end from the fold stage only from cycle t0 on, and the template sees that end two or three cycles later, from the new source.
+       So the switch cannot fall between the two copies of the discarded end in the top, and the copied integration after it holds words of the new source only.
    * - The bank frozen for a pass or a coarse search, with ends during and just after it discarded, and a conversion after it.
      - The bank rotates 64 places per pass and returns unchanged.
        The window matches bins (j + m) mod 64 in every pass cycle, and the next conversion loads the new template (569 passes in the search case).
@@ -260,5 +262,5 @@ The two ``saturate24`` texts were proven equal for every input by a Yosys SAT mi
      - ``reference_word`` follows a new setting one word after ``out_tuser`` does. The one word lies in an integration that is already mixed, and the specification now asks for the reference to be held through a copied integration. Reviewed by reading only, not simulated.
      - Outside the specification
    * - A switch of the template source from combined to reference (from the first review)
-     - The module takes phase, end and copy from the selected stream, so a switch can skip the symbol end that the tracker discards, and the next copied integration then holds combined words from before the switch. This holds for the previous text too, and rests on an assumed lead of the reference stream of 1 to 4 words. The top's real timing of the switch has not been checked.
-     - Open, not this change
+     - The module takes phase, end and copy from the selected stream, so a switch can skip the symbol end that the tracker discards, and the next copied integration then holds combined words from before the switch. This holds for the previous text too, and rests on an assumed lead of the reference stream of 1 to 4 words. In the top the lead is one word and the tracker takes its discarded end only after the switch (see the template review's table); this was read in the RTL and not simulated.
+     - No issue in the top, by reading

@@ -244,4 +244,4 @@ Open items
 
 - clk_core skew through the hierarchy is 0.953 ns against the specification's 0.7 ns (``make check-skew``). The configuration's capture-gate tree reaches its registers about 0.5 ns before the block's mean, and its reference-select registers launch the worst setup path, so that tree cannot be delayed without retiming the path. Sign-off's own skew at the port registers passes (0.132 ns).
 - The signed-off top was made by running its ECO round again on the routed database of ``runs/top_signoff_4.rst``; the clean-checkout ``make signoff`` and ``signoff run --release`` of release 1.0 have not been run.
-- A switch of the template source between the reference and the combined stream may skip the symbol end that the tracker discards; it is listed in :doc:`design_review` and has not been checked at the top's real timing.
+- A switch of the template source between the reference and the combined stream skips or repeats one word at the template. :doc:`design_review` shows from the RTL that this word always precedes the end that the tracker discards after the switch; that argument was read, not simulated.
