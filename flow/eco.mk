@@ -19,6 +19,13 @@ ECO_EDITS_TCL ?=
 ECO_PARTITION_INSERTION ?= 1.47
 ECO_DELAY_GATES ?= u_config.u_capture_gate.u_cell
 ECO_CLOCK_MARGIN ?= 0.15
+# The capture gate's registers launch the reference select and the period code, whose paths
+# had 0.007 ns before the round, so a gate delay bounded by that slack added nothing and left
+# the skew at 0.953 ns. The skew needs the gate about 0.3 ns later (the tree model of
+# runs/top_signoff_5.rst). The floor of -0.3 ns lets three 0.1 ns buffers in and leaves the
+# setup repair that follows to win those paths back: on the routed database of record it did
+# with four cells resized, setup +0.149 ns and skew 0.674 ns (runs/top_trial_2.rst).
+ECO_GATE_SLACK_FLOOR ?= -0.3
 ECO_FANOUT_LIMIT ?= 8
 ECO_PARTITION_SLEW ?= 2.2
 
@@ -39,6 +46,7 @@ ECO_INPUTS = ECO_ODB=$(ECO_ODB) ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(E
   ECO_SDC=$(ECO_SDC) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_EDITS_TCL=$(ECO_EDITS_TCL) ECO_PARTITION_INSERTION=$(ECO_PARTITION_INSERTION) \
   ECO_DELAY_GATES="$(ECO_DELAY_GATES)" ECO_CLOCK_MARGIN=$(ECO_CLOCK_MARGIN) \
+  ECO_GATE_SLACK_FLOOR=$(ECO_GATE_SLACK_FLOOR) \
   ECO_FANOUT_LIMIT=$(ECO_FANOUT_LIMIT) ECO_PARTITION_SLEW=$(ECO_PARTITION_SLEW)
 
 ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(ECO_THREADS) \

@@ -191,6 +191,16 @@ The top of :doc:`top_signoff_5` is the flow database of :doc:`top_signoff_4` (co
      - 0
      - 0
      - 815,709
+   * - :doc:`top_trial_2`
+     - 09831cb
+     - top
+     - GDS, ECO round again with the capture-gate delay, sign-off without its record (skew 0.674 ns)
+     - +0.149
+     - 0
+     - 0.048
+     - 0
+     - 0
+     - 815,798
 
 Figures of the routed runs are sign-off's, at the slow corner in func_a, with its own extraction.
 The function checks are recorded in :doc:`mutants_1`, and those of the RTL of commit c909448 in :doc:`top_signoff_3`.

@@ -11,7 +11,8 @@
 #    mean less the partitions' insertion as the flat timing measures it (ECO_PARTITION_INSERTION).
 # 2. Gate delay. Each clock gate in ECO_DELAY_GATES gets tree buffers ahead of its clock input,
 #    as many as bring its registers' mean to the top registers' mean, but never so many that
-#    the paths that its registers launch lose more than their setup slack less ECO_CLOCK_MARGIN.
+#    the paths that its registers launch lose more than their setup slack less ECO_CLOCK_MARGIN
+#    (or less ECO_GATE_SLACK_FLOOR where that is set).
 # 3. Fanout. A net over its driver's fanout limit is split. A buffer is cloned beside the loads
 #    that it gives up, so no stage is added; any other driver gets a buffer for the loads with
 #    the most setup slack. repair_design, left to it, put a delay cell on the template's read
@@ -114,7 +115,13 @@ foreach pattern $::env(ECO_DELAY_GATES) {
   set outputs [get_pins -of_objects [get_cells -of_objects $sinks] -filter "direction==output"]
   set launch_slack [::eco_worst_slack $outputs slack_max]
   set count [expr {int(round(($top_mean - $mean) / $eco_step))}]
-  set room [expr {int(floor(($launch_slack - $::env(ECO_CLOCK_MARGIN)) / $eco_step))}]
+  # By default the delay keeps ECO_CLOCK_MARGIN of the launch slack. A floor below zero lets
+  # the delay take more, and leaves the timing repair that follows to win the rest back.
+  set floor $::env(ECO_CLOCK_MARGIN)
+  if {[info exists ::env(ECO_GATE_SLACK_FLOOR)] && $::env(ECO_GATE_SLACK_FLOOR) ne ""} {
+    set floor $::env(ECO_GATE_SLACK_FLOOR)
+  }
+  set room [expr {int(floor(($launch_slack - $floor) / $eco_step))}]
   set count [expr {max(0, min($count, $room))}]
   utl::info FLW 956 "$pattern: [llength $sinks] registers at [format %.3f $mean] ns, launch slack\
     [format %.3f $launch_slack] ns, $count buffers ahead."
