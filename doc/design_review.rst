@@ -52,7 +52,7 @@ In the last column a plain name (``acquire``, ``resets`` and so on) is a run of 
      - The mux's three cells take about 0.6 ns at the slow corner, not 0.4 ns. With an 880 um leg from clock pins on the south edge, the port driver and the 5% derate, insertion came to about 4.5 ns of 4.6 ns. OCV on 3 ns of divergence costs about 0.3 ns of the 0.7 ns skew.
      - serious
      - Clock pins are on the east edge beside the mux. Insertion is budgeted at 3.8 ns (4.0 ns derated). Skew is measured with derates on the unshared path, and the tree gets 0.2 ns per level.
-     - ``make check-insertion`` and ``make check-skew`` in ``func_a`` and ``func_b``: insertion 3.657 ns (passes), skew 0.953 ns (open in the pending list, the configuration's gated tree) on the signed-off levels of :doc:`runs/top_signoff_5`; 3.53 ns and 0.736 ns on those of :doc:`runs/top_signoff_3`
+     - ``make check-insertion`` and ``make check-skew`` in ``func_a`` and ``func_b``: insertion 3.657 ns and skew 0.674 ns (both pass) on the levels of release 1.0 (:doc:`runs/release_1`); skew 0.953 ns, with the configuration's gated tree early, on those of :doc:`runs/top_signoff_5`; 3.53 ns and 0.736 ns on those of :doc:`runs/top_signoff_3`
    * - R8
      - A 40-bit carry-propagate add with shift and saturation needs about 6.2 ns of the 5.95 ns available, and a loop filter with shift, add and clamp about 6.5 ns.
      - serious

@@ -1,4 +1,4 @@
-.. Written by scripts/views/pin_table.tcl at commit 317872f4bb12d7d406bcc028b4043a250dd94a42 from build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/base/6_final.odb
+.. Written by scripts/views/pin_table.tcl at commit 69974f56ff1a753302a953c3f81b27c8f0dbdc40 from build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/base/6_final.odb
 
 Pin order of aperture_channel
 =============================

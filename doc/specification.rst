@@ -552,7 +552,7 @@ The top's own sinks are delayed to match the insertion inside a partition.
      - 4.6 ns
 
 On the routed levels the insertion came to 3.53 ns in func_a, with the mux output at 0.79 to 0.87 ns and the partitions' registers at 2.98 to 3.53 ns, of which 1.1 to 1.4 ns lie inside a partition (``runs/top_signoff_3.rst``).
-On the signed-off levels it is 3.657 ns in func_a, with the partitions' registers at 3.22 to 3.58 ns, about 1.47 ns after their clock pins, and the top's at 2.90 to 3.66 ns (``runs/top_signoff_5.rst``).
+On the signed-off levels it is 3.657 ns in func_a, with the partitions' registers at 3.22 to 3.58 ns, about 1.47 ns after their clock pins, and the top's at 3.21 to 3.66 ns (``runs/release_1.rst``).
 Two things set those figures.
 Every clock buffer costs about 0.1 ns at the slow corner, while 500 um of wire costs a few picoseconds, so both trees place a buffer every 500 um.
 The tree builder pads the way into each clock gate and each clock input of the mux as if it were a register, so the stage after the tree takes those pads out of the mux and adds tree buffers ahead of the template's bin gates until the registers behind them arrive with the ungated ones.

@@ -7,6 +7,7 @@ Overflow, DRC and routed figures are empty until a level is routed.
 The RTL was frozen at commit 3e4cff1. One later change, for the setup misses of :doc:`top_signoff_2`, moved the tracker's gain shifts from loop cycle 3 to cycle 4 (commit c909448, :doc:`top_signoff_3`), proven cycle-equal at the tracker's outputs. A second, for the template misses of :doc:`top_signoff_3`, split the template's bins into halves and retimed three more paths (commit 09831cb, :doc:`top_template_1`). The RTL is frozen again at 09831cb, and a later change needs a reason from a report, a review or a failing test.
 The flow scripts of the first two runs are those of commit 31e6b3d less its SDC changes, and the later runs use the flow as committed with their records.
 The top of :doc:`top_signoff_5` is the flow database of :doc:`top_signoff_4` (commit e31553f) with the ECO round of commit 116fd59; it is the first top that gives SIGNOFF PASS.
+:doc:`release_1` built both levels again from a clean checkout at commit 69974f5 with one ``make signoff``: the routed flow databases came out byte for byte as those of :doc:`channel_signoff_3` and :doc:`top_signoff_4`, the ECO round as that of :doc:`top_trial_2`, and both levels and every own check pass.
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +202,16 @@ The top of :doc:`top_signoff_5` is the flow database of :doc:`top_signoff_4` (co
      - 0
      - 0
      - 815,798
+   * - :doc:`release_1`
+     - 09831cb
+     - both
+     - clean checkout, ``make signoff``, ``--release`` and ``make views``, PASS at both levels, every own check passing
+     - +0.149 (top), +0.031 (partition)
+     - 0
+     - 0.048 (top), 0.051 (partition)
+     - 0
+     - 0
+     - 815,800 (top), 774,440 (partition)
 
 Figures of the routed runs are sign-off's, at the slow corner in func_a, with its own extraction.
 The function checks are recorded in :doc:`mutants_1`, and those of the RTL of commit c909448 in :doc:`top_signoff_3`.
