@@ -46,7 +46,7 @@ The own checks ran on those layouts and the sign-off runs' extraction in the sam
 | Four-state reset | no unknown control output | 11 control output bits known in every clk_a cycle from the release | `make check-reset-four-state` |
 | Coverage of the RTL | 90% lines and branches | see `signoff run --only coverage`, passing | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 control | top 27 and 18, partition 27 and 19 | `signoff run --only mutants` |
-| Placed cells | the synthesized size, about 243,000 with four partitions | 4 x 50,132 + 44,726 top = 245,254 on the routed layout before the ECO round (the round adds 56 cells), table by unit in the specification (Cells by unit); not measured again on the release | `doc/sizes.inc`, `scripts/sizes/unit_sizes.sh` |
+| Placed cells | the synthesized size, about 243,000 with four partitions | 4 x 50,132 + 44,726 top = 245,254 on the routed layout of `runs/top_signoff_4.rst` (cell area 815,664 um2, an earlier ECO round), table by unit in the specification (Cells by unit); not measured again on the release | `doc/sizes.inc`, `scripts/sizes/unit_sizes.sh` |
 
 ## Tools
 
