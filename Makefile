@@ -308,3 +308,4 @@ signoff:
 	signoff run signoff/aperture_channel.toml -j $(NUM_CORES)
 	signoff run signoff/lamoille_bc.toml -j $(NUM_CORES)
 	$(MAKE) -k check-gatesim check-sta
+include eco/release_1_1.mk

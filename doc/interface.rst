@@ -211,8 +211,8 @@ A read of an unmapped address returns zero with SLVERR.
      - ID
      - RO
      - 31:0
-     - 0x4C42_0100
-     - block identifier and version
+     - 0x4C42_0101
+     - block identifier in bits 31:16 (0x4C42), release in bits 15:8 (major) and 7:0 (minor); release 1.0 reads 0x4C42_0100
    * - 0x04
      - MODE
      - RW
@@ -345,13 +345,20 @@ A read of an unmapped address returns zero with SLVERR.
      - 15:0
      - 0
      - cycles of clk_core from the first to the last accumulate of the last coarse search, plus one
+   * - 0x50 + 4N
+     - PEAKN
+     - RO
+     - 31:0
+     - 0
+     - coarse correlation peak of aperture N from the last acquisition, signed, the result at lag LAGN (release 1.1)
 
 
 Ordering and collisions
 -----------------------
 
 The AXI4-Lite slave and the register file run on aclk, and the settings reach clk_core through toggle handshakes.
-Status, offsets, lags and the search count return the same way, so a read shows clk_core state that is a few clk_core cycles old.
+Status, offsets, lags, peaks and the search count return the same way, so a read shows clk_core state that is a few clk_core cycles old.
+All of them cross in one status word, so the values that one handshake brings are from the same clk_core cycle.
 The table gives the outcome wherever two requests can meet on one register or one resource.
 
 .. list-table::
@@ -382,5 +389,11 @@ The table gives the outcome wherever two requests can meet on one register or on
      - The write is taken up when the switch in progress ends, and the mux ends on the value written last.
    * - An access in the first aclk cycle after rst_n or aresetn is released
      - AWREADY and ARREADY stay low while either the aclk or the clk_core side is in reset. The access then completes normally, and its write reaches clk_core with or after the resent settings.
+   * - LAGN and PEAKN read during an acquisition
+     - Until the first coarse result of the search reaches the top, both read the previous acquisition's values. While the results arrive they read the largest result so far and its lag, and the two can come from different status words when read in two transfers. Once STATUS bit 0 has read 0 both hold the pair of the acquisition that just ended.
+   * - LAGN and PEAKN read while tracking, or across a mode change
+     - Fine passes never change them. While clk_core is stopped for a mode change a read returns the last values that crossed to aclk, and both keep their values through the switch.
+   * - LAGN and PEAKN after rst_n alone or aresetn alone
+     - Either reset clears both, in clk_core and in the aclk half of the status handshake, so both read 0 until the next acquisition.
    * - FOLD, CORR or GAIN written while the streams run
      - These settings must be written only while the streams are idle. The word at which such a write takes effect is not defined.

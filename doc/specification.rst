@@ -315,6 +315,14 @@ An acquisition starts with a write of ACQUIRE and runs:
 4. The peak lag l (0 to 63) is read as a signed lag of -32 to +31 bins, and every channel other than the reference adds l x 2^k slots to its offset accumulator, keeping its guard bits, with the clamp and sticky bit of the loop filter. The integration in progress is discarded at the next symbol end.
 5. If TRACK is set, tracking follows; otherwise the tracker returns to idle.
 
+From release 1.1 the top also keeps the peak value of each channel, the signed 32-bit result sat32(C >>> corr_shift) at the peak lag, and software reads it as PEAKN beside LAGN.
+Control software compares the four peaks to find an aperture that has faded or is blocked, and lowers its gain.
+The peak value and the lag are loaded in the same cycle, by the first result of a search and by every later result that is larger, and both are cleared by the control reset (rst_n or aresetn).
+Fine passes leave both unchanged.
+They cross to aclk in the status word, which grows from 122 to 250 bits, so LAGN and PEAKN of one status word always belong together.
+For example, with gains (16, 24, 16, 12) and one symbol pattern on all four apertures, PEAK1 reads about 1.5 times PEAK0 and PEAK3 about 0.75 times, while all four lags point at the same pattern.
+Release 1.1 adds these registers to the signed-off release-1.0 layout as a functional ECO, and the partition is unchanged.
+
 A search is either a coarse search or a fine pass, and the correlation banks and the template are frozen during both.
 ACQUIRE during an acquisition is ignored.
 ACQUIRE while tracking stops the tracking and starts a new acquisition.
