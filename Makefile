@@ -297,11 +297,16 @@ eco-top:
 	signoff run $(TOP_ROUTE_TOML) --only parasitics -j $(NUM_CORES) --out build/signoff/lamoille_bc
 	$(MAKE) eco ECO_LEVEL=lamoille_bc ECO_VARIANT=eco ECO_EDITS_TCL=$(CURDIR)/flow/scripts/eco_edits.tcl
 
-# Everything from a clean checkout: both levels to GDS, the top's ECO round, the sign-off
-# command on each level, then the own checks. The partition is signed off first, since the
-# top's levels check reads its run.
-.PHONY: signoff
+# Everything from a clean checkout: release 1.0 (both levels to GDS, the top's ECO round, the
+# sign-off command on each level, then the own checks), then the functional ECO of release
+# 1.1 on that layout. The partition is signed off first, since the top's levels check reads
+# its run. make signoff-1.0 builds and signs off release 1.0 alone.
+.PHONY: signoff signoff-1.0
 signoff:
+	$(MAKE) signoff-1.0
+	$(MAKE) signoff-1.1
+
+signoff-1.0:
 	$(MAKE) views-channel
 	$(MAKE) final-top
 	$(MAKE) eco-top

@@ -264,3 +264,92 @@ The two ``saturate24`` texts were proven equal for every input by a Yosys SAT mi
    * - A switch of the template source from combined to reference (from the first review)
      - The module takes phase, end and copy from the selected stream, so a switch can skip the symbol end that the tracker discards, and the next copied integration then holds combined words from before the switch. This holds for the previous text too, and rests on an assumed lead of the reference stream of 1 to 4 words. In the top the lead is one word and the tracker takes its discarded end only after the switch (see the template review's table); this was read in the RTL and not simulated.
      - No issue in the top, by reading
+
+Release 1.1: peak read-back
+---------------------------
+
+Release 1.1 adds PEAK0 to PEAK3 as a functional ECO on the release-1.0 top (:doc:`specification`, Tracker).
+The plan of the ECO was reviewed against the released RTL, flow and run records, which gave rows E1 to E5.
+The RTL patch was then reviewed from the specification and the patch alone, by working cases in the top-level testbench, which gave rows P1 to P9.
+Rows P3 to P9 were worked and found to be handled, and they stay in the bench as cases.
+The tasks ``review_*`` and the checks of ``acquire_peaks`` are in the test patch ``eco/release_1_1_tests.patch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The release-1.0 ECO round (partition clock re-tap, capture-gate delay cells, fanout clones) is already in the released layout. Running ``eco_edits.tcl`` again would compute the gate delay anew from the +0.149 ns launch slack and create cells whose names exist (``eco_gatebuf_0``, ``eco_clone_0``).
+     - serious
+     - The functional stage applies none of those edits and stops if a cell with its own prefix ``eco11_`` exists already. Every cell and net outside the change is held with dont_touch in the repair round, which is timed with the sign-off extraction of the edited, routed database, since the start database's extraction has no wire on the new nets.
+     - ``make eco-layout`` (``eco/functional_eco.tcl``, ``eco/functional_repair.tcl``), frozen check of ``signoff/lamoille_bc_1_1.toml``
+   * - E2
+     - 128 new clk_core and 128 new aclk sinks against 26 ps of skew margin. The status registers' leaves have about 6 free places, so most new sinks would land on distant leaves and slow every sink there, and one on the branch of ``u_tracker.peak_value`` (the late end of the worst pair) spends the margin.
+     - serious
+     - A new flop takes a leaf of its own tree whose registers arrive within 0.12 ns of the tree's mean, off the peak registers' branch and off every clock-gate tree, with room under the fanout limit of 8 and within 150 um. Where none has room, a copy of the nearest such leaf's buffer is put on the same parent, and its flops are placed beside it.
+     - ``make eco-check-edit-clocks`` on the edited layout, then ``make eco-check-skew``, ``eco-check-insertion`` and ``eco-check-port-arrivals``
+   * - E3
+     - ``peak_value`` had no reset while ``peak_lag`` cleared on the control reset, so after aresetn alone LAG0 read 0 and PEAK0 the stale peak, and at power-up PEAK was unknown in RTL and random at gate level.
+     - serious
+     - The peak registers reset with the lags. The 128 reset pins that this connects, and their reset buffers, are part of the change.
+     - ``resets``, ``review_reset_cases`` in ``resets``, ``make eco-check-reset-four-state``
+   * - E4
+     - ``scripts/gatesim/top_gates_tb.sv`` and ``tb/lamoille_bc_tb.sv`` expect ID 0x4C42_0100.
+     - minor
+     - The test patch changes both, and the ECO's own gate-level checks run from the patched copy.
+     - ``axil``, ``make eco-check-reset-four-state``
+   * - E5
+     - Setting ``files.synth`` alone leaves design, bench, coverage, mutants and rtl on the release-1.0 RTL and testbench, so rtl fails at the new addresses and the new cases never run.
+     - serious
+     - The ECO's configuration names the design file ``build/eco/lamoille_bc.json``, which ``make eco-source`` writes with the patched copy. It lists the patched top-only RTL, the patched testbench and the cases, with the partition's sources at their released paths, and the patched synthesis reads the same list.
+     - ``signoff run signoff/lamoille_bc_1_1.toml``
+   * - P1
+     - ACQUIRE written after the power-on reset, then STATUS read at once. STATUS bit 0 read 0 twice and first read 1 116 ns after the write response (func_a), while LAG1 and PEAK1 still read 0. The register map said that the pair is final once STATUS bit 0 has read 0, and gave no bound on when an ACQUIRE shows in STATUS, so software could not tell a search that had not started from one that had ended.
+     - minor
+     - The register map now says that bit 0 reads 1 no later than 32 aclk cycles after the ACQUIRE write response, and that the pair is final once bit 0 has read 1 and then 0.
+     - ``acquire`` (search reads)
+   * - P2
+     - The reference aperture blocked (zero counts, TVALID and TUSER kept). The template is zero, so every coarse result is 0 and all four peaks and lags read 0, and the blocked aperture does not stand out as the specification promised.
+     - minor
+     - No RTL change. The specification now says that the peaks are correlations against the reference, that a blocked reference gives four peaks at or near 0, and that software then selects another reference and acquires again.
+     - ``acquire`` (reference blocked)
+   * - P3
+     - The specification's example, gains (16, 24, 16, 12) on one pattern: PEAK0 to PEAK3 read 85,656, 128,484, 85,656 and 64,242, which is 1, 1.5, 1 and 0.75 times PEAK0, with the lags worked out from the pattern. Aperture 2 blocked alone reads 0 at lag 0.
+     - handled
+     - None needed.
+     - ``acquire``
+   * - P4
+     - PEAK1, LAG1 and PEAK1 read back to back through a coarse search. The reads never went back, and every LAG1 read was the lag of a result between the PEAK1 reads around it. A copy that took PEAKN from clk_core instead of the status word failed at once.
+     - handled
+     - None needed.
+     - ``acquire`` (search reads)
+   * - P5
+     - corr_shift 12, where five lags tie at the peak. LAGN read the first lag reported and PEAKN the shifted results.
+     - handled
+     - None needed.
+     - ``acquire``
+   * - P6
+     - rst_n alone and aresetn alone, asserted in 8 steps across one round trip of the status handshake after the last read of a pair, and once in a coarse search. The first access after release was a PEAK1 read, which waited for ARREADY and returned 0 with OKAY, and the next acquisition gave the exact pair. A copy whose peak registers keep no reset failed 72 checks.
+     - handled
+     - None needed.
+     - ``resets``
+   * - P7
+     - A mode switch after an acquisition, with PEAK1 and LAG1 read while MODE showed no source running, and a switch in the middle of a coarse search with the streams idle. The first read the last pair and the second a step of the running maximum, and the search ended with the exact pair and SEARCH at 1,024.
+     - handled
+     - None needed.
+     - ``mode_switch``
+   * - P8
+     - Six rounds of all eight LAGN and PEAKN reads while tracking, across fine updates, and ACQUIRE while tracking. Fine passes changed no pair, and the new acquisition read the old pair until its first result and never again after it.
+     - handled
+     - None needed.
+     - ``tracking``
+   * - P9
+     - ID, the reset values, 0x44 to 0x4C, 0x60 and 0x64, writes to PEAKN and addresses with bits 1:0 set. ID read 0x4C42_0101, PEAKN read 0 after reset, the unmapped addresses answered SLVERR with 0, and writes to PEAKN answered SLVERR and changed nothing. A copy that decoded 0x44 to 0x4C failed.
+     - handled
+     - None needed.
+     - ``axil``

@@ -320,7 +320,10 @@ Control software compares the four peaks to find an aperture that has faded or i
 The peak value and the lag are loaded in the same cycle, by the first result of a search and by every later result that is larger, and both are cleared by the control reset (rst_n or aresetn).
 Fine passes leave both unchanged.
 They cross to aclk in the status word, which grows from 122 to 250 bits, so LAGN and PEAKN of one status word always belong together.
-For example, with gains (16, 24, 16, 12) and one symbol pattern on all four apertures, PEAK1 reads about 1.5 times PEAK0 and PEAK3 about 0.75 times, while all four lags point at the same pattern.
+For example, with gains (16, 24, 16, 12) and one symbol pattern on all four apertures, PEAK1 reads 1.5 times PEAK0 and PEAK3 0.75 times, while all four lags point at the same pattern.
+Every peak is a correlation against the reference aperture's template, so it scales with the reference's gain and counts as well as with its own.
+A faded reference therefore still shows in the ratios of the four peaks, but a blocked reference gives a template of zero and all four peaks at or near 0.
+Software then selects another reference aperture (LOOP bits 17:16) and acquires again.
 Release 1.1 adds these registers to the signed-off release-1.0 layout as a functional ECO, and the partition is unchanged.
 
 A search is either a coarse search or a fine pass, and the correlation banks and the template are frozen during both.

@@ -18,3 +18,200 @@ $(ECO11_DESIGN): $(ECO11_PATCHES) eco/design_file.py designs/lamoille_bc.json $(
 	for patch in $(ECO11_PATCHES); do patch -p1 -s -d $(ECO11_SOURCE) < $$patch || exit 1; done
 	cmp -s rtl/lamoille_pkg.sv $(ECO11_SOURCE)/rtl/lamoille_pkg.sv
 	python3 eco/design_file.py designs/lamoille_bc.json designs/aperture_channel.json $(ECO11_SOURCE) $@
+
+# Synthesis of the patched copy, as the flow synthesizes the top, in a flow variant of its own
+ECO11_WORK = $(BUILD_DIR)/lamoille_bc
+ECO11_FOLDER = ihp-sg13g2/lamoille_bc
+ECO11_SYNTH_VARIANT = release_1_1_synth
+ECO11_EDIT_VARIANT = release_1_1_edit
+ECO11_VARIANT = release_1_1
+ECO11_SYNTH = $(ECO11_WORK)/results/$(ECO11_FOLDER)/$(ECO11_SYNTH_VARIANT)/1_2_yosys.v
+ECO11_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lamoille_bc/config.mk \
+  WORK_HOME=$(ECO11_WORK) CHANNEL_VIEW_DIR=$(TOP_VIEWS)
+ECO11_KEY = python3 eco/content_key.py
+
+.PHONY: eco-synth eco-patch eco-edit eco-repair eco-layout FORCE
+eco-synth: $(ECO11_SYNTH)
+
+$(ECO11_DIR)/synth.key: FORCE $(ECO11_DESIGN) $(TOP_SDC)
+	$(ECO11_KEY) $@ $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO11_DESIGN)"))["files"]))' 2>/dev/null) \
+	  flow/lamoille_bc/config.mk constraints/lamoille_bc.flow.sdc
+
+$(ECO11_SYNTH): $(ECO11_DIR)/synth.key
+	rm -rf $(ECO11_WORK)/results/$(ECO11_FOLDER)/$(ECO11_SYNTH_VARIANT)
+	$(ECO11_FLOW) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(ECO11_SYNTH_VARIANT) \
+	  VERILOG_FILES="$(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO11_DESIGN)"))["files"]))' 2>/dev/null))" \
+	  $@
+
+# The functional patch: what the patched synthesis changes against the released one.
+# Yosys names the peak registers after the tracker's new output status_peaks.
+ECO11_RELEASED_SYNTH = $(ECO11_WORK)/results/$(ECO11_FOLDER)/base/1_2_yosys.v
+ECO11_PATCH = $(ECO11_DIR)/patch.json
+ECO11_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(TOP_VIEWS)/aperture_channel_slow.lib
+
+eco-patch: $(ECO11_PATCH)
+
+$(ECO11_PATCH): $(ECO11_SYNTH) $(ECO11_RELEASED_SYNTH) eco/netlist_patch.py
+	python3 eco/netlist_patch.py $(ECO11_RELEASED_SYNTH) $(ECO11_SYNTH) $@.new \
+	  --rename 'u_tracker.peak_value=u_tracker.status_peaks' $(ECO11_LIBERTY) | tee $(ECO11_DIR)/patch.log
+	$(ECO11_KEY) $(ECO11_DIR)/patch.key $@.new
+	cmp -s $@.new $@ || cp $@.new $@
+
+# The functional edit on the released layout, timed with its sign-off extraction
+ECO11_START = $(ECO11_WORK)/results/$(ECO11_FOLDER)/eco/6_final.odb
+ECO11_START_RC = build/signoff/lamoille_bc/parasitics
+ECO11_EDIT_RESULTS = $(ECO11_WORK)/results/$(ECO11_FOLDER)/$(ECO11_EDIT_VARIANT)
+ECO11_THREADS = 8
+
+# New clock sinks go on leaves whose registers arrive within 0.12 ns of their tree's mean
+# (the clk_core window of the release is 3.21 to 3.66 ns at the slow corner, mean 3.39 ns),
+# or on a new leaf beside such a leaf where none with room lies within 150 um. New cells
+# keep out of 25 um bins that they would fill past 80%.
+ECO11_EDIT_INPUTS = ECO_PATCH=$(CURDIR)/$(ECO11_PATCH) ECO_PREFIX=eco11_ \
+  ECO_ODB=$(ECO11_START) ECO_SLOW_SPEF=$(CURDIR)/$(ECO11_START_RC)/slow_1p08V_125C.spef \
+  ECO_FAST_SPEF=$(CURDIR)/$(ECO11_START_RC)/fast_1p32V_m40C.spef ECO_SDC=$(TOP_SDC) \
+  ECO_FANOUT_LIMIT=8 ECO_LEAF_WINDOW=0.12 ECO_LEAF_DISTANCE=150 ECO_BIN_SIZE=25 ECO_BIN_UTILIZATION=0.8 \
+  ECO_AVOID_BRANCH='u_tracker.status_peaks*'
+
+eco-edit: $(ECO11_EDIT_RESULTS)/6_1_fill.odb
+
+$(ECO11_DIR)/edit.key: FORCE $(ECO11_PATCH)
+	$(ECO11_KEY) $@ $(ECO11_PATCH) eco/functional_eco.tcl $(ECO11_START) \
+	  $(ECO11_START_RC)/slow_1p08V_125C.spef $(ECO11_START_RC)/fast_1p32V_m40C.spef
+
+$(ECO11_EDIT_RESULTS)/6_1_fill.odb: $(ECO11_DIR)/edit.key $(TOP_SDC)
+	rm -rf $(ECO11_WORK)/objects/$(ECO11_FOLDER)/$(ECO11_EDIT_VARIANT) $(ECO11_EDIT_RESULTS)
+	mkdir -p $(ECO11_WORK)/objects/$(ECO11_FOLDER)/$(ECO11_EDIT_VARIANT)
+	cp -a $(ECO11_WORK)/objects/$(ECO11_FOLDER)/base/. $(ECO11_WORK)/objects/$(ECO11_FOLDER)/$(ECO11_EDIT_VARIANT)/
+	$(ECO11_FLOW) NUM_CORES=$(ECO11_THREADS) FLOW_VARIANT=$(ECO11_EDIT_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_functional $(ECO11_EDIT_INPUTS)
+
+# Extraction of the edited layout by the sign-off command, from a copy of the ECO's
+# configuration that names the edit and leaves out the frozen comparison
+ECO11_EDIT_TOML = $(ECO11_DIR)/lamoille_bc_1_1_edit.toml
+ECO11_EDIT_RC = build/signoff/lamoille_bc_1_1_edit
+ECO11_RESULTS = $(ECO11_WORK)/results/$(ECO11_FOLDER)/$(ECO11_VARIANT)
+
+.PHONY: eco-edit-rc
+eco-edit-rc: $(ECO11_EDIT_RC)/parasitics/slow_1p08V_125C.spef
+
+$(ECO11_EDIT_RC)/parasitics/slow_1p08V_125C.spef: $(ECO11_EDIT_RESULTS)/6_1_fill.odb $(ECO11_DESIGN)
+	sed -e 's#/$(ECO11_VARIANT)/6_final.odb#/$(ECO11_EDIT_VARIANT)/6_1_fill.odb#' -e '/^\[frozen\]/,/^$$/d' \
+	  signoff/lamoille_bc_1_1.toml > $(ECO11_EDIT_TOML)
+	grep -q "$(ECO11_EDIT_VARIANT)/6_1_fill.odb" $(ECO11_EDIT_TOML)
+	! grep -q "^\[frozen\]" $(ECO11_EDIT_TOML)
+	signoff run $(ECO11_EDIT_TOML) --only parasitics -j $(NUM_CORES) --out $(ECO11_EDIT_RC)
+	test -s $@
+
+# Repair round against that extraction, then the final report and GDS of the ECO layout
+ECO11_REPAIR_INPUTS = ECO_ODB=$(ECO11_EDIT_RESULTS)/6_1_fill.odb \
+  ECO_SLOW_SPEF=$(CURDIR)/$(ECO11_EDIT_RC)/parasitics/slow_1p08V_125C.spef \
+  ECO_FAST_SPEF=$(CURDIR)/$(ECO11_EDIT_RC)/parasitics/fast_1p32V_m40C.spef ECO_SDC=$(TOP_SDC) \
+  ECO_CHANGES=$(ECO11_EDIT_RESULTS)/6_eco_functional_changes.txt ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05
+ECO11_OBJECTS = $(ECO11_WORK)/objects/$(ECO11_FOLDER)/$(ECO11_VARIANT)
+
+eco-repair: $(ECO11_RESULTS)/6_final.odb
+eco-layout: $(ECO11_RESULTS)/6_final.odb
+
+$(ECO11_DIR)/repair.key: FORCE $(ECO11_EDIT_RC)/parasitics/slow_1p08V_125C.spef
+	$(ECO11_KEY) $@ eco/functional_repair.tcl $(ECO11_EDIT_RESULTS)/6_1_fill.odb \
+	  $(ECO11_EDIT_RC)/parasitics/slow_1p08V_125C.spef $(ECO11_EDIT_RC)/parasitics/fast_1p32V_m40C.spef
+
+$(ECO11_RESULTS)/6_final.odb: $(ECO11_DIR)/repair.key
+	rm -rf $(ECO11_OBJECTS) $(ECO11_RESULTS)
+	mkdir -p $(ECO11_OBJECTS)
+	cp -a $(ECO11_WORK)/objects/$(ECO11_FOLDER)/base/. $(ECO11_OBJECTS)/
+	sed -i 's|/base/klayout_tech.lef|/$(ECO11_VARIANT)/klayout_tech.lef|' $(ECO11_OBJECTS)/klayout.lyt
+	$(ECO11_FLOW) NUM_CORES=$(ECO11_THREADS) FLOW_VARIANT=$(ECO11_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/eco/functional_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair $(ECO11_REPAIR_INPUTS)
+	$(ECO11_FLOW) NUM_CORES=$(ECO11_THREADS) FLOW_VARIANT=$(ECO11_VARIANT) do-6_report do-gds
+	cp $(ECO11_RESULTS)/6_1_fill.sdc $(ECO11_RESULTS)/6_final.sdc
+	test "$$(grep -c 'Invalid via' $(ECO11_WORK)/logs/$(ECO11_FOLDER)/$(ECO11_VARIANT)/6_1_merge.log)" = 0
+
+# Own checks on the ECO layout. The gate-level checks run from the patched copy, whose
+# benches expect the release-1.1 ID. A chain that takes the 128 new flops of its clock grows
+# from at most 1,934 to about 2,062 flops, so the shift runs 2,304 flops deep.
+ECO11_SIGNOFF = build/signoff/lamoille_bc_1_1
+ECO11_FINAL = $(ECO11_RESULTS)/6_final.odb
+ECO11_GATESIM = $(ECO11_SOURCE)/scripts/gatesim
+ECO11_STA = build/checks/sta_1_1
+ECO11_STA_SPEF = $(ECO11_STA)/spef
+ECO11_STA_LEVELS = --top-netlist $(ECO11_SIGNOFF)/layout/final.v --top-spef $(ECO11_STA_SPEF)/lamoille_bc_{corner}.spef \
+  --channel-netlist $(SIGNOFF_OUT)/aperture_channel/layout/final.v \
+  --channel-spef $(ECO11_STA_SPEF)/aperture_channel_{corner}.spef
+
+ECO11_GATE_CHECKS = eco-check-scan-top eco-check-reset-four-state eco-check-mode-switch eco-check-gate-bad-inputs
+ECO11_STA_CHECKS = eco-check-utilization eco-check-port-arrivals eco-check-insertion eco-check-skew eco-check-flat-timing
+
+.PHONY: eco-check-gatesim eco-check-sta eco-check-sta-inputs $(ECO11_GATE_CHECKS) $(ECO11_STA_CHECKS)
+eco-check-gatesim: $(ECO11_GATE_CHECKS)
+eco-check-sta: $(ECO11_STA_CHECKS)
+
+eco-check-scan-top: $(ECO11_DESIGN)
+	SCAN_LONGEST=2304 $(ECO11_GATESIM)/scan_shift.sh $(ECO11_FINAL) $(CHANNEL_FINAL)
+
+eco-check-reset-four-state: $(ECO11_DESIGN)
+	$(ECO11_GATESIM)/reset_four_state.sh $(ECO11_FINAL) $(CHANNEL_FINAL)
+
+eco-check-mode-switch: $(ECO11_DESIGN)
+	$(ECO11_GATESIM)/mode_switch_gates.sh $(ECO11_FINAL) $(CHANNEL_FINAL)
+
+eco-check-gate-bad-inputs: $(ECO11_DESIGN)
+	$(ECO11_GATESIM)/bad_inputs.sh $(ECO11_FINAL) $(CHANNEL_FINAL)
+
+eco-check-sta-inputs:
+	mkdir -p $(ECO11_STA_SPEF)
+	for pair in lamoille_bc:$(ECO11_SIGNOFF) aperture_channel:$(SIGNOFF_OUT)/aperture_channel; do \
+	  level=$${pair%%:*}; run=$${pair#*:}; \
+	  ln -sfn $(CURDIR)/$$run/parasitics/slow_1p08V_125C.spef $(ECO11_STA_SPEF)/$${level}_slow.spef; \
+	  ln -sfn $(CURDIR)/$$run/parasitics/typ_1p20V_25C.spef $(ECO11_STA_SPEF)/$${level}_typ.spef; \
+	  ln -sfn $(CURDIR)/$$run/parasitics/fast_1p32V_m40C.spef $(ECO11_STA_SPEF)/$${level}_fast.spef; \
+	done
+
+eco-check-utilization:
+	python3 scripts/sta/utilization.py --top-final $(ECO11_FINAL) --out $(ECO11_STA)/utilization
+
+eco-check-port-arrivals: eco-check-sta-inputs
+	python3 scripts/sta/port_arrivals.py $(ECO11_STA_LEVELS) --out $(ECO11_STA)/port_arrivals
+
+eco-check-insertion: eco-check-sta-inputs
+	python3 scripts/sta/clock_insertion.py $(ECO11_STA_LEVELS) --out $(ECO11_STA)/clock_tree
+
+eco-check-skew: eco-check-sta-inputs
+	python3 scripts/sta/clock_skew.py $(ECO11_STA_LEVELS) --out $(ECO11_STA)/clock_tree
+
+eco-check-flat-timing: eco-check-sta-inputs
+	python3 scripts/sta/flat_timing.py $(ECO11_STA_LEVELS) --out $(ECO11_STA)/flat_timing
+
+# Release 1.1 from a built release 1.0: the patched copy, the ECO layout, its sign-off and
+# the own checks
+.PHONY: signoff-1.1
+signoff-1.1:
+	$(MAKE) eco-source
+	$(MAKE) eco-layout
+	signoff run signoff/lamoille_bc_1_1.toml -j $(NUM_CORES)
+	$(MAKE) -k eco-check-gatesim eco-check-sta
+
+# Clock checks on the edited layout and its extraction, ahead of the repair round. The
+# checks need parasitics on every net, which a placed database lacks for the new nets, so
+# they run on the edit's routed wires.
+ECO11_EDIT_STA = build/checks/sta_1_1_edit
+ECO11_EDIT_LEVELS = --top-netlist $(ECO11_EDIT_RC)/layout/final.v --top-spef $(ECO11_EDIT_STA)/spef/lamoille_bc_{corner}.spef \
+  --channel-netlist $(SIGNOFF_OUT)/aperture_channel/layout/final.v \
+  --channel-spef $(ECO11_EDIT_STA)/spef/aperture_channel_{corner}.spef
+
+.PHONY: eco-check-edit-clocks
+eco-check-edit-clocks: $(ECO11_EDIT_RC)/parasitics/slow_1p08V_125C.spef
+	mkdir -p $(ECO11_EDIT_STA)/spef
+	for pair in lamoille_bc:$(ECO11_EDIT_RC) aperture_channel:$(SIGNOFF_OUT)/aperture_channel; do \
+	  level=$${pair%%:*}; run=$${pair#*:}; \
+	  for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	    ln -sfn $(CURDIR)/$$run/parasitics/$${corner#*:}.spef $(ECO11_EDIT_STA)/spef/$${level}_$${corner%%:*}.spef; \
+	  done; \
+	done
+	status=0; \
+	python3 scripts/sta/clock_skew.py $(ECO11_EDIT_LEVELS) --out $(ECO11_EDIT_STA)/clock_tree || status=1; \
+	python3 scripts/sta/clock_insertion.py $(ECO11_EDIT_LEVELS) --out $(ECO11_EDIT_STA)/clock_tree || status=1; \
+	python3 scripts/sta/port_arrivals.py $(ECO11_EDIT_LEVELS) --out $(ECO11_EDIT_STA)/port_arrivals || status=1; \
+	exit $$status

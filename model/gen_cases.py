@@ -25,6 +25,11 @@
 #   events.hex  register writes started while the stream runs, 16 digits,
 #               {stream_line[23:0], addr[7:0], data[31:0]}; the write is started when
 #               that line is driven, in order. The list ends with stream_line FFFFFF.
+#   peaks.hex   the values that LAGN and PEAKN take during the case, 14 digits,
+#               {search[7:0], aperture[7:0], lag[7:0], result[31:0]}: for each coarse search
+#               (numbered from 1) and each aperture, the first result and every later one
+#               that is larger, in lag order. The list ends with search FF. Only in cases
+#               whose searches copy the same integration for every write arrival.
 
 import pathlib
 import sys
@@ -70,7 +75,7 @@ def exact(address, value, mask=0xFFFFFFFF):
     return (address, mask, value & mask, value & mask)
 
 
-def write_case(name, stream, setup, mode=0, events=(), final=(), wait=64, output=None):
+def write_case(name, stream, setup, mode=0, events=(), final=(), wait=64, output=None, loads=None):
     folder = CASES / name
     folder.mkdir(parents=True, exist_ok=True)
     write_lines(folder / "setup.hex", [(a << 32) | d for a, d in setup] + [0xFF << 32], 10)
@@ -85,6 +90,12 @@ def write_case(name, stream, setup, mode=0, events=(), final=(), wait=64, output
         write_lines(expect, expect_lines(output, stream.lines), 41)
     elif expect.exists():
         expect.unlink()
+    peaks = folder / "peaks.hex"
+    if loads is not None:
+        write_lines(peaks, [(search << 48) | (n << 40) | (lag << 32) | (value & 0xFFFFFFFF)
+                            for search, n, lag, value in loads] + [0xFF << 48], 14)
+    elif peaks.exists():
+        peaks.unlink()
     print("{:18s} {:6d} lines".format(name, stream.lines))
 
 
@@ -97,7 +108,7 @@ def settings_writes(fold=0, corr=0, gains=(16, 16, 16, 16), loop=(8, 12, 0), off
 
 
 def readback(setup):
-    checks = [exact(model.ID, model.ID_VALUE)]
+    checks = [exact(model.ID, model.RELEASE_1_0_ID)]
     checks += [exact(address, data) for address, data in setup
                if address in (model.FOLD, model.CORR, model.GAIN, model.LOOP)
                or model.OFFSET <= address < model.OFFSET + 16]
@@ -213,6 +224,46 @@ def acquire_case():
     assert [reads[model.LAG + 4 * n] for n in range(4)] == [0, 0x20, 0, 0]
     final = [exact(address, reads[address]) for address in addresses + [model.STATUS, model.SEARCH]]
     write_case("acquire", stream, setup, events=events, final=final, wait=200)
+
+
+def peaks_case():
+    # Two acquisitions with gains (16, 24, 20, 12), so every aperture has its own peak. At line 1400 the pulse
+    # changes shape and apertures 1 to 3 move, which makes the second search load several peaks on its way to
+    # lags 43, 44 and 30. Aperture 2 is blocked from then on: it sees a flat background of 13 counts with the pulse
+    # faded to 2 counts above it. At template_shift 6 the template's background bins floor to -1 and its sum to
+    # -23, so the background alone correlates negative at every lag and the faded pulse picks out one of them.
+    lines = 3300
+    base = np.ones(64, dtype=np.int64)
+    base[10:13] = (15, 12, 6)
+    base[30] = 5
+    later = np.ones(64, dtype=np.int64)
+    later[10:14] = (9, 15, 11, 4)
+    later[40] = 7
+    blocked = np.minimum(13 + 2 * (np.roll(later, 37) > 1), 15)
+    stream = model.periodic_stream(lines, [np.roll(base, d) for d in (0, 5, 17, 40)], 0)
+    second = model.periodic_stream(lines, [later, np.roll(later, 26), blocked, np.roll(later, 10)], 0)
+    stream.counts[:, 1400:] = second.counts[:, 1400:]
+
+    setup = settings_writes(fold=0x6030, corr=0x0003, gains=(16, 24, 20, 12), offsets=(2048,) * 4)
+    events = [(300, model.TRACK, 1), (1700, model.TRACK, 1)]
+    tops = run_variants(stream, setup, events, wait=200)
+    copied_inside(tops, lines)
+    check_peaks(tops, 0.05)
+    peaks = [model.PEAK + 4 * n for n in range(4)]
+    addresses = [model.OFFSET + 4 * n for n in range(4)] + [model.LAG + 4 * n for n in range(4)] + peaks
+    reads = agreed_reads(tops, addresses + [model.STATUS, model.SEARCH])
+    values = [reads[address] - (reads[address] >> 31 << 32) for address in peaks]
+    assert len(set(values)) == 4 and values[2] < 0 < min(values[:2] + values[3:]), values
+    assert [reads[model.LAG + 4 * n] for n in range(4)] == [0, 43, 44, 30]
+
+    # every search's loads, the same for every write arrival
+    loads = [(1 + i // 4, i % 4, lag, value) for i, results in enumerate(tops[0].peaks)
+             for lag, value in model.running_peaks(results)]
+    assert all(top.peaks == tops[0].peaks for top in tops) and len(tops[0].peaks) == 8
+    final = [exact(model.ID, model.ID_VALUE)]
+    final += [exact(address, reads[address]) for address in addresses + [model.STATUS, model.SEARCH]]
+    print("  lags {} peaks {}".format([reads[model.LAG + 4 * n] for n in range(4)], values))
+    write_case("acquire_peaks", stream, setup, events=events, final=final, wait=200, loads=loads)
 
 
 def histogram_limits_case():
@@ -549,6 +600,7 @@ def main():
     print("  words of 8192 and more in lanes {}".format(sorted(lanes)))
     balanced_case("balance_k0", 6, 29.5, (2.5, 4, 3, 5.5), (26, 21, 30, 17), 2300)
     integrator_case("integrator_limit")
+    peaks_case()
 
 
 if __name__ == "__main__":

@@ -26,7 +26,11 @@ STATUS = 0x1C
 OFFSET = 0x20
 LAG = 0x30
 SEARCH = 0x40
-ID_VALUE = 0x4C420100
+PEAK = 0x50
+ID_VALUE = 0x4C420101
+
+# Cases that the release-1.0 testbench reads as well keep its identifier.
+RELEASE_1_0_ID = 0x4C420100
 
 # Tracker timing in clk_core cycles, with word w in the output register in cycle w. The design decides the fold
 # phase, end and copy of word w in cycle w - 5, so a copy is refused for every word whose decision falls in a search.
@@ -262,6 +266,15 @@ def coarse_peak(results):
     return best
 
 
+def running_peaks(results):
+    """(lag, result) each time the top loads its peak during a search: the first result and every larger one."""
+    loads = [(0, results[0])]
+    for lag in range(1, BINS):
+        if results[lag] > loads[-1][1]:
+            loads.append((lag, results[lag]))
+    return loads
+
+
 def discriminator(correlation, disc_shift):
     return saturate((int(correlation[1]) - int(correlation[BINS - 1])) >> disc_shift, 16)
 
@@ -313,6 +326,7 @@ class Top:
             self.filters[n].load(self.settings.offsets[n])
 
         self.lags = [0] * APERTURES
+        self.peak_values = [0] * APERTURES
         self.sticky = 0
         self.updates = 0
         self.search = 0
@@ -346,6 +360,8 @@ class Top:
             return self.filters[(address - OFFSET) // 4].offset
         if LAG <= address < LAG + 4 * APERTURES:
             return self.lags[(address - LAG) // 4] & 63
+        if PEAK <= address < PEAK + 4 * APERTURES:
+            return self.peak_values[(address - PEAK) // 4] & 0xFFFFFFFF
         if address == SEARCH:
             return self.search
         if address == ID:
@@ -380,6 +396,7 @@ class Top:
         for n in range(APERTURES):
             results = coarse_results(correlate(banks[n], template), settings.corr_shift)
             self.pending_lags[n] = signed_lag(coarse_peak(results))
+            self.pending_peaks[n] = results[coarse_peak(results)]
             self.peaks.append(results)
             step = self.pending_lags[n] << (settings.period_code + 11)
             steps.append(0 if n == settings.reference else step)
@@ -414,6 +431,7 @@ class Top:
                 clamped = [self.filters[n].add(item[2][n]) for n in range(APERTURES)]
                 self.apply_filters(word + OFFSET_TO_WORD, clamped)
                 self.lags = list(self.pending_lags)
+                self.peak_values = list(self.pending_peaks)
                 self.search = item[3]
                 self.acquiring = False
                 if settings.track:
@@ -473,6 +491,7 @@ class Top:
         symbols = 1 << settings.integration_code
         self.phases = np.zeros(self.words, dtype=np.int64)
         self.pending_lags = [0] * APERTURES
+        self.pending_peaks = [0] * APERTURES
         self.restart = False
         phase = words - 1
         count = 0

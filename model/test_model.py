@@ -197,3 +197,48 @@ def test_symmetric_bank_and_template_balance():
     assert model.discriminator(model.correlate(bank, template), 0) == 0
     template[25] -= 2
     assert model.discriminator(model.correlate(bank, template), 0) == 2 * (bank[26] - bank[24])
+
+
+def peak_reads(patterns, gains, fold=0x0540, corr=0x0004):
+    stream = model.periodic_stream(1800, patterns, 0)
+    setup = [(model.FOLD, fold), (model.CORR, corr), (model.GAIN, sum(g << (8 * n) for n, g in enumerate(gains)))]
+    setup += [(model.OFFSET + 4 * n, 2048 * 8) for n in range(4)]
+    top = model.Top(stream, setup, [(300, model.TRACK, 1)], wait=100)
+    assert [top.read(model.PEAK + 4 * n) for n in range(4)] == [0] * 4
+    top.run()
+    lags = [top.read(model.LAG + 4 * n) for n in range(4)]
+    peaks = [top.read(model.PEAK + 4 * n) for n in range(4)]
+    assert peaks == [top.peaks[-4 + n][lag] & 0xFFFFFFFF for n, lag in enumerate(lags)]
+    assert top.read(model.ID) == 0x4C420101
+    return lags, peaks
+
+
+def test_peak_follows_gain():
+    # one pattern on all four apertures at gains (16, 24, 16, 12): PEAK1 about 1.5 x PEAK0, PEAK3 about 0.75 x
+    base = np.ones(64, dtype=np.int64)
+    base[10:13] = (15, 12, 6)
+    base[30] = 5
+    lags, peaks = peak_reads([base] * 4, (16, 24, 16, 12))
+    assert lags == [0] * 4
+    assert peaks[2] == peaks[0] > 0
+    assert abs(peaks[1] / peaks[0] - 1.5) < 0.01 and abs(peaks[3] / peaks[0] - 0.75) < 0.01
+
+
+def test_blocked_aperture_peak_is_negative():
+    # a flat bank gives c x sum(t) at every lag, and at template_shift 6 the floors take sum(t) below zero
+    base = np.ones(64, dtype=np.int64)
+    base[10:13] = (15, 12, 6)
+    template = model.template_bank(64 * base, 6)
+    assert template.sum() < 0
+    results = model.coarse_results(model.correlate(np.full(64, 7), template), 0)
+    assert results == [7 * int(template.sum())] * 64
+
+    # as a register, a two's-complement word at lag 0, the first of the tied lags
+    lags, peaks = peak_reads([base, base, np.full(64, 13), base], (16, 16, 16, 16), fold=0x6030, corr=0x0002)
+    assert lags[2] == 0 and peaks[2] >= 1 << 31
+
+
+def test_running_peaks():
+    # the first result and each larger one, in lag order; equal results load nothing
+    assert model.running_peaks([5, 7, 7, 3, 9] + [-1] * 59) == [(0, 5), (1, 7), (4, 9)]
+    assert model.running_peaks([-8, -9, -3] + [-3] * 61) == [(0, -8), (2, -3)]

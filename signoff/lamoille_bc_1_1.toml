@@ -1,16 +1,40 @@
 include = "signoff/lamoille_bc.limits.toml"
 design = "build/eco/lamoille_bc.json"
 
+# Release 1.1: the release-1.0 top with the aperture peak read-back put in by a functional
+# ECO (make eco-layout). The design file is written with the patched copy (make eco-source),
+# so that design, bench, coverage, mutants and rtl judge the patched RTL and testbench.
 [files]
-synth = "build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/base/1_2_yosys.v"
-odb = "build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/eco/6_final.odb"
-gds = "build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/eco/6_final.gds"
+synth = "build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/release_1_1_synth/1_2_yosys.v"
+odb = "build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/release_1_1/6_final.odb"
+gds = "build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/release_1_1/6_final.gds"
 
-# The layout is the routed flow database after one scripted ECO round (make eco), which
-# may only resize cells and add buffers against the sign-off parasitics.
+# Against the release-1.0 layout, every cell outside the change keeps its place, and the
+# clock tree keeps its cells, places and sinks but for the new flops and leaves.
 [frozen]
-start = "build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/base/6_final.odb"
-keep = ["ports", "logic", "pins", "outline"]
+start = "build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/eco/6_final.odb"
+keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["eco11_*"]
+reason = "the cells that the functional ECO adds, removes or renames, written by eco/frozen_except.py from the stage's list of changes"
+
+# Size of the change. Estimate before the first run: 911 new gates, 256 new flops, 128 tie
+# cells and about 400 buffers, delay cells, clock leaves and diodes from the repair, with 288
+# cells swept and the 128 peak registers renamed; about 2,100 nets rerouted.
+[[goal]]
+figure = "cells_added"
+max = 2000.0
+
+[[goal]]
+figure = "cells_removed"
+max = 500.0
+
+[[goal]]
+figure = "cells_moved"
+max = 0.0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2600.0
 
 # The kit's extra DRC rules run on one core (over an hour on the partition, which passed
 # them in runs/channel_signoff_1.rst); they stay out of the working runs, as at a release.
