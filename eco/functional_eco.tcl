@@ -61,7 +61,7 @@ proc ::resolve {reference owner pin} {
     set master [expr {[dict get $reference constant] ? "sg13g2_tiehi" : "sg13g2_tielo"}]
     set output [expr {[dict get $reference constant] ? "L_HI" : "L_LO"}]
     set tie [new_inst $master "$::prefix[incr ::tie_count]_tie"]
-    set net [new_net "$::prefix[incr ::net_count]_tie"]
+    set net [new_net "$::prefix[incr ::net_count]_tie_net"]
     [$tie findITerm $output] connect $net
     dict lappend ::anchors [$tie getName] [$owner getName]
     return $net
@@ -525,7 +525,7 @@ dict for {clock_name flops} $clock_groups {
       lassign [dict get $candidates $nearest] free x y arrival parent
       set source [driver_of [$block findNet $nearest]]
       set buffer [new_inst [[$source getMaster] getName] "${prefix}clock_leaf_[incr new_leaves]_$clock_name"]
-      set leaf [new_net "${prefix}clock_leaf_${new_leaves}_$clock_name"]
+      set leaf [new_net "${prefix}clock_leaf_${new_leaves}_${clock_name}_net"]
       foreach iterm [$source getITerms] {
         if {[$iterm isInputSignal]} {
           connect_pin $buffer [[$iterm getMTerm] getName] $parent
@@ -724,20 +724,27 @@ proc ::pin_set {net} {
   }
   return [lsort $pins]
 }
+# A released cell on such a net stays free, since the buffers may take its pin, but keeps its
+# size: one that the repair resized gets its master back.
 set held {}
-foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]] && [lsearch -exact $endpoint_insts $inst] < 0
-      && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
+set on_changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net isDoNotTouch]} continue
   set name [$net getName]
   if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [pin_set $net]} {
     $net setDoNotTouch 1
     lappend held $net
+  } else {
+    foreach iterm [$net getITerms] {
+      dict set on_changed [[$iterm getInst] getName] 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]] && ![dict exists $on_changed [$inst getName]]
+      && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
   }
 }
 set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*]
@@ -745,6 +752,15 @@ repair_design -verbose
 foreach object $held {
   $object setDoNotTouch 0
 }
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+    $inst swapMaster [find_master [dict get $cells_before $name]]
+    incr restored
+  }
+}
+puts $log "repair_design: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells more than the release, $restored released cells given their size back"
 
 set locked {}
 foreach inst [$block getInsts] {

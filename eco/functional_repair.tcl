@@ -45,19 +45,32 @@ while {[gets $changes line] >= 0} {
 }
 close $changes
 
-set held_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $changed_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
-  }
-}
+# A released cell on a changed net stays free, since a buffer may take its pin, but keeps its
+# size: one that the repair resizes gets its master back before legalization.
 set held_nets {}
+set on_changed {}
 foreach net [$block getNets] {
-  if {![dict exists $changed_nets [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+  if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  if {[dict exists $changed_nets [$net getName]]} {
+    foreach iterm [$net getITerms] {
+      dict set on_changed [[$iterm getInst] getName] 1
+    }
+  } else {
     $net setDoNotTouch 1
     lappend held_nets $net
   }
+}
+set held_cells {}
+set kept_size {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $changed_cells $name] || [$inst isDoNotTouch]} continue
+  if {[dict exists $on_changed $name]} {
+    dict set kept_size $name [[$inst getMaster] getName]
+    continue
+  }
+  $inst setDoNotTouch 1
+  lappend held_cells $inst
 }
 puts "held [llength $held_cells] cells and [llength $held_nets] nets; [dict size $changed_cells] cells and [dict size $changed_nets] nets may change"
 
@@ -86,6 +99,16 @@ repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 unset_dont_use sg13g2_dlygate*
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+set restored 0
+dict for {name master} $kept_size {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+}
+puts "released cells given their size back: $restored"
 
 # Legalize the new and resized cells only
 set added 0

@@ -62,7 +62,7 @@ $(ECO11_PATCH): $(ECO11_SYNTH) $(ECO11_RELEASED_SYNTH) eco/netlist_patch.py
 ECO11_START = $(ECO11_WORK)/results/$(ECO11_FOLDER)/eco/6_final.odb
 ECO11_START_RC = build/signoff/lamoille_bc/parasitics
 ECO11_EDIT_RESULTS = $(ECO11_WORK)/results/$(ECO11_FOLDER)/$(ECO11_EDIT_VARIANT)
-ECO11_THREADS = 8
+ECO11_THREADS = 12
 
 # New clock sinks go on leaves whose registers arrive within 0.12 ns of their tree's mean
 # (the clk_core window of the release is 3.21 to 3.66 ns at the slow corner, mean 3.39 ns),
@@ -215,3 +215,13 @@ eco-check-edit-clocks: $(ECO11_EDIT_RC)/parasitics/slow_1p08V_125C.spef
 	python3 scripts/sta/clock_insertion.py $(ECO11_EDIT_LEVELS) --out $(ECO11_EDIT_STA)/clock_tree || status=1; \
 	python3 scripts/sta/port_arrivals.py $(ECO11_EDIT_LEVELS) --out $(ECO11_EDIT_STA)/port_arrivals || status=1; \
 	exit $$status
+
+# Hand-off views of release 1.1: the partition's of release 1.0 and the top's from the ECO
+# layout and its sign-off run
+.PHONY: eco-views eco-frozen-list
+eco-views:
+	$(MAKE) views VIEWS_TOP_VARIANT=$(ECO11_VARIANT) VIEWS_DIR=build/views_1_1 VIEWS_TOP_SIGNOFF=$(ECO11_SIGNOFF)
+
+# The except list of the ECO's [frozen] table, from the functional stage's list of changes
+eco-frozen-list: $(ECO11_EDIT_RESULTS)/6_1_fill.odb
+	python3 eco/frozen_except.py $(ECO11_EDIT_RESULTS)/6_eco_functional_changes.txt signoff/lamoille_bc_1_1.toml
