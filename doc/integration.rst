@@ -237,6 +237,18 @@ In shift, test_mode and scan_en are high and test_mode also clocks the aclk doma
 rst_n and aresetn are asynchronous inputs bounded with set_max_delay, with no hold check and no port budget.
 Every exception and its reason is listed in :doc:`constraints`.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the aperture peak read-back to release 1.0 and changes nothing else at the block's pins.
+Control software reads PEAK0 to PEAK3 (0x50 + 4N) after an acquisition, beside LAG0 to LAG3, to find a faded or blocked aperture and lower its gain (:doc:`interface`, register map).
+The ID register reads 0x4C42_0101, so software can tell the two releases apart, and 0x44 to 0x4C and 0x60 upward still answer SLVERR.
+Note that every peak is a correlation against the reference aperture, so a blocked reference shows as four peaks at or near 0, and software then selects another reference and acquires again.
+
+The change is a functional ECO on the routed top of release 1.0, and the partition, its layout and its views are those of release 1.0.
+Its hand-off views come from ``make eco-views`` into ``build/views_1_1/``, with the same files and contents as the views above.
+These views have not been built yet, because the ECO layout has not been signed off (``signoff/pending``).
+
 Open items
 ----------
 

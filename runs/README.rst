@@ -212,6 +212,16 @@ The top of :doc:`top_signoff_5` is the flow database of :doc:`top_signoff_4` (co
      - 0
      - 0
      - 815,800 (top), 774,440 (partition)
+   * - :doc:`eco_1_1_edit`
+     - 09831cb with the release-1.1 patch
+     - top
+     - functional stage of release 1.1 on the release-1.0 layout, routed (run 2), extraction failed on net names
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (router)
+     - not measured
 
 Figures of the routed runs are sign-off's, at the slow corner in func_a, with its own extraction.
 The function checks are recorded in :doc:`mutants_1`, and those of the RTL of commit c909448 in :doc:`top_signoff_3`.

@@ -12,6 +12,12 @@ From a clean checkout, one `make signoff` built both levels to GDS, ran the top'
 Every one of the project's own checks passes on that layout (`make check-gatesim`, `make check-sta`), and `make views` wrote all 28 hand-off views from it.
 The layout and own-check figures below are those of the release run, at commit 69974f5; the commit that records them comes after it and changes no build input.
 
+Release 1.1 is in work and not signed off.
+It adds four read-only registers PEAK0 to PEAK3 (0x50 + 4N), the coarse correlation peak of each aperture from the last acquisition, and moves the ID register to 0x4C42_0101 (`doc/interface.rst`).
+It is made as a functional ECO on the routed release-1.0 top, so the release-1.0 RTL, scripts and partition stay as they are: the RTL and testbench changes are the patches in `eco/`, which `make eco-source` applies to a copy, and the layout change is a scripted stage on the released database.
+On the patched copy the bench passes, with coverage of 99.0% of lines and 95.2% of branches and mutants caught 27 of 30 and 18 of 20 (`signoff run signoff/lamoille_bc_1_1.toml --only design,bench,coverage,mutants` at commit b4ffebd).
+The ECO layout itself is still being built (`runs/eco_1_1_edit.rst`): its repair round, sign-off and own checks have not run, and no figure in the table below is of release 1.1.
+
 `signoff/pending` holds every open item with its figure and cause.
 
 The RTL is frozen at commit 09831cb.
@@ -69,7 +75,15 @@ It ends with a line `N passed, N failed`.
 | `make check-equiv`, `make check-equiv-bad` | the tracker against its text at commit ec2a5b4 and the template histogram against its text at c909448 (k-induction on a miter), and the same proofs on deliberately broken copies, which must fail |
 | `make check-template-review` | the template histogram beside its text at c909448 in simulation, strict with the fold phase as the top counts it, and with every free-mode difference classified |
 | `make views` | the hand-off views of both levels under `build/views/` (see below) |
-| `make signoff` | both levels from a clean checkout to GDS, the top's ECO round, `signoff run` on each level, then the own checks below |
+| `make signoff` | release 1.0 as `make signoff-1.0`, then release 1.1 as `make signoff-1.1` |
+| `make signoff-1.0` | release 1.0 alone: both levels from a clean checkout to GDS, the top's ECO round, `signoff run` on each level, then the own checks below |
+| `make eco-source` | the patched copy of the top's RTL, the testbench and the gate-level benches in `build/eco/src`, and the design file `build/eco/lamoille_bc.json` that `signoff/lamoille_bc_1_1.toml` names |
+| `make eco-synth`, `make eco-patch` | the patched copy synthesized as the flow synthesizes the top, and the functional patch against the released synthesis (`eco/netlist_patch.py`) |
+| `make eco-edit`, `make eco-edit-rc` | the functional stage on the released top (`eco/functional_eco.tcl`) and its sign-off extraction |
+| `make eco-check-edit-clocks` | skew, insertion and port-register arrivals on the edited layout, ahead of the repair round |
+| `make eco-layout` | the repair round against that extraction (`eco/functional_repair.tcl`), then the final report and GDS of the ECO layout |
+| `make signoff-1.1` | the patched copy, the ECO layout, `signoff run signoff/lamoille_bc_1_1.toml` and the own checks on the ECO layout (`make eco-check-gatesim eco-check-sta`) |
+| `make eco-views` | the hand-off views of release 1.1 in `build/views_1_1/` |
 | `make check-gatesim` | scan shift through all 20 chains, the four-state reset simulation and the mode-switch simulation on the final netlists, then each on a deliberately broken netlist |
 | `make check-sta` | flat timing of both levels in every mode and corner, clk_core skew and insertion through the hierarchy, port-register arrivals and utilization |
 | `make pictures` | the layout pictures in `runs/` |
@@ -78,6 +92,7 @@ It ends with a line `N passed, N failed`.
 
 A whole `make signoff` took 5 hours 24 minutes on 8 threads in the release run (`runs/release_1.rst`): the partition's flow and views 63 minutes, the top's flow 122, its extraction and ECO round 23, the two sign-off runs 17 and 23, and the own checks 77.
 Inputs whose content is unchanged get their recorded dates back before any flow target (`scripts/fresh_inputs.py`), so a new checkout redoes only the stages whose inputs changed.
+The ECO's stages are keyed on the content of their inputs (`eco/content_key.py`), so a change to the ECO alone redoes none of the release-1.0 stages, and a stage of the ECO runs again only when one of its own inputs changed.
 
 ## Layout of the repository
 
@@ -91,4 +106,5 @@ Inputs whose content is unchanged get their recorded dates back before any flow 
 | `flow/`, `Makefile` | flow settings and hooks for both levels |
 | `scripts/` | the test command, the floorplan check, the gate-level checks (`gatesim/`) and the timing checks through the hierarchy (`sta/`) |
 | `signoff/` | sign-off configurations, locked limits and the open items |
+| `eco/` | release 1.1: the RTL and test patches, the functional patch, the ECO stages and their make rules |
 | `runs/` | run table, run records, `signoff.csv` and the layout pictures |
