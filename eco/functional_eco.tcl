@@ -313,46 +313,51 @@ set positions {}
 foreach inst $created_insts {
   dict set positions [$inst getName] {}
 }
-for {set round 0} {$round < 30} {incr round} {
-  foreach inst $created_insts {
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] eq "CLOCK" || [$net getSigType] in {POWER GROUND}} continue
-      # Wide nets (reset, scan enable, selects) say little about where a cell belongs.
-      set pins [$net getITerms]
-      if {[llength $pins] > 40} continue
-      foreach other $pins {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst} continue
-        set neighbour_name [$neighbour getName]
-        if {[dict exists $placed $neighbour_name]} {
-          lassign [location $neighbour] x y
-        } elseif {[dict exists $positions $neighbour_name] && [llength [dict get $positions $neighbour_name]]} {
-          lassign [dict get $positions $neighbour_name] x y
-        } else {
-          continue
-        }
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    if {[dict exists $anchors [$inst getName]]} {
-      foreach owner [dict get $anchors [$inst getName]] {
-        if {[dict exists $positions $owner] && [llength [dict get $positions $owner]]} {
-          lassign [dict get $positions $owner] x y
+proc ::spread_positions {movable} {
+  upvar #0 positions positions placed placed anchors anchors
+  for {set round 0} {$round < 30} {incr round} {
+    foreach inst $movable {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] eq "CLOCK" || [$net getSigType] in {POWER GROUND}} continue
+        # Wide nets (reset, scan enable, selects) say little about where a cell belongs.
+        set pins [$net getITerms]
+        if {[llength $pins] > 40} continue
+        foreach other $pins {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} continue
+          set neighbour_name [$neighbour getName]
+          if {[dict exists $placed $neighbour_name]} {
+            lassign [location $neighbour] x y
+          } elseif {[dict exists $positions $neighbour_name] && [llength [dict get $positions $neighbour_name]]} {
+            lassign [dict get $positions $neighbour_name] x y
+          } else {
+            continue
+          }
           lappend xs $x
           lappend ys $y
         }
       }
-    }
-    if {[llength $xs]} {
-      dict set positions [$inst getName] [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-        [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+      if {[dict exists $anchors [$inst getName]]} {
+        foreach owner [dict get $anchors [$inst getName]] {
+          if {[dict exists $positions $owner] && [llength [dict get $positions $owner]]} {
+            lassign [dict get $positions $owner] x y
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+      if {[llength $xs]} {
+        dict set positions [$inst getName] [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+          [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+      }
     }
   }
+
 }
+spread_positions $created_insts
 
 # Clock leaves. A leaf is a net that drives register clock pins directly. Leaves behind a
 # clock gate and the branch of the tracker's peak registers, the late end of the worst
@@ -547,6 +552,16 @@ dict for {clock_name flops} $clock_groups {
     puts $log [format "clock %s on %s (%.3f ns)" [$flop getName] $best [expr {$arrival * 1e9}]]
   }
 }
+
+# The flops now stand beside their leaves, so the new gates move again between them and
+# their released neighbours.
+set gates {}
+foreach inst $created_insts {
+  if {![dict exists $new_registers [$inst getName]] && ![string match ${prefix}clock_leaf_* [$inst getName]]} {
+    lappend gates $inst
+  }
+}
+spread_positions $gates
 
 # Scan. New flops join a chain of their own clock: the chain is cut between two flops of
 # that tree near the new flops, and the new flops enter in a path by location.

@@ -45,6 +45,9 @@ while {[gets $changes line] >= 0} {
 }
 close $changes
 
+# Fill comes out first, since held cells cannot be removed.
+remove_fillers
+
 # A released cell on a changed net stays free, since a buffer may take its pin, but keeps its
 # size: one that the repair resizes gets its master back before legalization.
 set held_nets {}
@@ -76,7 +79,6 @@ puts "held [llength $held_cells] cells and [llength $held_nets] nets; [dict size
 
 report_state $report before
 
-remove_fillers
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]

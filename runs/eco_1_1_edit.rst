@@ -43,9 +43,9 @@ Runs
      - 17,185, 5,401, 5,503, then 7 and 0; after 90 antenna diodes 5,213 to 0, then 0 again
      - routed, extraction failed
    * - 3
-     - net names apart from instance names
-     - running at the time of this record
-     -
+     - net names apart from instance names, 12 router threads
+     - 17,185 to 0 after six iterations; after 90 antenna diodes 889, 168, then 0; one more diode, then 0
+     - routed, extracted (``make eco-edit-rc``, parasitics PASS), 72 minutes
 
 In run 1 the router warned of nets of 265 and 263 pins (the load selects of the two status muxes), and of 137 pins (the control reset, the handshake reset and two scan enables).
 The new flops sit beside clock leaves spread over the whole top region, so these nets crossed it unbuffered.
@@ -94,4 +94,33 @@ aclk has 488 registers on 64 leaves, mean 0.812 ns, and 63 candidates.
 Most new flops had no leaf with room within 150 um, so the stage made 15 new clk_core leaves and 16 aclk leaves, each a copy of a candidate's buffer on its parent, with up to 8 new flops beside it.
 The 128 new clk_core flops joined a clk_core chain between ``u_template.bin_count[172]`` and ``u_template.converted[219]``, and the 128 new aclk flops the control chain between ``u_status.status_aclk[77]`` and ``u_status.status_aclk[76]``.
 
-Not done in these runs: the skew, insertion and port-arrival checks on the edited layout, the repair round, and the sign-off of the ECO layout.
+Clocks on the edited layout
+---------------------------
+
+``make eco-check-edit-clocks`` timed run 3 flat through both levels with its sign-off extraction, ahead of the repair round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0 (:doc:`release_1`)
+     - Run 3
+     - Limit
+   * - clk_core skew, func_a and func_b
+     - 0.674 ns
+     - 0.696 ns, late end ``u_tracker.status_peaks[56]``, early end ``u_config.offsets_core[41]``
+     - 0.7 ns
+   * - clk_core insertion, func_a and func_b
+     - 3.657 and 3.570 ns
+     - 3.760 and 3.671 ns, at the peak registers
+     - 4.6 ns
+   * - Port-register arrivals, top and partition
+     - 0.198 and 0.185 ns
+     - 0.221 ns at ``out_tdata[25]`` and 0.185 ns
+     - 0.3 ns
+
+All three pass, but skew keeps only 4 ps of margin.
+The late end moved from 3.657 to 3.760 ns at the peak registers, whose leaves took no new sink, and the clock mux output itself arrives about 0.04 ns later than in release 1.0 (0.827 to 0.914 ns in func_a).
+The cause was not found in this run: the new leaves load their parents, and new wires run beside the tree, but neither was measured alone.
+
+Not done in these runs: the sign-off of the ECO layout (the repair round is recorded in :doc:`eco_1_1_repair`).
