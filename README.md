@@ -62,7 +62,7 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 
     make test
 
-This runs `scripts/run_tests.sh`: the model's self-checks; `signoff run --only lock,design,bench,coverage,mutants` on both levels; the partition flow through global placement with its gate (unconstrained endpoints, unmatched constraints, macro legality, supply connections) and the floorplan and scan check; `signoff run --early` on the placed partition and on the synthesized top; and the floorplan check on a deliberately bad floorplan, which must fail.
+This runs `scripts/run_tests.sh`: the model's self-checks; `signoff run --only lock,design,bench,coverage,mutants` on both levels and on the release-1.1 configuration, which judges the patched copy that `make eco-source` writes; the partition flow through global placement with its gate (unconstrained endpoints, unmatched constraints, macro legality, supply connections) and the floorplan and scan check; `signoff run --early` on the placed partition, on the synthesized top and on the patched copy's synthesis; and the floorplan check on a deliberately bad floorplan, which must fail.
 It ends with a line `N passed, N failed`.
 
 ## Building and signing off
