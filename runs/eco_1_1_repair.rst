@@ -40,3 +40,10 @@ The cause is the placement of the functional stage, not the repair.
 After the first run of this record the functional stage places the new gates a second time once the flops stand beside their leaves (commit after 439b9d8).
 A placement-only run of that script gave the new nets 369,529 um of half-perimeter wire against 415,982 um in run 3, with 208 instead of 242 over 500 um, so it helps but does not remove the long nets.
 The next step is to put each new leaf beside its flops rather than beside an existing leaf, and to size the gates that drive the crossing for their wire, and then to rerun the ECO from the functional stage.
+
+Routing
+-------
+
+The repair's detailed routing of its 306 changed nets converged (6,615 violations after iteration 0, then 73, 15 and 0), and check_antennas then found 19 nets.
+The routing after their diodes went 2,117, 317, 277 and 85, and its fourth iteration had stood at 53 violations for over ten minutes when the session's time ran out, so it was stopped.
+No ECO layout was written, so neither the final report, the GDS nor any sign-off check of ``signoff/lamoille_bc_1_1.toml`` on a layout has run.
