@@ -45,5 +45,5 @@ Routing
 -------
 
 The repair's detailed routing of its 306 changed nets converged (6,615 violations after iteration 0, then 73, 15 and 0), and check_antennas then found 19 nets.
-The routing after their diodes went 2,117, 317, 277 and 85, and its fourth iteration had stood at 53 violations for over ten minutes when the session's time ran out, so it was stopped.
+The routing after their diodes went 2,117, 317, 277 and 85, and it was stopped in its fourth iteration, which had stood at 53 violations for over ten minutes.
 No ECO layout was written, so neither the final report, the GDS nor any sign-off check of ``signoff/lamoille_bc_1_1.toml`` on a layout has run.

@@ -16,7 +16,7 @@ Release 1.1 is in work and not signed off.
 It adds four read-only registers PEAK0 to PEAK3 (0x50 + 4N), the coarse correlation peak of each aperture from the last acquisition, and moves the ID register to 0x4C42_0101 (`doc/interface.rst`).
 It is made as a functional ECO on the routed release-1.0 top, so the release-1.0 RTL, scripts and partition stay as they are: the RTL and testbench changes are the patches in `eco/`, which `make eco-source` applies to a copy, and the layout change is a scripted stage on the released database.
 On the patched copy the bench passes, with coverage of 99.0% of lines and 95.2% of branches and mutants caught 27 of 30 and 18 of 20 (`signoff run signoff/lamoille_bc_1_1.toml --only design,bench,coverage,mutants` at commit b4ffebd).
-The ECO layout is not closed yet. Its functional stage routed the change into the released top, and on that layout and its sign-off extraction clk_core skew is 0.696 ns (limit 0.7), insertion 3.760 ns and port-register arrivals 0.221 ns (`runs/eco_1_1_edit.rst`). The repair round that follows still misses setup by about 0.7 ns on the new status crossing, because the new flops stand beside clock leaves far from their logic, and its routing was stopped unfinished when the session's time ran out (`runs/eco_1_1_repair.rst`). The sign-off of the ECO layout, its own gate-level checks and its views have not run, and no figure in the table below is of release 1.1.
+The ECO layout is not closed yet. Its functional stage routed the change into the released top, and on that layout and its sign-off extraction clk_core skew is 0.696 ns (limit 0.7), insertion 3.760 ns and port-register arrivals 0.221 ns (`runs/eco_1_1_edit.rst`). The repair round that follows still misses setup by about 0.7 ns on the new status crossing, because the new flops stand beside clock leaves far from their logic, and its routing was stopped before it finished (`runs/eco_1_1_repair.rst`). The sign-off of the ECO layout, its own gate-level checks and its views have not run, and no figure in the table below is of release 1.1.
 
 `signoff/pending` holds every open item with its figure and cause.
 
