@@ -67,24 +67,31 @@ Renaming the nets of run 2 in place was tried, but the changed script made ``mak
 Size of the change
 ------------------
 
+The figures of run 3 are sign-off's frozen comparison of the edited layout with the released one, from ``signoff run`` with ``--only frozen,structure,crossings,placement,goals`` on a copy of ``signoff/lamoille_bc_1_1.toml`` that names the edit (placement, structure, crossings and frozen PASS, 413 crossings found).
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Estimate before the runs
-     - Run 2
+     - Goal
+     - Run 3
    * - Cells added
      - about 1,700 (910 gates, 256 flops, 128 ties, about 400 buffers, leaves and diodes)
-     - 1,704 before routing, 128 of them the renamed peak registers and 251 buffers; 90 diodes after
+     - at most 2,000
+     - 1,704, 128 of them the renamed peak registers and 251 buffers (pass)
    * - Cells removed
      - about 420
-     - 288 (128 tie cells of the peak registers and 160 gates of the old read mux), plus the 128 old register names
+     - at most 500
+     - 416: 128 tie cells of the peak registers, 160 gates of the old read mux and the 128 old register names (pass)
    * - Cells moved
      - 0
-     - 0 (released cells locked through legalization)
+     - 0
+     - 0, released cells locked through legalization (pass)
    * - Nets rerouted
      - about 2,100
-     - 2,189
+     - at most 2,600
+     - 4,474 (fail); the stage itself changed the pins of 2,189, and the router moved the wires of about as many neighbours
 
 Clock leaves and scan
 ---------------------
