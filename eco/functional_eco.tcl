@@ -179,7 +179,6 @@ set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
 
 # New registers as scan flops, under their synthesized names
 set scan_master {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
@@ -357,7 +356,42 @@ proc ::spread_positions {movable} {
   }
 
 }
-spread_positions $created_insts
+# A new bit of a register stands with the released bits of that register (the status word's
+# new bits beside its released ones), so that it shares their clock leaves and the logic
+# between it and distant sources stretches over the way and can be buffered there.
+set stem_sums {}
+dict for {name inst} $new_registers {
+  dict set stem_sums [regsub {\\\[[0-9]+\\\].*$} $name ""] {0 0 0}
+}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [dict exists $new_registers [$inst getName]]} continue
+  set stem [regsub {\\\[[0-9]+\\\].*$} [$inst getName] ""]
+  if {$stem eq [$inst getName] || ![dict exists $stem_sums $stem]} continue
+  lassign [location $inst] x y
+  lassign [dict get $stem_sums $stem] sx sy count
+  dict set stem_sums $stem [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$count + 1}]]
+}
+set anchored {}
+dict for {name inst} $new_registers {
+  lassign [dict get $stem_sums [regsub {\\\[[0-9]+\\\].*$} $name ""]] sx sy count
+  if {$count == 0} continue
+  dict set positions $name [list [expr {$sx / $count}] [expr {$sy / $count}]]
+  dict set anchored $name 1
+}
+dict for {stem sums} $stem_sums {
+  lassign $sums sx sy count
+  if {$count} {
+    puts $log [format "new bits of %s stand with its %d released bits at (%.0f, %.0f) um" $stem $count \
+      [expr {$sx / $count / 1000.0}] [expr {$sy / $count / 1000.0}]]
+  }
+}
+set movable {}
+foreach inst $created_insts {
+  if {![dict exists $anchored [$inst getName]]} {
+    lappend movable $inst
+  }
+}
+spread_positions $movable
 
 # Clock leaves. A leaf is a net that drives register clock pins directly. Leaves behind a
 # clock gate and the branch of the tracker's peak registers, the late end of the worst
@@ -486,13 +520,23 @@ dict for {clock_name flops} $clock_groups {
   puts $log "tree $root: [dict size $candidates] leaves within [expr {$window * 1e9}] ns of the mean"
   flush $log
 
-  # Nearest leaf with room within ECO_LEAF_DISTANCE, or a new leaf of this stage that still
-  # has room; otherwise a new leaf beside the nearest candidate whose parent has room. A new
-  # leaf is a copy of that candidate's buffer on the same parent, so its arrival follows the
-  # candidate's, and its flops are placed beside it. Flops are taken in rows by position, so
-  # that a new leaf serves neighbours.
+  # A released leaf with room within ECO_LEAF_DISTANCE of a flop's own position takes it, and
+  # the flop moves beside that leaf. Otherwise the flop keeps its own position, between the
+  # logic that it feeds and reads, and a new leaf of this stage stands there: one within
+  # ECO_LEAF_RADIUS that still has room, or a new one, a copy of the nearest candidate's
+  # buffer on that candidate's parent (which must have room), so that its arrival follows
+  # the candidate's. A new leaf stands at most ECO_LEAF_BRANCH from that candidate; where it
+  # stands nearer than the flop, the flop moves beside it. Flops are taken in rows by
+  # position, so that a new leaf serves neighbours, and each new leaf whose flops kept their
+  # positions finally moves to the middle of them.
+  set leaf_radius [expr {int($::env(ECO_LEAF_RADIUS) * 1000)}]
+  set leaf_branch [expr {int($::env(ECO_LEAF_BRANCH) * 1000)}]
   set new_leaves 0
+  set new_parents 0
+  set leaf_sources {}
   set added_leaves {}
+  set leaf_targets {}
+  set leaf_flops {}
   set ordered {}
   foreach flop $flops {
     lassign [dict get $positions [$flop getName]] fx fy
@@ -511,45 +555,126 @@ dict for {clock_name flops} $clock_groups {
     dict for {name entry} $candidates {
       lassign $entry free x y arrival parent
       set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+      set own [dict exists $added_leaves $name]
       if {$distance < $nearest_distance && [llength [signal_loads $parent]] < $fanout_limit} {
         set nearest $name
         set nearest_distance $distance
       }
-      if {$free > 0 && [dict exists $added_leaves $name]} {
-        set distance 0
+      if {$free <= 0} continue
+      if {$own} {
+        # a new leaf takes the flops near the position that it was made for
+        lassign [dict get $leaf_targets $name] tx ty
+        set distance [expr {abs($tx - $fx) + abs($ty - $fy)}]
       }
-      if {$free > 0 && $distance < $best_distance} {
+      if {$own ? $distance > $leaf_radius : $distance > $leaf_distance} continue
+      if {$distance < $best_distance} {
         set best $name
         set best_distance $distance
       }
     }
-    if {$best eq "" || $best_distance > $leaf_distance} {
+    if {$best eq "" && ($nearest eq "" || $nearest_distance > $leaf_branch)} {
+      # No parent with room near the flop: a new parent, a copy of a near candidate's parent
+      # buffer on that buffer's own parent (which must have room), beside the flop, so that
+      # the new leaves below it arrive as that candidate does.
+      set pick ""
+      set pick_distance 1e18
+      dict for {name entry} $candidates {
+        lassign $entry free x y arrival parent
+        if {[dict exists $added_leaves $name]} continue
+        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+        if {$distance >= $pick_distance || $distance > $leaf_branch} continue
+        set driver [driver_of $parent]
+        if {$driver eq "NULL" || [is_clock_gate $driver]} continue
+        set grand [leaf_parent $parent]
+        if {$grand eq "NULL" || [llength [signal_loads $grand]] >= $fanout_limit} continue
+        set pick $name
+        set pick_distance $distance
+      }
+      if {$pick ne ""} {
+        lassign [dict get $candidates $pick] free x y arrival parent
+        set driver [driver_of $parent]
+        set grand [leaf_parent $parent]
+        set buffer [new_inst [[$driver getMaster] getName] "${prefix}clock_parent_[incr new_parents]_$clock_name"]
+        set parent_net [new_net "${prefix}clock_parent_${new_parents}_${clock_name}_net"]
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal]} {
+            connect_pin $buffer [[$iterm getMTerm] getName] $grand
+          } elseif {[$iterm isOutputSignal]} {
+            connect_pin $buffer [[$iterm getMTerm] getName] $parent_net
+          }
+        }
+        dict set positions [$buffer getName] [list $fx $fy]
+        # the new leaf copies the candidate's leaf buffer, on the new parent
+        set candidate_name "${prefix}clock_parent_${new_parents}_candidate"
+        dict set candidates $candidate_name [list 0 $fx $fy $arrival $parent_net]
+        dict set added_leaves $candidate_name [[driver_of [$block findNet $pick]] getName]
+        dict set leaf_targets $candidate_name [list $fx $fy 0]
+        dict set leaf_sources $candidate_name [[[driver_of [$block findNet $pick]] getMaster] getName]
+        set nearest $candidate_name
+        set nearest_distance 0
+        puts $log [format "new parent %s on %s, copy of the parent of %s, %.0f um from the flop (%.3f ns)" \
+          [$parent_net getName] [$grand getName] $pick [expr {$pick_distance / 1000.0}] [expr {$arrival * 1e9}]]
+      }
+    }
+    if {$best eq ""} {
       if {$nearest eq ""} {
         eco_error "no leaf of $root can take [$flop getName]"
       }
       lassign [dict get $candidates $nearest] free x y arrival parent
-      set source [driver_of [$block findNet $nearest]]
-      set buffer [new_inst [[$source getMaster] getName] "${prefix}clock_leaf_[incr new_leaves]_$clock_name"]
+      if {[dict exists $leaf_sources $nearest]} {
+        set source_master [dict get $leaf_sources $nearest]
+      } else {
+        set source_master [[[driver_of [$block findNet $nearest]] getMaster] getName]
+      }
+      set buffer [new_inst $source_master "${prefix}clock_leaf_[incr new_leaves]_$clock_name"]
       set leaf [new_net "${prefix}clock_leaf_${new_leaves}_${clock_name}_net"]
-      foreach iterm [$source getITerms] {
+      foreach iterm [$buffer getITerms] {
         if {[$iterm isInputSignal]} {
           connect_pin $buffer [[$iterm getMTerm] getName] $parent
         } elseif {[$iterm isOutputSignal]} {
           connect_pin $buffer [[$iterm getMTerm] getName] $leaf
         }
       }
-      dict set positions [$buffer getName] [list [expr {$x + 2000}] $y]
+      # No further than ECO_LEAF_BRANCH from that leaf, so that the parent's new branch
+      # stays short: beyond it the leaf stands on the way from that leaf to the flop.
+      set px $fx
+      set py $fy
+      set clamped 0
+      if {$nearest_distance > $leaf_branch} {
+        set px [expr {int($x + ($fx - $x) * double($leaf_branch) / $nearest_distance)}]
+        set py [expr {int($y + ($fy - $y) * double($leaf_branch) / $nearest_distance)}]
+        set clamped 1
+      }
+      dict set positions [$buffer getName] [list $px $py]
       set best [$leaf getName]
-      dict set added_leaves $best 1
-      dict set candidates $best [list $fanout_limit [expr {$x + 2000}] $y $arrival $parent]
-      puts $log [format "new leaf %s on %s beside %s (%.3f ns)" $best [$parent getName] $nearest [expr {$arrival * 1e9}]]
+      dict set added_leaves $best [$buffer getName]
+      dict set leaf_targets $best [list $fx $fy $clamped]
+      dict set candidates $best [list $fanout_limit $px $py $arrival $parent]
+      puts $log [format "new leaf %s on %s, whose leaf %s lies %.0f um from the flop, placed %.0f um from that leaf (%.3f ns)" \
+        $best [$parent getName] $nearest [expr {$nearest_distance / 1000.0}] \
+        [expr {min($nearest_distance, $leaf_branch) / 1000.0}] [expr {$arrival * 1e9}]]
     }
     lassign [dict get $candidates $best] free x y arrival parent
     connect_pin $flop CLK [$block findNet $best]
     dict set candidates $best [list [expr {$free - 1}] $x $y $arrival $parent]
-    # beside its leaf
-    dict set positions [$flop getName] [list [expr {$x + (($free % 4) - 2) * 3000}] [expr {$y + ($free / 4) * 3780 - 3780}]]
+    if {[dict exists $added_leaves $best] && ![lindex [dict get $leaf_targets $best] 2]} {
+      dict lappend leaf_flops $best $flop
+    } else {
+      # beside its released leaf
+      dict set positions [$flop getName] [list [expr {$x + (($free % 4) - 2) * 3000}] [expr {$y + ($free / 4) * 3780 - 3780}]]
+    }
     puts $log [format "clock %s on %s (%.3f ns)" [$flop getName] $best [expr {$arrival * 1e9}]]
+  }
+  dict for {leaf members} $leaf_flops {
+    set xs {}
+    set ys {}
+    foreach flop $members {
+      lassign [dict get $positions [$flop getName]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    dict set positions [dict get $added_leaves $leaf] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
   }
 }
 
@@ -557,7 +682,8 @@ dict for {clock_name flops} $clock_groups {
 # their released neighbours.
 set gates {}
 foreach inst $created_insts {
-  if {![dict exists $new_registers [$inst getName]] && ![string match ${prefix}clock_leaf_* [$inst getName]]} {
+  if {![dict exists $new_registers [$inst getName]] && ![string match ${prefix}clock_leaf_* [$inst getName]]
+      && ![string match ${prefix}clock_parent_* [$inst getName]]} {
     lappend gates $inst
   }
 }
@@ -763,6 +889,9 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*]
+# The new nets have no extraction, so the repair sees their wire from the placement; without
+# this it takes wire-load models and leaves the long nets of the status word unbuffered.
+estimate_parasitics -placement
 repair_design -verbose
 foreach object $held {
   $object setDoNotTouch 0
@@ -777,9 +906,15 @@ foreach inst [$block getInsts] {
 }
 puts $log "repair_design: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells more than the release, $restored released cells given their size back"
 
+# Released cells, the renamed registers among them, stay where they are.
+set renamed_names {}
+dict for {label names} [dict get $patch renamed_registers] {
+  dict set renamed_names [dict get $names patched] 1
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {([dict exists $cells_before [$inst getName]] || [dict exists $renamed_names [$inst getName]])
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -813,19 +948,26 @@ dict for {label names} [dict get $patch renamed_registers] {
   puts $changes [list renamed [dict get $names released] [dict get $names patched]]
 }
 set rerouted 0
+set ::eco_route_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [pin_set $net]} continue
   incr rerouted
   puts $changes [list net $name]
+  lappend ::eco_route_nets $name
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
 close $changes
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_functional.rpt
+set ::eco_route_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $listed [$inst getName]]} {
+    lappend ::eco_route_cells [$inst getName]
+  }
+}
 
 set added 0
 foreach inst [$block getInsts] {
@@ -833,7 +975,7 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-set line "ECO functional: cells added $added, removed [dict size $removed], nets rerouted $rerouted, new gates [dict size [dict get $patch gates]], new registers [dict size $new_registers]"
+set line "ECO functional: cells added $added, removed [dict size $removed], nets changed $rerouted, new gates [dict size [dict get $patch gates]], new registers [dict size $new_registers]"
 puts $line
 puts $log $line
 close $log
@@ -844,4 +986,4 @@ if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)}
 }
 
 set ::eco_stage functional
-source [file join [file dirname [info script]] route_change.tcl]
+source [file join [file dirname [info script]] route_held.tcl]
