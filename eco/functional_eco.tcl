@@ -179,6 +179,7 @@ set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
+global_route -start_incremental
 
 # New registers as scan flops, under their synthesized names
 set scan_master {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
@@ -948,26 +949,19 @@ dict for {label names} [dict get $patch renamed_registers] {
   puts $changes [list renamed [dict get $names released] [dict get $names patched]]
 }
 set rerouted 0
-set ::eco_route_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [pin_set $net]} continue
   incr rerouted
   puts $changes [list net $name]
-  lappend ::eco_route_nets $name
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
 close $changes
-set ::eco_route_cells {}
-foreach inst [$block getInsts] {
-  if {[dict exists $listed [$inst getName]]} {
-    lappend ::eco_route_cells [$inst getName]
-  }
-}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_functional.rpt
 
 set added 0
 foreach inst [$block getInsts] {
@@ -975,7 +969,7 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-set line "ECO functional: cells added $added, removed [dict size $removed], nets changed $rerouted, new gates [dict size [dict get $patch gates]], new registers [dict size $new_registers]"
+set line "ECO functional: cells added $added, removed [dict size $removed], nets rerouted $rerouted, new gates [dict size [dict get $patch gates]], new registers [dict size $new_registers]"
 puts $line
 puts $log $line
 close $log
@@ -986,4 +980,4 @@ if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)}
 }
 
 set ::eco_stage functional
-source [file join [file dirname [info script]] route_held.tcl]
+source [file join [file dirname [info script]] route_change.tcl]

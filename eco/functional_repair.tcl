@@ -92,6 +92,7 @@ foreach net [$block getNets] {
   }
   dict set nets_before [$net getName] [lsort $pins]
 }
+global_route -start_incremental
 
 # Buffers of buf_4 and larger for load and fanout, delay cells for hold only, as in the
 # release-1.0 round
@@ -115,15 +116,12 @@ puts "released cells given their size back: $restored"
 set added 0
 set resized 0
 set locked {}
-set ::eco_route_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} {
     incr added
-    lappend ::eco_route_cells $name
   } elseif {[dict get $cells_before $name] ne [[$inst getMaster] getName]} {
     incr resized
-    lappend ::eco_route_cells $name
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -137,7 +135,6 @@ check_placement -verbose
 
 # Reroute the nets that changed
 set rerouted 0
-set ::eco_route_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set pins {}
@@ -147,12 +144,12 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [lsort $pins]} continue
   incr rerouted
-  lappend ::eco_route_nets $name
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
 
 # Until the final report extracts the new wires, nets that the repair made are timed without
 # wire, so these figures are an estimate.
@@ -171,4 +168,4 @@ foreach net $held_nets {
 }
 
 set ::eco_stage repair
-source [file join [file dirname [info script]] route_held.tcl]
+source [file join [file dirname [info script]] route_change.tcl]

@@ -64,8 +64,8 @@ ECO11_START_RC = build/signoff/lamoille_bc/parasitics
 ECO11_EDIT_RESULTS = $(ECO11_WORK)/results/$(ECO11_FOLDER)/$(ECO11_EDIT_VARIANT)
 # Thread count of the ECO's placement and routing sessions, pinned since routing repeats
 # exactly only at a fixed count
-ECO11_THREADS = 7
-ECO11_ROUTE_SCRIPTS = eco/session.tcl eco/route_held.tcl eco/route_held.py eco/splice_routes.py
+ECO11_THREADS = 12
+ECO11_ROUTE_SCRIPTS = eco/session.tcl eco/route_change.tcl
 
 # New clock sinks go on leaves whose registers arrive within 0.12 ns of their tree's mean
 # (the clk_core window of the release is 3.21 to 3.66 ns at the slow corner, mean 3.39 ns):
@@ -76,7 +76,7 @@ ECO11_ROUTE_SCRIPTS = eco/session.tcl eco/route_held.tcl eco/route_held.py eco/s
 ECO11_EDIT_INPUTS = ECO_PATCH=$(CURDIR)/$(ECO11_PATCH) ECO_PREFIX=eco11_ \
   ECO_ODB=$(ECO11_START) ECO_SLOW_SPEF=$(CURDIR)/$(ECO11_START_RC)/slow_1p08V_125C.spef \
   ECO_FAST_SPEF=$(CURDIR)/$(ECO11_START_RC)/fast_1p32V_m40C.spef ECO_SDC=$(TOP_SDC) \
-  ECO_HOLD=clock ECO_FANOUT_LIMIT=8 ECO_LEAF_WINDOW=0.12 ECO_LEAF_DISTANCE=40 ECO_LEAF_RADIUS=40 ECO_LEAF_BRANCH=100 ECO_BIN_SIZE=25 ECO_BIN_UTILIZATION=0.8 \
+  ECO_FANOUT_LIMIT=8 ECO_LEAF_WINDOW=0.12 ECO_LEAF_DISTANCE=40 ECO_LEAF_RADIUS=40 ECO_LEAF_BRANCH=100 ECO_BIN_SIZE=25 ECO_BIN_UTILIZATION=0.8 \
   ECO_AVOID_BRANCH='u_tracker.status_peaks*'
 
 eco-edit: $(ECO11_EDIT_RESULTS)/6_1_fill.odb
@@ -113,7 +113,7 @@ $(ECO11_EDIT_RC)/parasitics/slow_1p08V_125C.spef: $(ECO11_EDIT_RESULTS)/6_1_fill
 ECO11_REPAIR_INPUTS = ECO_ODB=$(ECO11_EDIT_RESULTS)/6_1_fill.odb \
   ECO_SLOW_SPEF=$(CURDIR)/$(ECO11_EDIT_RC)/parasitics/slow_1p08V_125C.spef \
   ECO_FAST_SPEF=$(CURDIR)/$(ECO11_EDIT_RC)/parasitics/fast_1p32V_m40C.spef ECO_SDC=$(TOP_SDC) \
-  ECO_CHANGES=$(ECO11_EDIT_RESULTS)/6_eco_functional_changes.txt ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_HOLD=clock
+  ECO_CHANGES=$(ECO11_EDIT_RESULTS)/6_eco_functional_changes.txt ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05
 ECO11_OBJECTS = $(ECO11_WORK)/objects/$(ECO11_FOLDER)/$(ECO11_VARIANT)
 
 eco-repair: $(ECO11_RESULTS)/6_final.odb
