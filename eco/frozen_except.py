@@ -33,7 +33,8 @@ block = ("# except: written by eco/frozen_except.py from the functional stage's 
          f"except = [\n{body}]\n")
 
 text = open(config_path).read()
-pattern = re.compile(r"(# except: written by eco/frozen_except\.py[^\n]*\n)?except = \[[^\]]*\]\n", re.S)
+# The list ends at a line of its own that holds only "]", since the names hold brackets.
+pattern = re.compile(r"(# except: written by eco/frozen_except\.py[^\n]*\n)?except = \[\n.*?^\]\n", re.S | re.M)
 if not pattern.search(text):
     raise SystemExit(f"no except list in {config_path}")
 text = pattern.sub(lambda match: block, text, count=1)
