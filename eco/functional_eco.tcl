@@ -394,6 +394,88 @@ foreach inst $created_insts {
 }
 spread_positions $movable
 
+# The region is at about 69% after routing, and rows near 90% leave the router no room to
+# reach new pins. A new cell whose bin would pass ECO_BIN_UTILIZATION moves to the nearest
+# bin with room, so that the new cells spread over the region rather than crowd it. The new
+# flops go first, so that their clock leaves are chosen by where they will stand.
+set bin_size [expr {int($::env(ECO_BIN_SIZE) * 1000)}]
+set bin_limit $::env(ECO_BIN_UTILIZATION)
+set core [$block getCoreArea]
+set used {}
+set blocked {}
+set is_created {}
+foreach inst $created_insts {
+  dict set is_created [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [dict exists $is_created [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    for {set x [expr {[$box xMin] / $bin_size}]} {$x <= [$box xMax] / $bin_size} {incr x} {
+      for {set y [expr {[$box yMin] / $bin_size}]} {$y <= [$box yMax] / $bin_size} {incr y} {
+        dict set blocked $x,$y 1
+      }
+    }
+    continue
+  }
+  lassign [location $inst] x y
+  dict incr used [expr {$x / $bin_size}],[expr {$y / $bin_size}] [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+}
+set capacity [expr {$bin_limit * $bin_size * $bin_size}]
+set moved_targets 0
+set binned {}
+proc ::bin_place {insts} {
+  upvar #0 positions positions used used blocked blocked core core bin_size bin_size \
+    capacity capacity moved_targets moved_targets binned binned
+  foreach inst $insts {
+    set position [dict get $positions [$inst getName]]
+    if {![llength $position]} {
+      eco_error "no position for [$inst getName]"
+    }
+    lassign $position x y
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    set home_x [expr {$x / $bin_size}]
+    set home_y [expr {$y / $bin_size}]
+    set chosen ""
+    for {set ring 0} {$ring < 40 && $chosen eq ""} {incr ring} {
+      set best_distance 1e18
+      for {set bx [expr {$home_x - $ring}]} {$bx <= $home_x + $ring} {incr bx} {
+        for {set by [expr {$home_y - $ring}]} {$by <= $home_y + $ring} {incr by} {
+          if {max(abs($bx - $home_x), abs($by - $home_y)) != $ring} continue
+          set key $bx,$by
+          if {[dict exists $blocked $key]} continue
+          set cx [expr {$bx * $bin_size + $bin_size / 2}]
+          set cy [expr {$by * $bin_size + $bin_size / 2}]
+          if {$cx < [$core xMin] || $cx > [$core xMax] || $cy < [$core yMin] || $cy > [$core yMax]} continue
+          set filled [expr {[dict exists $used $key] ? [dict get $used $key] : 0}]
+          if {$filled + $area > $capacity} continue
+          set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set chosen [list $key $cx $cy]
+          }
+        }
+      }
+    }
+    if {$chosen eq ""} {
+      eco_error "no bin with room near [$inst getName]"
+    }
+    lassign $chosen key cx cy
+    dict incr used $key $area
+    if {$key ne "$home_x,$home_y"} {
+      set x $cx
+      set y $cy
+      incr moved_targets
+    }
+    dict set positions [$inst getName] [list $x $y]
+    dict set binned [$inst getName] 1
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+}
+bin_place [dict values $new_registers]
+
 # Clock leaves. A leaf is a net that drives register clock pins directly. Leaves behind a
 # clock gate and the branch of the tracker's peak registers, the late end of the worst
 # clk_core pair, are left alone. Every other leaf whose registers' mean arrival lies within
@@ -521,15 +603,13 @@ dict for {clock_name flops} $clock_groups {
   puts $log "tree $root: [dict size $candidates] leaves within [expr {$window * 1e9}] ns of the mean"
   flush $log
 
-  # A released leaf with room within ECO_LEAF_DISTANCE of a flop's own position takes it, and
-  # the flop moves beside that leaf. Otherwise the flop keeps its own position, between the
-  # logic that it feeds and reads, and a new leaf of this stage stands there: one within
+  # The flops stand in their bins already. A released leaf with room within
+  # ECO_LEAF_DISTANCE of a flop takes it. Otherwise a new leaf of this stage stands there: one within
   # ECO_LEAF_RADIUS that still has room, or a new one, a copy of the nearest candidate's
   # buffer on that candidate's parent (which must have room), so that its arrival follows
-  # the candidate's. A new leaf stands at most ECO_LEAF_BRANCH from that candidate; where it
-  # stands nearer than the flop, the flop moves beside it. Flops are taken in rows by
-  # position, so that a new leaf serves neighbours, and each new leaf whose flops kept their
-  # positions finally moves to the middle of them.
+  # the candidate's. A new leaf stands at most ECO_LEAF_BRANCH from that candidate. Flops are
+  # taken in rows by position, so that a new leaf serves neighbours, and each new leaf that
+  # stands at its flops finally moves to the middle of them.
   set leaf_radius [expr {int($::env(ECO_LEAF_RADIUS) * 1000)}]
   set leaf_branch [expr {int($::env(ECO_LEAF_BRANCH) * 1000)}]
   set new_leaves 0
@@ -660,9 +740,6 @@ dict for {clock_name flops} $clock_groups {
     dict set candidates $best [list [expr {$free - 1}] $x $y $arrival $parent]
     if {[dict exists $added_leaves $best] && ![lindex [dict get $leaf_targets $best] 2]} {
       dict lappend leaf_flops $best $flop
-    } else {
-      # beside its released leaf
-      dict set positions [$flop getName] [list [expr {$x + (($free % 4) - 2) * 3000}] [expr {$y + ($free / 4) * 3780 - 3780}]]
     }
     puts $log [format "clock %s on %s (%.3f ns)" [$flop getName] $best [expr {$arrival * 1e9}]]
   }
@@ -679,7 +756,7 @@ dict for {clock_name flops} $clock_groups {
   }
 }
 
-# The flops now stand beside their leaves, so the new gates move again between them and
+# The flops stand in their bins beside their leaves now, so the new gates move again between them and
 # their released neighbours.
 set gates {}
 foreach inst $created_insts {
@@ -785,74 +862,14 @@ dict for {root flops} $clock_groups {
   eco_error "scan: $message"
 }
 
-# The region is at about 69% after routing, and rows near 90% leave the router no room to
-# reach new pins. A new cell whose bin would pass ECO_BIN_UTILIZATION moves to the nearest
-# bin with room, so that the new cells spread over the region rather than crowd it.
-set bin_size [expr {int($::env(ECO_BIN_SIZE) * 1000)}]
-set bin_limit $::env(ECO_BIN_UTILIZATION)
-set core [$block getCoreArea]
-set used {}
-set blocked {}
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced] || [lsearch -exact $created_insts $inst] >= 0} continue
-  set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock]} {
-    for {set x [expr {[$box xMin] / $bin_size}]} {$x <= [$box xMax] / $bin_size} {incr x} {
-      for {set y [expr {[$box yMin] / $bin_size}]} {$y <= [$box yMax] / $bin_size} {incr y} {
-        dict set blocked $x,$y 1
-      }
-    }
-    continue
-  }
-  lassign [location $inst] x y
-  dict incr used [expr {$x / $bin_size}],[expr {$y / $bin_size}] [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
-}
-set capacity [expr {$bin_limit * $bin_size * $bin_size}]
-set moved_targets 0
+# The other new cells go to bins with room, after the flops.
+set rest {}
 foreach inst $created_insts {
-  set position [dict get $positions [$inst getName]]
-  if {![llength $position]} {
-    eco_error "no position for [$inst getName]"
+  if {![dict exists $binned [$inst getName]]} {
+    lappend rest $inst
   }
-  lassign $position x y
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight]}]
-  set home_x [expr {$x / $bin_size}]
-  set home_y [expr {$y / $bin_size}]
-  set chosen ""
-  for {set ring 0} {$ring < 40 && $chosen eq ""} {incr ring} {
-    set best_distance 1e18
-    for {set bx [expr {$home_x - $ring}]} {$bx <= $home_x + $ring} {incr bx} {
-      for {set by [expr {$home_y - $ring}]} {$by <= $home_y + $ring} {incr by} {
-        if {max(abs($bx - $home_x), abs($by - $home_y)) != $ring} continue
-        set key $bx,$by
-        if {[dict exists $blocked $key]} continue
-        set cx [expr {$bx * $bin_size + $bin_size / 2}]
-        set cy [expr {$by * $bin_size + $bin_size / 2}]
-        if {$cx < [$core xMin] || $cx > [$core xMax] || $cy < [$core yMin] || $cy > [$core yMax]} continue
-        set filled [expr {[dict exists $used $key] ? [dict get $used $key] : 0}]
-        if {$filled + $area > $capacity} continue
-        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-        if {$distance < $best_distance} {
-          set best_distance $distance
-          set chosen [list $key $cx $cy]
-        }
-      }
-    }
-  }
-  if {$chosen eq ""} {
-    eco_error "no bin with room near [$inst getName]"
-  }
-  lassign $chosen key cx cy
-  dict incr used $key $area
-  if {$key ne "$home_x,$home_y"} {
-    set x $cx
-    set y $cy
-    incr moved_targets
-  }
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
 }
+bin_place $rest
 puts $log "$moved_targets of [llength $created_insts] new cells moved to a bin under [expr {$bin_limit * 100}]%"
 global_connect
 
