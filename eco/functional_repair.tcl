@@ -79,6 +79,13 @@ puts "held [llength $held_cells] cells and [llength $held_nets] nets; [dict size
 
 report_state $report before
 
+# With the extraction alone the resizer has no estimate for the nets that it makes, and it
+# could not buffer the long nets of the change (RSZ-0075 makeBufferedNet failed, 194
+# capacitance misses left). The repair therefore works on placement estimates of every net;
+# the extraction after routing judges it. (Reading the extraction again over the estimates
+# stops with EST-0104, inconsistent parasitics state.)
+estimate_parasitics -placement
+
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]

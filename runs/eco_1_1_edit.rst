@@ -131,3 +131,118 @@ The late end moved from 3.657 to 3.760 ns at the peak registers, whose leaves to
 The cause was not found in this run: the new leaves load their parents, and new wires run beside the tree, but neither was measured alone.
 
 Not done in these runs: the sign-off of the ECO layout (the repair round is recorded in :doc:`eco_1_1_repair`).
+
+Runs 4 to 6: new bits with their register, routing with wires held
+-------------------------------------------------------------------
+
+Why run 3's clock moved
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A comparison of the wires of run 3 with those of the release (a throw-away script that decodes each net's wire in both databases; it is not part of the flow) found 2,670 released nets with other wires, 259 of them clock nets.
+The largest changes were on the parents of the new leaves, whose wires grew to reach leaves that the bin spreading had moved away from the candidate leaves they were copied from, and on released leaves that took new flops up to 150 um away::
+
+   clknet_6_52__leaf_clk_core_regs    752 um -> 1,273 um
+   clknet_4_3__leaf_aclk_clock        163 um ->   548 um
+   clknet_4_2__leaf_aclk_clock        129 um ->   492 um
+   clknet_leaf_165_clk_core_regs       81 um ->   379 um
+
+Among the 40 largest changes the smallest were about 8 um, on released clock nets that took no new sink, where the router moved the wire round the change.
+
+Placement of the new bits (commit 84e16c9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first change put each new leaf at its flops' own position, between their sources and loads.
+In a placement-only run of it the nearest candidate whose parent had room lay up to 1,011 um from the clk_core flops and 928 um from the aclk flops, since the peak registers stand beside their apertures over the whole height of the top region (y from 333 to 2,162 um) and the read mux beside the slave at the top (y about 2,276 um), so that clock branches as long as the data wires they replace would have followed.
+
+The stage now places a new bit of a register with that register's released bits: the new bits of ``u_status.held_status`` and ``u_status.status_aclk`` stand with the status word at about (3,214, 2,097) um, as the lags' bits do in the release, and the load muxes between them and the peak registers stretch over the way, where ``repair_design`` buffers them with placement parasitics (in the run without those parasitics it saw wire-load models and left them unbuffered).
+A new flop takes a released leaf with room within 40 um, or a new leaf beside it, a copy of the nearest candidate's buffer on that candidate's parent, at most 100 um from the candidate.
+Where every parent near the flops is full, a copy of a near parent's buffer goes on that buffer's own parent and takes the new leaves.
+The renamed peak registers are now locked in legalization with the other released cells; in a probe without that, legalization could not place four of them (``DPL-0036``).
+
+The placement-only probe of this script gave:
+
+- clk_core: 16 new leaves on 2 new parents, both copies of the parent of ``clknet_leaf_166_clk_core_regs`` on ``clknet_5_29_0_clk_core_regs``, 11 um from the flops, 2.990 ns mean arrival of that leaf;
+- aclk: 16 new leaves on four released parents, 47 to 82 um from their candidate leaves, 0.806 to 0.823 ns;
+- 279 buffers in 50 nets from ``repair_design``; 453,874 um of half-perimeter wire on the new nets, 302 of them over 500 um (369,529 um and 208 in the probe of run 3's script), since the long way now lies on buffered data nets rather than beside distant clock leaves.
+
+Routing with wires held (commit 84e16c9, stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To keep the router off the released wires, the change was routed in a scratch session read from the placed DEF, with the held nets turned into special nets whose shapes were their wires, and the routed wires copied back into the stage's database.
+Released nets whose wires lay on a new cell or over one of its pins were routed with the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Held
+     - Routed
+     - Violations after detailed-routing iterations
+     - Result
+   * - every net held (on run 3's placement)
+     - 41,913 nets
+     - 2,185 changed and 2,192 in the way
+     - 39,939, 20,054, 19,532
+     - stopped, not converging
+   * - clock nets held (this placement)
+     - 1,182 clock nets
+     - 2,206 changed, 194 clock nets in the way, the rest free with their wires
+     - 19,288, 7,423, 7,270, 6,722, 6,545
+     - stopped, not converging
+
+In the second trial the router did not clear Metal2 spacing (3,637) and shorts (2,330) that run 3's router cleared at its fourth iteration.
+The likely cause, not tested: a DEF carries no global-route guides, so the scratch session's free nets had only guides drawn from their own wires, and the router could not move them round the change as it moves them in the stage's own database.
+Run 6 therefore routes in the stage's own session again, as run 3 did, and the scratch scripts are not kept.
+
+Run 6: routed in the stage's session (commit 7fa1858)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 6 is the placement above, routed as run 3 was, with 12 threads: 12,769, 4,150, 4,176, 281, 1 and 0 violations after iterations 0 to 5; three rounds of antenna diodes (78 nets, then 4, then 1), each routed to 0; 65 minutes.
+Its sign-off extraction passed (``make eco-edit-rc``, 144 s).
+``make eco-check-edit-clocks`` then failed::
+
+   FAIL clock_skew: func_a slow 0.781 ns, func_b slow 0.781 ns (limit 0.7 ns)
+     top: 5928 sinks, late 3.309 to 3.858 ns (u_status.held_status[201]$_DFFE_PP_/CLK)
+     u_clock_mux.u_core_select.u_mux/X at 0.823 to 0.910 ns
+
+The new status flops were the late end.
+Their leaf nets spanned up to 463 by 454 um: every new flop had been given the status word's mean position, the leaves were chosen there, and only then did the bin spreading move the flops out over the crowded status area.
+The stage now places the new flops in their bins first and chooses the leaves by where they stand (commit 0c76cb8).
+The repair round started on run 6 was stopped.
+
+Run 7: flops in their bins first (commit 0c76cb8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage made 69 new leaves (41 clk_core, 28 aclk) and 4 new clk_core parents (on ``clknet_5_28_0``, ``clknet_5_29_0`` twice and ``clknet_5_31_0``, 20 to 44 um from their flops), put 6 flops on released leaves, and moved 1,131 of its 1,367 new cells to a bin under 80%::
+
+   ECO functional: cells added 1776, removed 288, nets rerouted 2264, new gates 910, new registers 256
+
+Detailed routing went 10,116, 3,603, 3,761, 221, 2 and 0 violations; three antenna rounds (64 nets, then 0 after their routing went 2,060 to 0, then 84 to 0), about 40 minutes in all with 12 threads.
+The sign-off extraction passed (108 s), and ``make eco-check-edit-clocks`` passed on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0 (:doc:`release_1`)
+     - Run 3
+     - Run 7
+     - Limit
+   * - clk_core skew, func_a and func_b
+     - 0.674 ns
+     - 0.696 ns
+     - 0.653 ns, late end ``u_tracker.status_peaks[56]``, early end ``u_config.offsets_core[54]``
+     - 0.7 ns
+   * - clk_core insertion, func_a and func_b
+     - 3.657 and 3.570 ns
+     - 3.760 and 3.671 ns
+     - 3.693 and 3.605 ns, at the peak registers
+     - 4.6 ns
+   * - Port-register arrivals, largest distance from the median in the top and in the partition
+     - 0.198 and 0.185 ns
+     - +0.221 and -0.185 ns
+     - -0.193 ns at ``u_channel3/u_input.word[24]`` (``ap3_tvalid``) and -0.185 ns
+     - window 0.3 ns
+
+The clock mux output arrives at 0.795 to 0.878 ns in func_a (0.823 to 0.910 ns in run 6).
+Some new leaf nets still span up to 300 um, probably because the gates were put in bins before the leaf buffers and took the room near the flops (not tested); skew passed, so that was left.

@@ -47,3 +47,39 @@ Routing
 The repair's detailed routing of its 306 changed nets converged (6,615 violations after iteration 0, then 73, 15 and 0), and check_antennas then found 19 nets.
 The routing after their diodes went 2,117, 317, 277 and 85, and it was stopped in its fourth iteration, which had stood at 53 violations for over ten minutes.
 No ECO layout was written, so neither the final report, the GDS nor any sign-off check of ``signoff/lamoille_bc_1_1.toml`` on a layout has run.
+
+Repair of run 7
+---------------
+
+The repair round was run on run 7 of :doc:`eco_1_1_edit` (commit 0c76cb8) and its sign-off extraction, twice.
+
+The first attempt, timed with the extraction as above, ended as the earlier round did: ``repair_design`` and ``repair_timing`` could not buffer the new nets (``RSZ-0075 makeBufferedNet failed`` for ``eco11__69509_/Y`` and others), since the resizer has no estimate for a net that it makes while the parasitics come from a SPEF alone (``EST-0027``)::
+
+   ECO repair before slow setup  -1.853 ns  hold   0.231 ns  max cap 194  max slew 48  max fanout 0
+   ECO repair before fast setup   2.683 ns  hold   0.045 ns  max cap 38  max slew 0  max fanout 0
+   ECO repair after  slow setup  -0.831 ns  hold   0.231 ns  max cap 194  max slew 32  max fanout 0
+   ECO repair after  fast setup   2.683 ns  hold   0.045 ns  max cap 38  max slew 0  max fanout 0
+
+It was stopped in its routing.
+The worst paths were the new read mux behind the AXI4-Lite address and the load muxes of the new status bits, in both cases size-1 gates of the change driving 0.12 to 0.29 pF::
+
+   Startpoint: s_axil_araddr[2] (input port clocked by aclk)
+   Endpoint: u_regs.s_axil_rdata[13]$_SDFFCE_PN0P_
+        2    0.12    1.56    1.28   10.94 ^ eco11__69509_/Y (sg13g2_a22oi_1)
+        1    0.12    1.32    1.73   12.67 v eco11__69511_/Y (sg13g2_a21oi_1)
+        1    0.14    2.83    2.45   15.11 ^ eco11__69512_/Y (sg13g2_a221oi_1)
+                                 -1.85   slack (VIOLATED)
+
+   Startpoint: u_status.request$_DFFE_PN0P_
+   Endpoint: u_status.held_status[155]$_DFFE_PP_
+        1    0.29    2.73    2.05    8.06 v eco11__60435_/Y (sg13g2_nand2_1)
+        1    0.12    1.85    2.19   10.25 ^ eco11__60436_/Y (sg13g2_o21ai_1)
+                                 -0.50   slack (VIOLATED)
+
+Reading the extraction again over placement estimates stops the resizer (``EST-0104 inconsistent parasitics state``), so the second attempt repairs on placement estimates of every net, measured before it with the extraction::
+
+   ECO repair after  slow setup  -0.490 ns  hold   0.236 ns  max cap 93  max slew 0  max fanout 0
+   ECO repair after  fast setup   2.859 ns  hold   0.004 ns  max cap 12  max slew 0  max fanout 0
+   ECO repair: cells added 29, resized 11, nets rerouted 81
+
+On the estimates ``repair_design`` found 8 capacitance misses where the extraction has 194, so the estimates see less wire on these nets than the routing made.
