@@ -215,13 +215,23 @@ The top of :doc:`top_signoff_5` is the flow database of :doc:`top_signoff_4` (co
    * - :doc:`eco_1_1_edit`
      - 09831cb with the release-1.1 patch
      - top
-     - functional stage of release 1.1 on the release-1.0 layout, routed (run 2), extraction failed on net names
+     - functional stage of release 1.1 on the release-1.0 layout, runs 1 to 7; run 7 routed and extracted, clk_core skew 0.653 ns on it
      - not timed
      - not timed
      - not timed
      - 0
      - 0 (router)
      - not measured
+   * - :doc:`eco_1_1_signoff_1`
+     - 09831cb with the release-1.1 patch
+     - top
+     - ECO layout (run 7 and its repair round), ``signoff run``: SIGNOFF FAIL (equiv, rtl, slack, electrical, goals)
+     - -0.657
+     - -5.533
+     - +0.046
+     - 0
+     - 0
+     - 847,970
 
 Figures of the routed runs are sign-off's, at the slow corner in func_a, with its own extraction.
 The function checks are recorded in :doc:`mutants_1`, and those of the RTL of commit c909448 in :doc:`top_signoff_3`.
