@@ -230,3 +230,9 @@ eco-views:
 # The except list of the ECO's [frozen] table, from the functional stage's list of changes
 eco-frozen-list: $(ECO11_EDIT_RESULTS)/6_1_fill.odb
 	python3 eco/frozen_except.py $(ECO11_EDIT_RESULTS)/6_eco_functional_changes.txt signoff/lamoille_bc_1_1.toml
+
+# Picture of the ECO layout in runs/, from the final report's image, reduced with ImageMagick
+.PHONY: eco-pictures
+eco-pictures:
+	convert $(ECO11_WORK)/reports/$(ECO11_FOLDER)/$(ECO11_VARIANT)/final_all.webp.png \
+	  -resize 900x -colors 64 runs/lamoille_bc_1_1_routed.png

@@ -75,3 +75,8 @@ A simulation of the read-data inputs of the patched synthesis and of this layout
 The setup and slew misses are the ones the repair round left (:doc:`eco_1_1_repair`): size-1 gates of the new load muxes of the status word and of the new read mux drive 0.12 to 0.29 pF of wire, and the repair, on placement estimates, saw 8 capacitance misses where the extraction has 194.
 
 The nets rerouted are fewer than in run 3, since the clock leaves no longer pull parents across the region, but the router still moves the wires of neighbours of the change.
+
+Picture
+-------
+
+``runs/lamoille_bc_1_1_routed.png`` (``make eco-pictures``, from the final report's image of this layout): the four partitions in the west column and the top logic, with the change, in the east column.
