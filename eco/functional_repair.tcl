@@ -104,7 +104,11 @@ global_route -start_incremental
 # Buffers of buf_4 and larger for load and fanout, delay cells for hold only, as in the
 # release-1.0 round
 set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*]
-repair_design -verbose
+# The estimates saw less wire than the routing made (8 capacitance misses found where the
+# extraction has 194, slews of 3.3 ns on nets that the estimate passed), so the new nets are
+# buffered by length as well, and slew and capacitance are repaired with a margin.
+repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -slew_margin $::env(ECO_DESIGN_MARGIN) \
+  -cap_margin $::env(ECO_DESIGN_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 unset_dont_use sg13g2_dlygate*
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

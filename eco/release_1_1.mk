@@ -81,8 +81,11 @@ ECO11_EDIT_INPUTS = ECO_PATCH=$(CURDIR)/$(ECO11_PATCH) ECO_PREFIX=eco11_ \
 
 eco-edit: $(ECO11_EDIT_RESULTS)/6_1_fill.odb
 
+# A stage's key holds its scripts, its inputs and its settings (written to a file of their
+# own, so that other edits of this file do not redo the stage).
 $(ECO11_DIR)/edit.key: FORCE $(ECO11_PATCH)
-	$(ECO11_KEY) $@ $(ECO11_PATCH) eco/functional_eco.tcl $(ECO11_ROUTE_SCRIPTS) eco/release_1_1.mk $(ECO11_START) \
+	$(file >$(ECO11_DIR)/edit.settings,$(ECO11_EDIT_INPUTS) threads=$(ECO11_THREADS))
+	$(ECO11_KEY) $@ $(ECO11_PATCH) eco/functional_eco.tcl $(ECO11_ROUTE_SCRIPTS) $(ECO11_DIR)/edit.settings $(ECO11_START) \
 	  $(ECO11_START_RC)/slow_1p08V_125C.spef $(ECO11_START_RC)/fast_1p32V_m40C.spef
 
 $(ECO11_EDIT_RESULTS)/6_1_fill.odb: $(ECO11_DIR)/edit.key $(TOP_SDC)
@@ -113,14 +116,16 @@ $(ECO11_EDIT_RC)/parasitics/slow_1p08V_125C.spef: $(ECO11_EDIT_RESULTS)/6_1_fill
 ECO11_REPAIR_INPUTS = ECO_ODB=$(ECO11_EDIT_RESULTS)/6_1_fill.odb \
   ECO_SLOW_SPEF=$(CURDIR)/$(ECO11_EDIT_RC)/parasitics/slow_1p08V_125C.spef \
   ECO_FAST_SPEF=$(CURDIR)/$(ECO11_EDIT_RC)/parasitics/fast_1p32V_m40C.spef ECO_SDC=$(TOP_SDC) \
-  ECO_CHANGES=$(ECO11_EDIT_RESULTS)/6_eco_functional_changes.txt ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05
+  ECO_CHANGES=$(ECO11_EDIT_RESULTS)/6_eco_functional_changes.txt ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 \
+  ECO_MAX_WIRE_LENGTH=400 ECO_DESIGN_MARGIN=20
 ECO11_OBJECTS = $(ECO11_WORK)/objects/$(ECO11_FOLDER)/$(ECO11_VARIANT)
 
 eco-repair: $(ECO11_RESULTS)/6_final.odb
 eco-layout: $(ECO11_RESULTS)/6_final.odb
 
 $(ECO11_DIR)/repair.key: FORCE $(ECO11_EDIT_RC)/parasitics/slow_1p08V_125C.spef
-	$(ECO11_KEY) $@ eco/functional_repair.tcl $(ECO11_ROUTE_SCRIPTS) eco/release_1_1.mk $(ECO11_EDIT_RESULTS)/6_1_fill.odb \
+	$(file >$(ECO11_DIR)/repair.settings,$(ECO11_REPAIR_INPUTS) threads=$(ECO11_THREADS))
+	$(ECO11_KEY) $@ eco/functional_repair.tcl $(ECO11_ROUTE_SCRIPTS) $(ECO11_DIR)/repair.settings $(ECO11_EDIT_RESULTS)/6_1_fill.odb \
 	  $(ECO11_EDIT_RC)/parasitics/slow_1p08V_125C.spef $(ECO11_EDIT_RC)/parasitics/fast_1p32V_m40C.spef
 
 $(ECO11_RESULTS)/6_final.odb: $(ECO11_DIR)/repair.key

@@ -70,7 +70,7 @@ Causes
 
 The two registers that equiv and rtl name are read-data bits of the slave, whose new read mux is part of the functional patch.
 ``eco/netlist_patch.py`` reuses a released net wherever it carries the same 2,048-bit random word as a net of a new cone, and equal words are no proof.
-A simulation of the read-data inputs of the patched synthesis and of this layout's netlist on four more sets of 2,048 biased words (leaves of density 1/2, 1/8, 7/8 and 1/32; a throw-away script, not part of the flow) found no difference in any of the 32 bits, so the case that the equivalence check finds is rarer than those words reach, or lies outside what that simulation models. The cause is not found yet.
+A simulation of the read-data inputs of the patched synthesis and of this layout's netlist on four more sets of 2,048 biased words (leaves of density 1/2, 1/8, 7/8 and 1/32; a throw-away script, not part of the flow) found no difference in any of the 32 bits, so the case that the equivalence check finds is rarer than those words reach, or lies outside what that simulation models. The same script found no net with two drivers and no input without one in the layout's netlist. The cause is not found yet.
 
 The setup and slew misses are the ones the repair round left (:doc:`eco_1_1_repair`): size-1 gates of the new load muxes of the status word and of the new read mux drive 0.12 to 0.29 pF of wire, and the repair, on placement estimates, saw 8 capacitance misses where the extraction has 194.
 
