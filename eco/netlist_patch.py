@@ -3,7 +3,8 @@
 
 ABC maps the two netlists differently throughout, so cones are compared by function. Both
 netlists are simulated on the same random words, with every register output, partition
-output and input port given a word that depends only on its name. Every register pin,
+output and input port given a word that depends only on its name, in 16 segments whose
+densities differ from leaf to leaf. Every register pin,
 partition input and output port is an endpoint, and one whose word differs from the
 released netlist's (or that the released netlist lacks) gets its new cone. A net of that
 cone whose word a released net already carries is reused through that net's driver, so
@@ -257,7 +258,14 @@ class Netlist:
         return found
 
 
-WIDTH = 2048
+# A word is 16 segments of 2,048 bits: the first uniform, and in each of the others a leaf
+# takes one of the densities 1/2, 1/8, 7/8, 1/32 and 31/32, chosen by its name. With the
+# uniform segment alone, a released net that differs from a new one only under a rare
+# condition (a register write decoded from several bits) carried the same word and was
+# reused, and the sign-off equivalence check found two read-data bits wrong.
+SEGMENT = 2048
+SEGMENTS = 16
+WIDTH = SEGMENTS * SEGMENT
 MASK = (1 << WIDTH) - 1
 LOGIC_CELLS = set()
 FUNCTIONS = {}
@@ -277,8 +285,26 @@ def leaf_words(renames):
         for old, new in renames:
             if name.startswith(old + "\\["):
                 name = new + name[len(old):]
-        digest = hashlib.shake_256(name.encode()).digest(WIDTH // 8)
-        return int.from_bytes(digest, "little")
+        def part(tag):
+            digest = hashlib.shake_256((tag + name).encode()).digest(SEGMENT // 8)
+            return int.from_bytes(digest, "little")
+        # The first segment is uniform; in the others each leaf takes a density of its own.
+        word = part("")
+        for segment in range(1, SEGMENTS):
+            tag = f"{segment}:"
+            mode = part(tag + "mode") % 5
+            if mode == 0:
+                value = part(tag + "a")
+            elif mode == 1:
+                value = part(tag + "a") & part(tag + "b") & part(tag + "c")
+            elif mode == 2:
+                value = part(tag + "a") | part(tag + "b") | part(tag + "c")
+            elif mode == 3:
+                value = part(tag + "a") & part(tag + "b") & part(tag + "c") & part(tag + "d") & part(tag + "e")
+            else:
+                value = part(tag + "a") | part(tag + "b") | part(tag + "c") | part(tag + "d") | part(tag + "e")
+            word |= value << segment * SEGMENT
+        return word
     return word
 
 

@@ -23,6 +23,7 @@ The 256 new registers are ``u_status.held_status[249:122]`` (clk_core) and ``u_s
 The changed ones are the 128 peak registers, which gain their reset and take the synthesized name ``u_tracker.status_peaks`` from the tracker's new output, and the read data and read error registers of the slave (``u_regs.s_axil_rdata``, ``u_regs.r_error``).
 The 910 gates are the two 128-bit load muxes of the status word (nand2 and o21ai pairs) and the new read mux.
 Equal words are no proof, so the sign-off equivalence check of the ECO's configuration must still prove the layout against the patched synthesis.
+That check found two read-data bits wrong on the first ECO layout (:doc:`eco_1_1_signoff_1`), from a released net reused by an equal uniform word; the patch now simulates on 16 segments whose leaf densities differ, which writes 912 gates for the same 929 endpoints.
 
 Runs
 ----

@@ -69,8 +69,16 @@ Causes
 ------
 
 The two registers that equiv and rtl name are read-data bits of the slave, whose new read mux is part of the functional patch.
-``eco/netlist_patch.py`` reuses a released net wherever it carries the same 2,048-bit random word as a net of a new cone, and equal words are no proof.
-A simulation of the read-data inputs of the patched synthesis and of this layout's netlist on four more sets of 2,048 biased words (leaves of density 1/2, 1/8, 7/8 and 1/32; a throw-away script, not part of the flow) found no difference in any of the 32 bits, so the case that the equivalence check finds is rarer than those words reach, or lies outside what that simulation models. The same script found no net with two drivers and no input without one in the layout's netlist. The cause is not found yet.
+``eco/netlist_patch.py`` reuses a released net wherever it carries the same random word as a net of a new cone, and equal words are no proof.
+A throw-away script (not part of the flow) evaluated each of the patch's 1,126 reused references on words whose leaves have densities of their own (1/2, 1/8, 7/8 or 1/32, chosen per leaf): one reference did not hold.
+The new ``sg13g2_nor3_1`` ``_69720_`` of the read mux took, for its pin A, the released net of ``_57753_/Y`` in place of the patched net ``_34493_``.
+The patched net is the inverse of ``u_regs.corr_shift[0]``; the released one equals it except while a write of that register is decoded (``u_regs.write_strobe[0]``, ``u_regs.write_address[1:0]`` and more), which none of the 2,048 uniform words held.
+A simulation of the read-data inputs alone on four more word sets of that kind found no difference (the case is rarer still there), and the same script found no net with two drivers and no input without one in the layout's netlist.
+
+The patch now simulates on 16 segments of 2,048 bits, the first uniform and the others with a density of its own for each leaf (commit after 7126ec8).
+With 4 segments the reference above still held; with 16 it does not, and the patch writes an inverter for ``_34493_`` (912 gates instead of 910, the same 929 endpoints).
+The throw-away script then found no reference that fails on eight further word sets.
+The layout is being built again from the functional stage with this patch.
 
 The setup and slew misses are the ones the repair round left (:doc:`eco_1_1_repair`): size-1 gates of the new load muxes of the status word and of the new read mux drive 0.12 to 0.29 pF of wire, and the repair, on placement estimates, saw 8 capacitance misses where the extraction has 194.
 
