@@ -75,7 +75,7 @@ The new ``sg13g2_nor3_1`` ``_69720_`` of the read mux took, for its pin A, the r
 The patched net is the inverse of ``u_regs.corr_shift[0]``; the released one equals it except while a write of that register is decoded (``u_regs.write_strobe[0]``, ``u_regs.write_address[1:0]`` and more), which none of the 2,048 uniform words held.
 A simulation of the read-data inputs alone on four more word sets of that kind found no difference (the case is rarer still there), and the same script found no net with two drivers and no input without one in the layout's netlist.
 
-The patch now simulates on 16 segments of 2,048 bits, the first uniform and the others with a density of its own for each leaf (commit after 7126ec8).
+The patch now simulates on 16 segments of 2,048 bits, the first uniform and the others with a density of its own for each leaf (commit 34ff84c).
 With 4 segments the reference above still held; with 16 it does not, and the patch writes an inverter for ``_34493_`` (912 gates instead of 910, the same 929 endpoints).
 The throw-away script then found no reference that fails on eight further word sets.
 The layout is being built again from the functional stage with this patch.
