@@ -63,7 +63,9 @@ Run with ``make eco-check-gatesim`` and ``make eco-check-sta`` on the layout and
 - four-state reset: PASS, 11 control output bits known in every clk_a cycle from the release;
 - mode switch at gate level: PASS, 4 switches, shortest clk_core phase 3.636 ns;
 - the bad-input runs of the gate-level checks: each broken netlist caught (3 of 3);
-- scan shift through every chain, port-register arrivals and flat timing: not finished when this record was written.
+- port-register arrivals: PASS, -0.193 ns in the top and -0.185 ns in the partition (window 0.3 ns);
+- flat timing: stopped unfinished, to free the cores for the rebuild of the layout;
+- scan shift through every chain: not finished when this record was written.
 
 Causes
 ------
