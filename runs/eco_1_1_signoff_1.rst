@@ -65,7 +65,7 @@ Run with ``make eco-check-gatesim`` and ``make eco-check-sta`` on the layout and
 - the bad-input runs of the gate-level checks: each broken netlist caught (3 of 3);
 - port-register arrivals: PASS, -0.193 ns in the top and -0.185 ns in the partition (window 0.3 ns);
 - flat timing: stopped unfinished, to free the cores for the rebuild of the layout;
-- scan shift through every chain: not finished when this record was written.
+- scan shift through every chain: PASS, 20 chains of 616 to 2,062 flops, 27,536 in all, shifted 2,688 cycles (1,740 s), so the two chains that took the 128 new flops of each clock shift whole.
 
 Causes
 ------
