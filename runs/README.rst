@@ -232,6 +232,16 @@ The top of :doc:`top_signoff_5` is the flow database of :doc:`top_signoff_4` (co
      - 0
      - 0
      - 847,970
+   * - :doc:`eco_1_1_signoff_2`
+     - 09831cb with the release-1.1 patch
+     - top
+     - ECO layout (run 8, patch of 912 gates, repair buffering by length), ``signoff run``: SIGNOFF FAIL (slack, goals); equiv, rtl, electrical pass
+     - -0.283
+     - -0.733
+     - +0.046
+     - 0
+     - 0
+     - 854,495
 
 Figures of the routed runs are sign-off's, at the slow corner in func_a, with its own extraction.
 The function checks are recorded in :doc:`mutants_1`, and those of the RTL of commit c909448 in :doc:`top_signoff_3`.

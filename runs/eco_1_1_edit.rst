@@ -247,3 +247,13 @@ The sign-off extraction passed (108 s), and ``make eco-check-edit-clocks`` passe
 
 The clock mux output arrives at 0.795 to 0.878 ns in func_a (0.823 to 0.910 ns in run 6).
 Some new leaf nets still span up to 300 um, probably because the gates were put in bins before the leaf buffers and took the room near the flops (not tested); skew passed, so that was left.
+
+Run 8: the patch of 912 gates (commit 34ff84c)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 8 is run 7's script on the corrected functional patch (:doc:`eco_1_1_signoff_1`, Causes), started by ``make eco-layout``::
+
+   ECO functional: cells added 1778, removed 288, nets rerouted 2264, new gates 912, new registers 256
+
+Detailed routing went 9,805, 3,681, 3,814, 261, 9 and 0 violations; 62 antenna diodes on 60 nets, then 1,942, 169, 136 and 0, and no antenna violation after.
+The sign-off extraction passed (98 s), and on it ``make eco-check-edit-clocks`` gave clk_core skew 0.646 ns and insertion 3.683 ns (func_a) and 3.596 ns (func_b), both passing.

@@ -80,7 +80,7 @@ A simulation of the read-data inputs alone on four more word sets of that kind f
 The patch now simulates on 16 segments of 2,048 bits, the first uniform and the others with a density of its own for each leaf (commit 34ff84c).
 With 4 segments the reference above still held; with 16 it does not, and the patch writes an inverter for ``_34493_`` (912 gates instead of 910, the same 929 endpoints).
 The throw-away script then found no reference that fails on eight further word sets.
-The layout is being built again from the functional stage with this patch.
+The layout was built again from the functional stage with this patch (:doc:`eco_1_1_signoff_2`).
 
 The setup and slew misses are the ones the repair round left (:doc:`eco_1_1_repair`): size-1 gates of the new load muxes of the status word and of the new read mux drive 0.12 to 0.29 pF of wire, and the repair, on placement estimates, saw 8 capacitance misses where the extraction has 194.
 
