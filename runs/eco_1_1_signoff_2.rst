@@ -83,7 +83,10 @@ Run with ``make eco-check-gatesim`` and ``make eco-check-sta`` on the layout and
 - four-state reset: PASS, 11 control output bits known in every clk_a cycle from the release;
 - mode switch at gate level: PASS, 4 switches, shortest clk_core phase 3.636 ns;
 - the bad-input runs of the gate-level checks: each broken netlist caught (3 of 3);
-- clock skew, port-register arrivals, flat timing and scan shift: running when this record was written.
+- clock skew: PASS, 0.665 ns (limit 0.7 ns; release 0.674 ns);
+- port-register arrivals: PASS, -0.193 ns in the top and -0.185 ns in the partition (window 0.3 ns);
+- scan shift through every chain: PASS, 20 chains of 616 to 2,062 flops, 27,536 in all, 2,688 cycles;
+- flat timing: running when this record was written.
 
 On the functional stage's layout of run 8 (``make eco-check-edit-clocks``) skew was 0.646 ns, insertion 3.683 ns and port-register arrivals -0.194 ns (top) and -0.185 ns (partition), all passing.
 

@@ -16,7 +16,7 @@ Release 1.1 is in work and not signed off.
 It adds four read-only registers PEAK0 to PEAK3 (0x50 + 4N), the coarse correlation peak of each aperture from the last acquisition, and moves the ID register to 0x4C42_0101 (`doc/interface.rst`).
 It is made as a functional ECO on the routed release-1.0 top, so the release-1.0 RTL, scripts and partition stay as they are: the RTL and testbench changes are the patches in `eco/`, which `make eco-source` applies to a copy, and the layout change is a scripted stage on the released database.
 On the patched copy the bench passes, with coverage of 99.0% of lines and 95.2% of branches and mutants caught 27 of 30 and 18 of 20 (`signoff run signoff/lamoille_bc_1_1.toml --only design,bench,coverage,mutants` at commit b4ffebd).
-The ECO layout is built but not signed off. Its functional stage places each new status bit with its register's released bits and hangs the new flops on clock leaves and parents beside them, and the repair round buffers the new nets by length (`runs/eco_1_1_edit.rst`, `runs/eco_1_1_repair.rst`). On the latest ECO layout `signoff run signoff/lamoille_bc_1_1.toml` says SIGNOFF FAIL with 29 checks passing, among them equiv and rtl against the patched synthesis and RTL, frozen, crossings, electrical, drc, lvs and hold (+0.046 ns); it fails on setup, -0.283 ns on 7 input-port paths through the new read mux (`s_axil_araddr[3]` to `u_regs.s_axil_rdata[8]`), and on two size goals, 2,094 cells added (goal 2,000) and 4,077 nets rerouted (goal 2,600), with 416 removed and 0 moved within theirs (`runs/eco_1_1_signoff_2.rst`). On that layout clk_core insertion is 3.708 ns, utilization of the top region 72.6%, and the four-state reset and mode-switch gate simulations pass; on its functional stage's layout skew is 0.646 ns (limit 0.7). An earlier ECO layout (`runs/eco_1_1_signoff_1.rst`) had two wrong read-data bits, from a released net that the functional patch reused because it matched a new one on every uniform random word; the patch now simulates on words of varied density. No figure in the table below is of release 1.1.
+The ECO layout is built but not signed off. Its functional stage places each new status bit with its register's released bits and hangs the new flops on clock leaves and parents beside them, and the repair round buffers the new nets by length (`runs/eco_1_1_edit.rst`, `runs/eco_1_1_repair.rst`). On the latest ECO layout `signoff run signoff/lamoille_bc_1_1.toml` says SIGNOFF FAIL with 29 checks passing, among them equiv and rtl against the patched synthesis and RTL, frozen, crossings, electrical, drc, lvs and hold (+0.046 ns); it fails on setup, -0.283 ns on 7 input-port paths through the new read mux (`s_axil_araddr[3]` to `u_regs.s_axil_rdata[8]`), and on two size goals, 2,094 cells added (goal 2,000) and 4,077 nets rerouted (goal 2,600), with 416 removed and 0 moved within theirs (`runs/eco_1_1_signoff_2.rst`). On that layout clk_core skew is 0.665 ns (limit 0.7), insertion 3.708 ns, port-register arrivals within 0.193 ns of the median, utilization of the top region 72.6%, and the scan shift through all 20 chains, the four-state reset and the mode-switch gate simulations pass. An earlier ECO layout (`runs/eco_1_1_signoff_1.rst`) had two wrong read-data bits, from a released net that the functional patch reused because it matched a new one on every uniform random word; the patch now simulates on words of varied density. No figure in the table below is of release 1.1.
 
 `signoff/pending` holds every open item with its figure and cause.
 
