@@ -86,7 +86,7 @@ Run with ``make eco-check-gatesim`` and ``make eco-check-sta`` on the layout and
 - clock skew: PASS, 0.665 ns (limit 0.7 ns; release 0.674 ns);
 - port-register arrivals: PASS, -0.193 ns in the top and -0.185 ns in the partition (window 0.3 ns);
 - scan shift through every chain: PASS, 20 chains of 616 to 2,062 flops, 27,536 in all, 2,688 cycles;
-- flat timing: running when this record was written.
+- flat timing through both levels: func_a at the slow corner gives setup WNS -0.283 ns and TNS -0.73 ns on the same path (``s_axil_araddr[3]`` to ``u_regs.s_axil_rdata[8]``), as sign-off does, so it fails; its other modes and corners were still running when this record was written.
 
 On the functional stage's layout of run 8 (``make eco-check-edit-clocks``) skew was 0.646 ns, insertion 3.683 ns and port-register arrivals -0.194 ns (top) and -0.185 ns (partition), all passing.
 
