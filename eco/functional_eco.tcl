@@ -756,6 +756,61 @@ dict for {clock_name flops} $clock_groups {
   }
 }
 
+# Tie cells. Each tied pin got a tie cell of its own above; the tied pins of this patch are
+# the reset pins of the new flops without a reset, and the flops of one clock leaf (at most
+# ECO_FANOUT_LIMIT, beside their leaf) now share one tie cell of each value, as a tie cell
+# may drive that many pins, in place of one tie cell for each flop.
+set tie_groups {}
+set tie_names {}
+foreach inst $created_insts {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_tiehi sg13g2_tielo}} continue
+  set output [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
+  set net [pin_net $inst $output]
+  set loads [signal_loads $net]
+  if {[llength $loads] != 1} {
+    eco_error "tie cell [$inst getName] drives [llength $loads] pins before the sharing"
+  }
+  set owner [[lindex $loads 0] getInst]
+  set clock [$owner findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    set key "$master [$inst getName]"
+  } else {
+    set key "$master [[$clock getNet] getName]"
+  }
+  dict lappend tie_groups $key [list $inst $output [lindex $loads 0]]
+}
+set ties_removed 0
+set destroyed {}
+dict for {key members} $tie_groups {
+  for {set first 0} {$first < [llength $members]} {incr first $fanout_limit} {
+    set group [lrange $members $first [expr {$first + $fanout_limit - 1}]]
+    lassign [lindex $group 0] keep keep_output
+    set keep_net [pin_net $keep $keep_output]
+    foreach member [lrange $group 1 end] {
+      lassign $member tie output load
+      set old [$load getNet]
+      $load disconnect
+      $load connect $keep_net
+      dict lappend anchors [$keep getName] [[$load getInst] getName]
+      dict unset created_nets [$old getName]
+      dict set destroyed $tie 1
+      dict unset positions [$tie getName]
+      dict unset anchors [$tie getName]
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old
+      incr ties_removed
+    }
+  }
+}
+set kept_insts {}
+foreach inst $created_insts {
+  if {[dict exists $destroyed $inst]} continue
+  lappend kept_insts $inst
+}
+set created_insts $kept_insts
+puts $log "ties: [expr {$tie_count - $ties_removed}] tie cells serve the $tie_count tied pins"
+
 # The flops stand in their bins beside their leaves now, so the new gates move again between them and
 # their released neighbours.
 set gates {}

@@ -114,12 +114,18 @@ $(ECO11_EDIT_RC)/parasitics/slow_1p08V_125C.spef: $(ECO11_EDIT_RESULTS)/6_1_fill
 	signoff run $(ECO11_EDIT_TOML) --only parasitics -j $(NUM_CORES) --out $(ECO11_EDIT_RC)
 	test -s $@
 
-# Repair round against that extraction, then the final report and GDS of the ECO layout
+# Repair round against that extraction, then the final report and GDS of the ECO layout.
+# New nets are buffered by length at 600 um: at 400 um the round put 297 buffers on 228 nets
+# of the change (cells added 2,119 against the goal of 2,000), and the resizer warns that
+# lengths under 1,932 um slow the wire (RSZ-0065). Probes of repair_design alone on that
+# functional stage gave 297 buffers at 400 um, 108 at 600, 81 at 800 and 73 (slew and
+# capacitance alone) at 1,200; 600 um keeps half the margin against routes longer than
+# their estimate.
 ECO11_REPAIR_INPUTS = ECO_ODB=$(ECO11_EDIT_RESULTS)/6_1_fill.odb \
   ECO_SLOW_SPEF=$(CURDIR)/$(ECO11_EDIT_RC)/parasitics/slow_1p08V_125C.spef \
   ECO_FAST_SPEF=$(CURDIR)/$(ECO11_EDIT_RC)/parasitics/fast_1p32V_m40C.spef ECO_SDC=$(TOP_SDC) \
   ECO_CHANGES=$(ECO11_EDIT_RESULTS)/6_eco_functional_changes.txt ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 \
-  ECO_MAX_WIRE_LENGTH=400 ECO_DESIGN_MARGIN=20
+  ECO_MAX_WIRE_LENGTH=600 ECO_DESIGN_MARGIN=20
 ECO11_OBJECTS = $(ECO11_WORK)/objects/$(ECO11_FOLDER)/$(ECO11_VARIANT)
 
 eco-repair: $(ECO11_RESULTS)/6_final.odb

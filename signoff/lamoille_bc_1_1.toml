@@ -823,6 +823,11 @@ reason = "the cells that the functional ECO adds, removes or renames, written by
 # Size of the change. Estimate before the first run: 911 new gates, 256 new flops, 128 tie
 # cells and about 400 buffers, delay cells, clock leaves and diodes from the repair, with 288
 # cells swept and the 128 peak registers renamed; about 2,100 nets rerouted.
+# Estimate before the run of the smaller change (the new flops of a clock leaf share one tie
+# cell, the repair round buffers by length at 600 um instead of 400): 1,692 cells from the
+# functional stage (its placement probe), about 110 buffers and 20 hold cells from the
+# repair round and about 30 from the timing round, about 1,850 cells added, 416 removed;
+# about 3,700 nets rerouted, since the router also moves the wires of neighbours.
 [[goal]]
 figure = "cells_added"
 max = 2000.0
