@@ -312,5 +312,5 @@ signoff-1.0:
 	$(MAKE) eco-top
 	signoff run signoff/aperture_channel.toml -j $(NUM_CORES)
 	signoff run signoff/lamoille_bc.toml -j $(NUM_CORES)
-	$(MAKE) -k check-gatesim check-sta
+	$(MAKE) -k -j2 check-gatesim check-sta
 include eco/release_1_1.mk

@@ -256,7 +256,7 @@ signoff-1.1:
 	$(MAKE) eco-source
 	$(MAKE) eco-layout
 	signoff run signoff/lamoille_bc_1_1.toml -j $(NUM_CORES)
-	$(MAKE) -k eco-check-gatesim eco-check-sta
+	$(MAKE) -k -j2 eco-check-gatesim eco-check-sta
 
 # Clock checks on the edited layout and its extraction, ahead of the repair round. The
 # checks need parasitics on every net, which a placed database lacks for the new nets, so
