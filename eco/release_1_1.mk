@@ -166,6 +166,10 @@ $(ECO11_REPAIR_RC)/parasitics/slow_1p08V_125C.spef: $(ECO11_RESULTS)/6_final.odb
 # place), and a gate whose stage on such a path takes over 0.35 ns gets a buf_4 at its
 # output; then the changed nets are routed again, and the final report and GDS of the ECO
 # layout are written. New cells take the prefix eco11_t_; cells named eco11_* may move.
+# A gate of the change whose extracted output slew passes 2.2 ns (0.3 ns below the slow
+# corner's limit of 2.507 ns, as in the release-1.0 round) gets such a buffer as well: with
+# the length buffering at 600 um, three routed nets of the status word's load muxes came out
+# at 2.51 to 2.79 ns (electrical check of the first layout of commit 53b3bfa).
 ECO11_TIMING_VARIANT = release_1_1_timing
 ECO11_TIMING_RESULTS = $(ECO11_WORK)/results/$(ECO11_FOLDER)/$(ECO11_TIMING_VARIANT)
 ECO11_TIMING_OBJECTS = $(ECO11_WORK)/objects/$(ECO11_FOLDER)/$(ECO11_TIMING_VARIANT)
@@ -173,7 +177,7 @@ ECO11_TIMING_INPUTS = ECO_ODB=$(ECO11_RESULTS)/6_final.odb \
   ECO_SLOW_SPEF=$(CURDIR)/$(ECO11_REPAIR_RC)/parasitics/slow_1p08V_125C.spef \
   ECO_FAST_SPEF=$(CURDIR)/$(ECO11_REPAIR_RC)/parasitics/fast_1p32V_m40C.spef ECO_SDC=$(TOP_SDC) \
   ECO_PREFIX=eco11_t_ ECO_MOVABLE='eco11_*' ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.05 \
-  ECO_STAGE_DELAY=0.35 ECO_BUFFER=sg13g2_buf_4
+  ECO_STAGE_DELAY=0.35 ECO_BUFFER=sg13g2_buf_4 ECO_SLEW_LIMIT=2.2
 
 eco-timing: $(ECO11_TIMING_RESULTS)/6_final.odb
 eco-layout: $(ECO11_TIMING_RESULTS)/6_final.odb

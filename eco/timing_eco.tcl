@@ -1,6 +1,7 @@
 # Timing round of the functional ECO, on the routed ECO layout and its sign-off extraction.
-# Only the cells on setup paths that miss the margin may change: they are sized or buffered,
-# and every other cell and net is held with dont_touch. A released cell may be sized where
+# Only the cells on setup paths that miss the margin, and gates of the change whose output
+# slew is near the limit, may change: they are sized or buffered, and every other cell and
+# net is held with dont_touch. A released cell may be sized where
 # its larger size fits in its own place; it never moves. New cells get the stage's prefix.
 # The delay padding of hold repair may follow, on the same cells and nets.
 # ECO_TRIAL=1 ends the stage before routing, to judge the repair.
@@ -115,6 +116,28 @@ foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_cou
 }
 puts "ECO timing: $path_count paths below $margin ns, [dict size $free] cells on them may change"
 
+# Gates of the change whose output slew at the slow corner on the extraction passes
+# ECO_SLEW_LIMIT may change too, and get a buffer below: the repair round buffers by length
+# on placement estimates, and some routed nets come out longer than their estimate.
+set slow_gates {}
+foreach inst [$::block getInsts] {
+  set name [$inst getName]
+  if {![string match $movable $name] || [$inst isBlock] || [[$inst getMaster] isSequential]} continue
+  if {[regexp {^sg13g2_(buf|dlygate|tie)} [[$inst getMaster] getName]]} continue
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
+  set pin [get_pins -quiet "$name/[[$output getMTerm] getName]"]
+  if {$pin eq ""} {
+    utl::error ECO 4 "no timing pin for $name/[[$output getMTerm] getName]"
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew > $::env(ECO_SLEW_LIMIT)} {
+    dict set slow_gates $name $slew
+    dict set free $name $inst
+  }
+}
+puts "ECO timing: [dict size $slow_gates] gates of the change over $::env(ECO_SLEW_LIMIT) ns of output slew"
+
 set free_nets {}
 dict for {name inst} $free {
   foreach iterm [$inst getITerms] {
@@ -205,7 +228,8 @@ timing_state $report sized
 
 # Buffering: a gate (not a buffer) whose stage on an extracted setup path below the margin
 # takes more than ECO_STAGE_DELAY gets a buffer at its output, placed at the gate, which then
-# drives the gate's wire and loads. The stages are read on the extraction; the new nets have
+# drives the gate's wire and loads; so does a gate of the change, an inverter too, whose
+# output slew passes ECO_SLEW_LIMIT. The stages are read on the extraction; the new nets have
 # none, so the result is reported on placement estimates, before and after the buffers (the
 # estimates read some released paths worse than the extraction does).
 set stages [critical_stages $margin]
@@ -213,10 +237,22 @@ estimate_parasitics -placement
 timing_state $report unbuffered
 global_route -start_incremental
 set buffer_count 0
+set to_buffer {}
 dict for {name delay} $stages {
-  if {![dict exists $free $name] || $delay <= $::env(ECO_STAGE_DELAY)} continue
+  if {[dict exists $free $name] && $delay > $::env(ECO_STAGE_DELAY)} {
+    dict set to_buffer $name [format "stage %.3f ns extracted" $delay]
+  }
+}
+dict for {name slew} $slow_gates {
+  if {![dict exists $to_buffer $name]} {
+    dict set to_buffer $name [format "output slew %.3f ns extracted" $slew]
+  }
+}
+dict for {name reason} $to_buffer {
   set inst [dict get $free $name]
-  if {[regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} continue
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(buf|dlygate)} $master_name]
+      || ([regexp {^sg13g2_inv} $master_name] && ![dict exists $slow_gates $name])} continue
   set output [$inst getFirstOutput]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
   incr buffer_count
@@ -227,7 +263,7 @@ dict for {name delay} $stages {
   insert_buffer -buffer_cell $::env(ECO_BUFFER) -net [[$output getNet] getName] \
     -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]] \
     -buffer_name "${prefix}buffer_" -net_name "${prefix}net_"
-  puts [format "ECO timing: buffer after %s (stage %.3f ns extracted), gate now on %s" $name $delay [[$output getNet] getName]]
+  puts [format "ECO timing: buffer after %s (%s), gate now on %s" $name $reason [[$output getNet] getName]]
 }
 estimate_parasitics -placement
 puts "ECO timing: $buffer_count buffers"
