@@ -33,16 +33,16 @@ lamoille_bc,wire_length_um,3.13058e+06
 lamoille_bc_1_1,bench_cycles,4000
 lamoille_bc_1_1,bench_latency_cycles,10
 lamoille_bc_1_1,bench_slots_per_cycle,16
-lamoille_bc_1_1,cell_area_um2,854940
+lamoille_bc_1_1,cell_area_um2,850598
 lamoille_bc_1_1,core_area_um2,7.9383e+06
 lamoille_bc_1_1,die_area_um2,8.06121e+06
 lamoille_bc_1_1,excepted_endpoints,2466
 lamoille_bc_1_1,exceptions,10
-lamoille_bc_1_1,hold_slack_ns,0.045596
+lamoille_bc_1_1,hold_slack_ns,0.045287
 lamoille_bc_1_1,max_delays_ns,7.2727
 lamoille_bc_1_1,period_ns,7.2727
-lamoille_bc_1_1,power_mw,307.715
-lamoille_bc_1_1,setup_slack_ns,0.080586
+lamoille_bc_1_1,power_mw,307.7
+lamoille_bc_1_1,setup_slack_ns,0.030032
 lamoille_bc_1_1,synth_cells,42045
 lamoille_bc_1_1,timed_endpoints,46709
-lamoille_bc_1_1,wire_length_um,3.68138e+06
+lamoille_bc_1_1,wire_length_um,3.6619e+06
