@@ -95,15 +95,25 @@ views-channel-cts: cts-channel
 # the nominal extraction, and slow views written from it had setup arcs up to 0.4 ns short.
 CHANNEL_RC = build/signoff/aperture_channel_rc
 
+# The views are written into a folder of their own, and a view replaces the one in final/
+# only when its content changed: the top's flow reads them by date, so views written again
+# with the same content would otherwise redo the top from placement.
 views-channel: final-channel
 	mkdir -p $(CHANNEL_VIEWS)
 	signoff run signoff/aperture_channel.toml --only parasitics -j $(NUM_CORES) --out $(CHANNEL_RC)
+	rm -rf $(CHANNEL_VIEWS)/final.new
 	for pair in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
 	  corner=$${pair%%:*}; spef=$(CURDIR)/$(CHANNEL_RC)/parasitics/$${pair#*:}.spef; \
 	  test -s $$spef || { echo "no $$corner extraction in $(CHANNEL_RC)"; exit 1; }; \
 	  VIEW_CORNER=$$corner VIEW_DB=$(CHANNEL_RESULTS)/6_final.odb VIEW_SPEF=$$spef \
-	    VIEW_DIR=$(CHANNEL_VIEWS)/final $(VIEW_RUN) > $(CHANNEL_VIEWS)/final_$$corner.log 2>&1 || exit 1; \
+	    VIEW_DIR=$(CHANNEL_VIEWS)/final.new $(VIEW_RUN) > $(CHANNEL_VIEWS)/final_$$corner.log 2>&1 || exit 1; \
 	done
+	mkdir -p $(CHANNEL_VIEWS)/final
+	for view in $(CHANNEL_VIEWS)/final.new/*; do \
+	  if cmp -s $$view $(CHANNEL_VIEWS)/final/$${view##*/}; then echo "unchanged: $${view##*/}"; \
+	  else cp $$view $(CHANNEL_VIEWS)/final/ && echo "written: $${view##*/}"; fi; \
+	done
+	rm -rf $(CHANNEL_VIEWS)/final.new
 
 # Top; its netlist needs no partition views, but linking it into a database does. The early
 # views serve placement and the clock tree, and routing needs the final ones.
@@ -288,9 +298,20 @@ check-template-review:
 # configuration names the ECO's result, so that extraction runs from a copy that names the
 # flow database instead and leaves out the frozen comparison.
 TOP_ROUTE_TOML = $(BUILD_DIR)/lamoille_bc.route.toml
+# The round is keyed on the content of its inputs (the routed flow database, the sign-off
+# configuration, the ECO's rules and scripts, the flow SDC and the partition's views), so that
+# a make on a built tree does not extract and repair the top again when nothing changed.
+ECO_TOP_RESULT = $(BUILD_DIR)/lamoille_bc/results/ihp-sg13g2/lamoille_bc/eco/6_final.odb
+ECO_TOP_KEY = $(BUILD_DIR)/lamoille_bc/eco_top.key
 
 .PHONY: eco-top
-eco-top:
+eco-top: $(ECO_TOP_RESULT)
+
+$(ECO_TOP_KEY): FORCE
+	python3 eco/content_key.py $@ $(TOP_RESULTS)/6_final.odb signoff/lamoille_bc.toml flow/eco.mk \
+	  flow/scripts/eco.tcl flow/scripts/eco_edits.tcl $(TOP_SDC) $(sort $(wildcard $(TOP_VIEWS)/*))
+
+$(ECO_TOP_RESULT): $(ECO_TOP_KEY)
 	sed -e 's#/lamoille_bc/eco2*/6_final#/lamoille_bc/base/6_final#' -e '/^\[frozen\]/,/^keep/d' \
 	  signoff/lamoille_bc.toml > $(TOP_ROUTE_TOML)
 	! grep -q "eco2*/6_final\|^\[frozen\]" $(TOP_ROUTE_TOML)
