@@ -286,13 +286,13 @@ The tasks ``review_*`` and the checks of ``acquire_peaks`` are in the test patch
    * - E1
      - The release-1.0 ECO round (partition clock re-tap, capture-gate delay cells, fanout clones) is already in the released layout. Running ``eco_edits.tcl`` again would compute the gate delay anew from the +0.149 ns launch slack and create cells whose names exist (``eco_gatebuf_0``, ``eco_clone_0``).
      - serious
-     - The functional stage applies none of those edits and stops if a cell with its own prefix ``eco11_`` exists already. In the buffering of the new loads and in the repair round every released cell and net outside the change is held with dont_touch, and a released cell on a changed net keeps its size. The repair round reads the sign-off extraction of the edited, routed database, since the start database's extraction has no wire on the new nets, and measures the change with it; it repairs on placement estimates, buffering the new nets by length and with a margin, because with the extraction alone the resizer could not buffer the nets that it makes (:doc:`runs/eco_1_1_repair`). A timing round follows on the routed, repaired layout and its own sign-off extraction: it sizes cells of the setup paths below 0.15 ns (a released cell only where its larger size fits in its own place, and it stays locked there) and puts a buffer after each gate whose stage takes over 0.35 ns, with the prefix ``eco11_t_``; a released cell that legalization would move stops the stage (:doc:`runs/eco_1_1_timing`). On that layout frozen passes with 0 cells moved.
-     - ``make eco-layout`` (``eco/functional_eco.tcl``, ``eco/functional_repair.tcl``, ``eco/timing_eco.tcl``), frozen check of ``signoff/lamoille_bc_1_1.toml`` (:doc:`runs/eco_1_1_signoff_3`)
+     - The functional stage applies none of those edits and stops if a cell with its own prefix ``eco11_`` exists already. In the buffering of the new loads and in the repair round every released cell and net outside the change is held with dont_touch, and a released cell on a changed net keeps its size. The repair round reads the sign-off extraction of the edited, routed database, since the start database's extraction has no wire on the new nets, and measures the change with it; it repairs on placement estimates, buffering the new nets by length and with a margin, because with the extraction alone the resizer could not buffer the nets that it makes (:doc:`runs/eco_1_1_repair`). A timing round follows on the routed, repaired layout and its own sign-off extraction: it sizes cells of the setup paths below 0.15 ns (a released cell only where its larger size fits in its own place, and it stays locked there) and puts a buffer after each gate whose stage takes over 0.35 ns, and after each gate of the change whose extracted output slew passes 2.2 ns, with the prefix ``eco11_t_``; a released cell that legalization would move stops the stage (:doc:`runs/eco_1_1_timing`, :doc:`runs/eco_1_1_signoff_4`). On the release-1.1 layout frozen passes with 0 cells moved.
+     - ``make eco-layout`` (``eco/functional_eco.tcl``, ``eco/functional_repair.tcl``, ``eco/timing_eco.tcl``), frozen check of ``signoff/lamoille_bc_1_1.toml`` (:doc:`runs/release_1_1`)
    * - E2
      - 128 new clk_core and 128 new aclk sinks against 26 ps of skew margin. The status registers' leaves have about 6 free places, so most new sinks would land on distant leaves and slow every sink there, and one on the branch of ``u_tracker.peak_value`` (the late end of the worst pair) spends the margin.
      - serious
      - A new bit of a register stands with that register's released bits. It takes a leaf of its own tree whose registers arrive within 0.12 ns of the tree's mean, off the peak registers' branch and off every clock-gate tree, with room under the fanout limit of 8 and within 40 um. Where none has room, a copy of the nearest such leaf's buffer is put on that leaf's parent, if the parent has room, beside the flops and no more than 100 um from that leaf; where no parent near the flops has room, a copy of a near parent's buffer is put on that buffer's own parent and takes the new leaves.
-     - ``make eco-check-edit-clocks`` on the edited layout, then ``make eco-check-skew``, ``eco-check-insertion`` and ``eco-check-port-arrivals``; on the ECO layout of :doc:`runs/eco_1_1_signoff_3` skew 0.664 ns (release 0.674 ns, limit 0.7 ns), insertion 3.708 ns (release 3.657 ns), port-register arrivals -0.193 ns at the top (release -0.198 ns), all passing
+     - ``make eco-check-edit-clocks`` on the edited layout, then ``make eco-check-skew``, ``eco-check-insertion`` and ``eco-check-port-arrivals``; on the release-1.1 layout (:doc:`runs/release_1_1`) skew 0.649 ns (release 1.0: 0.674 ns, limit 0.7 ns), insertion 3.683 ns in func_a (release 1.0: 3.657 ns), port-register arrivals -0.196 ns at the top (release 1.0: -0.198 ns), all passing
    * - E3
      - ``peak_value`` had no reset while ``peak_lag`` cleared on the control reset, so after aresetn alone LAG0 read 0 and PEAK0 the stale peak, and at power-up PEAK was unknown in RTL and random at gate level.
      - serious

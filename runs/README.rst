@@ -262,6 +262,26 @@ The top of :doc:`top_signoff_5` is the flow database of :doc:`top_signoff_4` (co
      - 0
      - 0
      - 854,940
+   * - :doc:`eco_1_1_signoff_4`
+     - 09831cb with the release-1.1 patch
+     - top
+     - smaller ECO layout (shared tie cells, buffering by length at 600 um, slew rule in the timing round), ``signoff run --record``: SIGNOFF FAIL on nets_rerouted alone (29 passed); cells added 1,864
+     - +0.030
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 850,598
+   * - :doc:`release_1_1`
+     - 09831cb with the release-1.1 patch
+     - both
+     - release 1.1 in steps in a clean clone: partition ``--release`` PASS; ECO configuration SIGNOFF OPEN (31 passed), ``--release`` FAIL on nets_rerouted alone; every own check passing; ``make eco-views``
+     - +0.030 (top), +0.031 (partition)
+     - 0
+     - +0.045 (top), +0.051 (partition)
+     - 0
+     - 0
+     - 850,598 (top), 774,440 (partition)
 
 Figures of the routed runs are sign-off's, at the slow corner in func_a, with its own extraction.
 The function checks are recorded in :doc:`mutants_1`, and those of the RTL of commit c909448 in :doc:`top_signoff_3`.
