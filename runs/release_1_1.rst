@@ -37,6 +37,7 @@ Between 1be7ca5 and 7b7a175 no file under ``rtl/``, ``constraints/``, ``flow/``,
 ``make signoff`` itself was started in the clone at 21f4825 and stopped after 50 minutes: on the built tree it wrote the partition's views again, with equal content but new dates, and the top's flow, which reads them by date, began again from placement.
 That would have rebuilt release 1.0's top (byte for byte, as :doc:`release_1` showed, but for about two hours) before the ECO.
 Commit 7b7a175 fixes both causes: a view replaces the old one only when its content changed (``make views-channel`` on a built tree then left the four views and their dates as they were, and the top's flow was up to date), and the top's release-1.0 ECO round is keyed on the content of its inputs as the ECO's stages are (on the working build, ``make eco-top`` ran the round once, 07:03 to 07:20, and its ``eco/6_final.odb`` came out byte for byte that of release 1.0; a second ``make eco-top`` then only computed the key, in 0.5 s).
+After both fixes, the release-1.0 stages of ``make signoff`` (``make views-channel final-top eco-top``) on the built working tree took 6.6 minutes and built nothing again: the partition's extraction and its four view sessions ran, every view came out unchanged and kept its date, each flow step of both levels said "Nothing to be done", the flow's last step copied the merged GDS again, and the ECO round's key matched.
 So no ``make signoff`` ran whole for release 1.1, and the clone's top flow folder now holds the placement, clock tree and global route of that stopped run; its routed database and every later result are those of step 1.
 
 Verdicts
