@@ -320,18 +320,87 @@ $(ECO_TOP_RESULT): $(ECO_TOP_KEY)
 
 # Everything from a clean checkout: release 1.0 (both levels to GDS, the top's ECO round, the
 # sign-off command on each level, then the own checks), then the functional ECO of release
-# 1.1 on that layout. The partition is signed off first, since the top's levels check reads
-# its run. make signoff-1.0 builds and signs off release 1.0 alone.
-.PHONY: signoff signoff-1.0
-signoff:
-	$(MAKE) signoff-1.0
-	$(MAKE) signoff-1.1
+# 1.1 on that layout. make signoff-1.0 builds and signs off release 1.0 alone.
+#
+# The stages form one graph, which make signoff runs up to four at a time:
+#   views-channel -> final-top -> eco-top -> top sign-off run -> ECO layout -> ECO sign-off run
+# with the partition's sign-off run and the patched copy's synthesis beside the top's flow, and
+# the own checks of release 1.0 beside the ECO layout. The order follows what each stage reads:
+# the top's levels check reads the partition's run, and the ECO's functional stage reads the
+# extraction that the release-1.0 sign-off run of the top leaves in build/signoff/lamoille_bc.
+# Each flow stage keeps its thread count (NUM_CORES, ECO11_THREADS), so the layouts do not
+# depend on what runs beside them.
+#
+# A sign-off run and a set of own checks is keyed on the content of what it reads (the
+# committed sources, constraints, scripts and configurations, the layouts, the views and the
+# sign-off command's version) and is not run again while that is unchanged, so that a make
+# signoff that stopped goes on where it stopped, and a change to the ECO's inputs alone does
+# not redo release 1.0. A run's stamp lies in its own output folder, which every sign-off run
+# empties: any other run into that folder makes the next make signoff run it again. Only a run
+# or a set of checks that succeeded (SIGNOFF PASS or OPEN, every own check passing) leaves a
+# stamp.
+MAKE_STAMPS = build/make
+SIGNOFF_VERSION = $(MAKE_STAMPS)/signoff.version
+RUN_KEY = python3 eco/content_key.py
+# Committed files that a run or a check can read; eco/ joins them for release 1.1
+RUN_SOURCES = $(sort $(shell find rtl tb tests model scripts constraints designs flow signoff -type f \
+  -not -path '*/.*' -not -path '*/__pycache__/*' 2>/dev/null) Makefile runs/signoff.csv)
+RUN_SOURCES_1_1 = $(sort $(RUN_SOURCES) $(shell find eco -type f -not -path '*/.*' -not -path '*/__pycache__/*'))
+# Threads of a sign-off run beside the top's flow, and of one that runs alone
+SIGNOFF_JOBS_BESIDE = 6
+SIGNOFF_JOBS_ALONE = 12
 
-signoff-1.0:
-	$(MAKE) views-channel
-	$(MAKE) final-top
-	$(MAKE) eco-top
-	signoff run signoff/aperture_channel.toml -j $(NUM_CORES)
-	signoff run signoff/lamoille_bc.toml -j $(NUM_CORES)
+# The partition's views, named, since a wildcard read when make starts misses views not yet written
+CHANNEL_VIEW_FILES = $(addprefix $(TOP_VIEWS)/aperture_channel,.lef _slow.lib _typ.lib _fast.lib)
+CHANNEL_RUN_DONE = $(SIGNOFF_OUT)/aperture_channel/make.done
+TOP_RUN_DONE = $(SIGNOFF_OUT)/lamoille_bc/make.done
+CHECKS_1_0_DONE = build/checks/release_1_0.done
+
+.PHONY: signoff signoff-1.0 stage-views-channel stage-final-top stage-eco-top
+signoff:
+	$(MAKE) -j4 signoff-1.0 signoff-1.1
+
+signoff-1.0: $(CHECKS_1_0_DONE)
+
+$(SIGNOFF_VERSION): FORCE
+	mkdir -p $(dir $@)
+	signoff --version > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+# The flow stages decide themselves what to redo. Each runs in a make of its own with one job,
+# as it did when make signoff ran them one after another.
+stage-views-channel: $(CHANNEL_SDC)
+	$(MAKE) -j1 views-channel
+
+stage-final-top: $(TOP_SDC) | stage-views-channel
+	$(MAKE) -j1 final-top
+
+stage-eco-top: | stage-final-top
+	$(MAKE) -j1 eco-top
+
+$(MAKE_STAMPS)/channel_run.key: FORCE $(SIGNOFF_VERSION) | stage-views-channel
+	$(RUN_KEY) $@ $(SIGNOFF_VERSION) $(RUN_SOURCES) $(CHANNEL_RESULTS)/1_2_yosys.v \
+	  $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_RESULTS)/6_final.gds
+
+$(CHANNEL_RUN_DONE): $(MAKE_STAMPS)/channel_run.key
+	signoff run signoff/aperture_channel.toml -j $(SIGNOFF_JOBS_BESIDE)
+	cp $< $@
+
+$(MAKE_STAMPS)/top_run.key: FORCE $(SIGNOFF_VERSION) $(CHANNEL_RUN_DONE) | stage-eco-top
+	$(RUN_KEY) $@ $(SIGNOFF_VERSION) $(RUN_SOURCES) $(CHANNEL_RUN_DONE) $(TOP_RESULTS)/1_2_yosys.v \
+	  $(TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULT) $(ECO_TOP_RESULT:.odb=.gds) $(CHANNEL_RESULTS)/6_final.gds \
+	  $(CHANNEL_VIEW_FILES)
+
+$(TOP_RUN_DONE): $(MAKE_STAMPS)/top_run.key
+	signoff run signoff/lamoille_bc.toml -j $(SIGNOFF_JOBS_ALONE)
+	cp $< $@
+
+$(MAKE_STAMPS)/checks_1_0.key: FORCE $(CHANNEL_RUN_DONE) $(TOP_RUN_DONE)
+	$(RUN_KEY) $@ $(RUN_SOURCES) $(CHANNEL_RUN_DONE) $(TOP_RUN_DONE) $(CHANNEL_FINAL) $(TOP_FINAL)
+
+$(CHECKS_1_0_DONE): $(MAKE_STAMPS)/checks_1_0.key
+	rm -f $@
 	$(MAKE) -k -j2 check-gatesim check-sta
+	cp $< $@
 include eco/release_1_1.mk

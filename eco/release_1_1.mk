@@ -253,14 +253,39 @@ eco-check-skew: eco-check-sta-inputs
 eco-check-flat-timing: eco-check-sta-inputs
 	python3 scripts/sta/flat_timing.py $(ECO11_STA_LEVELS) --out $(ECO11_STA)/flat_timing
 
-# Release 1.1 from a built release 1.0: the patched copy, the ECO layout, its sign-off and
-# the own checks
-.PHONY: signoff-1.1
-signoff-1.1:
-	$(MAKE) eco-source
-	$(MAKE) eco-layout
-	signoff run signoff/lamoille_bc_1_1.toml -j $(NUM_CORES)
+# Release 1.1 on release 1.0: the patched copy and its synthesis (beside the top's flow), the
+# ECO layout on the released top once its sign-off run has left its extraction, the ECO's
+# sign-off run and the own checks on the ECO layout, in the graph of make signoff (Makefile).
+# On a built release 1.0 only the ECO's stages run. The own checks of release 1.1 follow those
+# of release 1.0, since both write the gate-level checks' work folders.
+ECO11_RUN_DONE = $(ECO11_SIGNOFF)/make.done
+CHECKS_1_1_DONE = build/checks/release_1_1.done
+
+.PHONY: signoff-1.1 stage-eco-synth stage-eco-layout
+signoff-1.1: $(CHECKS_1_1_DONE)
+
+stage-eco-synth: $(TOP_SDC) | stage-views-channel
+	$(MAKE) -j1 eco-source
+	$(MAKE) -j1 eco-synth
+
+stage-eco-layout: $(TOP_RUN_DONE) | stage-eco-synth stage-eco-top
+	$(MAKE) -j1 eco-layout
+
+$(MAKE_STAMPS)/eco_run.key: FORCE $(SIGNOFF_VERSION) $(CHANNEL_RUN_DONE) | stage-eco-layout
+	$(RUN_KEY) $@ $(SIGNOFF_VERSION) $(RUN_SOURCES_1_1) $(ECO11_DESIGN) $(CHANNEL_RUN_DONE) $(ECO11_SYNTH) \
+	  $(ECO_TOP_RESULT) $(ECO11_FINAL) $(ECO11_FINAL:.odb=.gds) $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_VIEW_FILES)
+
+$(ECO11_RUN_DONE): $(MAKE_STAMPS)/eco_run.key
+	signoff run signoff/lamoille_bc_1_1.toml -j $(SIGNOFF_JOBS_ALONE)
+	cp $< $@
+
+$(MAKE_STAMPS)/checks_1_1.key: FORCE $(CHANNEL_RUN_DONE) $(ECO11_RUN_DONE)
+	$(RUN_KEY) $@ $(RUN_SOURCES_1_1) $(ECO11_DESIGN) $(CHANNEL_RUN_DONE) $(ECO11_RUN_DONE) $(CHANNEL_FINAL) $(ECO11_FINAL)
+
+$(CHECKS_1_1_DONE): $(MAKE_STAMPS)/checks_1_1.key | $(CHECKS_1_0_DONE)
+	rm -f $@
 	$(MAKE) -k -j2 eco-check-gatesim eco-check-sta
+	cp $< $@
 
 # Clock checks on the edited layout and its extraction, ahead of the repair round. The
 # checks need parasitics on every net, which a placed database lacks for the new nets, so

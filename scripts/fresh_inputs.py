@@ -42,8 +42,10 @@ def main():
         if not entry or entry[0] != sha:
             recorded[path] = [sha, os.stat(path).st_mtime_ns]
     os.makedirs(os.path.dirname(manifest) or ".", exist_ok=True)
-    with open(manifest, "w") as handle:
+    # Written aside and renamed, since a make that starts beside a flow target reads it
+    with open(manifest + ".new", "w") as handle:
         json.dump(recorded, handle, indent=1, sort_keys=True)
+    os.replace(manifest + ".new", manifest)
 
 
 if __name__ == "__main__":
