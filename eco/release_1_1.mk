@@ -257,7 +257,8 @@ eco-check-flat-timing: eco-check-sta-inputs
 # ECO layout on the released top once its sign-off run has left its extraction, the ECO's
 # sign-off run and the own checks on the ECO layout, in the graph of make signoff (Makefile).
 # On a built release 1.0 only the ECO's stages run. The own checks of release 1.1 follow those
-# of release 1.0, since both write the gate-level checks' work folders.
+# of release 1.0, since both write the gate-level checks' work folders, and run four at a time,
+# since nothing else runs beside them; the longest, scan shift, takes about 24 minutes.
 ECO11_RUN_DONE = $(ECO11_SIGNOFF)/make.done
 CHECKS_1_1_DONE = build/checks/release_1_1.done
 
@@ -284,7 +285,7 @@ $(MAKE_STAMPS)/checks_1_1.key: FORCE $(CHANNEL_RUN_DONE) $(ECO11_RUN_DONE)
 
 $(CHECKS_1_1_DONE): $(MAKE_STAMPS)/checks_1_1.key | $(CHECKS_1_0_DONE)
 	rm -f $@
-	$(MAKE) -k -j2 eco-check-gatesim eco-check-sta
+	$(MAKE) -k -j4 eco-check-gatesim eco-check-sta
 	cp $< $@
 
 # Clock checks on the edited layout and its extraction, ahead of the repair round. The
