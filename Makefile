@@ -248,10 +248,10 @@ check-port-arrivals: check-sta-inputs
 	python3 scripts/sta/port_arrivals.py $(STA_LEVELS)
 
 check-insertion: check-sta-inputs
-	python3 scripts/sta/clock_insertion.py $(STA_LEVELS)
+	python3 scripts/sta/clock_insertion.py $(STA_LEVELS) --out build/checks/sta/clock_insertion
 
 check-skew: check-sta-inputs
-	python3 scripts/sta/clock_skew.py $(STA_LEVELS)
+	python3 scripts/sta/clock_skew.py $(STA_LEVELS) --out build/checks/sta/clock_skew
 
 check-flat-timing: check-sta-inputs
 	python3 scripts/sta/flat_timing.py $(STA_LEVELS)
@@ -342,10 +342,15 @@ $(ECO_TOP_RESULT): $(ECO_TOP_KEY)
 MAKE_STAMPS = build/make
 SIGNOFF_VERSION = $(MAKE_STAMPS)/signoff.version
 RUN_KEY = python3 eco/content_key.py
-# Committed files that a run or a check can read; eco/ joins them for release 1.1
-RUN_SOURCES = $(sort $(shell find rtl tb tests model scripts constraints designs flow signoff -type f \
-  -not -path '*/.*' -not -path '*/__pycache__/*' 2>/dev/null) Makefile runs/signoff.csv)
-RUN_SOURCES_1_1 = $(sort $(RUN_SOURCES) $(shell find eco -type f -not -path '*/.*' -not -path '*/__pycache__/*'))
+# Committed files that a sign-off run reads (the configurations, the design files and what they
+# name, the flow settings, the record), and those that the own checks read besides (their
+# scripts and make rules); eco/ joins both for release 1.1, its make rules only the checks'.
+FIND_SOURCES = find $(1) -type f -not -path '*/.*' -not -path '*/__pycache__/*' 2>/dev/null
+SIGNOFF_SOURCES = $(sort $(shell $(call FIND_SOURCES,rtl tb tests model constraints designs signoff \
+  flow/aperture_channel flow/lamoille_bc flow/scripts)) doc/specification.rst runs/signoff.csv)
+SIGNOFF_SOURCES_1_1 = $(sort $(SIGNOFF_SOURCES) $(filter-out %.mk,$(shell $(call FIND_SOURCES,eco))))
+CHECK_SOURCES = $(sort $(SIGNOFF_SOURCES) $(shell $(call FIND_SOURCES,scripts)) Makefile $(wildcard flow/*.mk))
+CHECK_SOURCES_1_1 = $(sort $(CHECK_SOURCES) $(shell $(call FIND_SOURCES,eco)))
 # Threads of a sign-off run beside the top's flow, and of one that runs alone
 SIGNOFF_JOBS_BESIDE = 6
 SIGNOFF_JOBS_ALONE = 12
@@ -380,7 +385,7 @@ stage-eco-top: | stage-final-top
 	$(MAKE) -j1 eco-top
 
 $(MAKE_STAMPS)/channel_run.key: FORCE $(SIGNOFF_VERSION) | stage-views-channel
-	$(RUN_KEY) $@ $(SIGNOFF_VERSION) $(RUN_SOURCES) $(CHANNEL_RESULTS)/1_2_yosys.v \
+	$(RUN_KEY) $@ $(SIGNOFF_VERSION) $(SIGNOFF_SOURCES) $(CHANNEL_RESULTS)/1_2_yosys.v \
 	  $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_RESULTS)/6_final.gds
 
 $(CHANNEL_RUN_DONE): $(MAKE_STAMPS)/channel_run.key
@@ -388,7 +393,7 @@ $(CHANNEL_RUN_DONE): $(MAKE_STAMPS)/channel_run.key
 	cp $< $@
 
 $(MAKE_STAMPS)/top_run.key: FORCE $(SIGNOFF_VERSION) $(CHANNEL_RUN_DONE) | stage-eco-top
-	$(RUN_KEY) $@ $(SIGNOFF_VERSION) $(RUN_SOURCES) $(CHANNEL_RUN_DONE) $(TOP_RESULTS)/1_2_yosys.v \
+	$(RUN_KEY) $@ $(SIGNOFF_VERSION) $(SIGNOFF_SOURCES) $(CHANNEL_RUN_DONE) $(TOP_RESULTS)/1_2_yosys.v \
 	  $(TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULT) $(ECO_TOP_RESULT:.odb=.gds) $(CHANNEL_RESULTS)/6_final.gds \
 	  $(CHANNEL_VIEW_FILES)
 
@@ -397,7 +402,7 @@ $(TOP_RUN_DONE): $(MAKE_STAMPS)/top_run.key
 	cp $< $@
 
 $(MAKE_STAMPS)/checks_1_0.key: FORCE $(CHANNEL_RUN_DONE) $(TOP_RUN_DONE)
-	$(RUN_KEY) $@ $(RUN_SOURCES) $(CHANNEL_RUN_DONE) $(TOP_RUN_DONE) $(CHANNEL_FINAL) $(TOP_FINAL)
+	$(RUN_KEY) $@ $(CHECK_SOURCES) $(CHANNEL_RUN_DONE) $(TOP_RUN_DONE) $(CHANNEL_FINAL) $(TOP_FINAL)
 
 $(CHECKS_1_0_DONE): $(MAKE_STAMPS)/checks_1_0.key
 	rm -f $@

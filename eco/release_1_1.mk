@@ -245,10 +245,10 @@ eco-check-port-arrivals: eco-check-sta-inputs
 	python3 scripts/sta/port_arrivals.py $(ECO11_STA_LEVELS) --out $(ECO11_STA)/port_arrivals
 
 eco-check-insertion: eco-check-sta-inputs
-	python3 scripts/sta/clock_insertion.py $(ECO11_STA_LEVELS) --out $(ECO11_STA)/clock_tree
+	python3 scripts/sta/clock_insertion.py $(ECO11_STA_LEVELS) --out $(ECO11_STA)/clock_insertion
 
 eco-check-skew: eco-check-sta-inputs
-	python3 scripts/sta/clock_skew.py $(ECO11_STA_LEVELS) --out $(ECO11_STA)/clock_tree
+	python3 scripts/sta/clock_skew.py $(ECO11_STA_LEVELS) --out $(ECO11_STA)/clock_skew
 
 eco-check-flat-timing: eco-check-sta-inputs
 	python3 scripts/sta/flat_timing.py $(ECO11_STA_LEVELS) --out $(ECO11_STA)/flat_timing
@@ -273,7 +273,7 @@ stage-eco-layout: $(TOP_RUN_DONE) | stage-eco-synth stage-eco-top
 	$(MAKE) -j1 eco-layout
 
 $(MAKE_STAMPS)/eco_run.key: FORCE $(SIGNOFF_VERSION) $(CHANNEL_RUN_DONE) | stage-eco-layout
-	$(RUN_KEY) $@ $(SIGNOFF_VERSION) $(RUN_SOURCES_1_1) $(ECO11_DESIGN) $(CHANNEL_RUN_DONE) $(ECO11_SYNTH) \
+	$(RUN_KEY) $@ $(SIGNOFF_VERSION) $(SIGNOFF_SOURCES_1_1) $(ECO11_DESIGN) $(CHANNEL_RUN_DONE) $(ECO11_SYNTH) \
 	  $(ECO_TOP_RESULT) $(ECO11_FINAL) $(ECO11_FINAL:.odb=.gds) $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_VIEW_FILES)
 
 $(ECO11_RUN_DONE): $(MAKE_STAMPS)/eco_run.key
@@ -281,7 +281,7 @@ $(ECO11_RUN_DONE): $(MAKE_STAMPS)/eco_run.key
 	cp $< $@
 
 $(MAKE_STAMPS)/checks_1_1.key: FORCE $(CHANNEL_RUN_DONE) $(ECO11_RUN_DONE)
-	$(RUN_KEY) $@ $(RUN_SOURCES_1_1) $(ECO11_DESIGN) $(CHANNEL_RUN_DONE) $(ECO11_RUN_DONE) $(CHANNEL_FINAL) $(ECO11_FINAL)
+	$(RUN_KEY) $@ $(CHECK_SOURCES_1_1) $(ECO11_DESIGN) $(CHANNEL_RUN_DONE) $(ECO11_RUN_DONE) $(CHANNEL_FINAL) $(ECO11_FINAL)
 
 $(CHECKS_1_1_DONE): $(MAKE_STAMPS)/checks_1_1.key | $(CHECKS_1_0_DONE)
 	rm -f $@
