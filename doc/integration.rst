@@ -247,7 +247,7 @@ Note that every peak is a correlation against the reference aperture, so a block
 
 The change is a functional ECO on the routed top of release 1.0, and the partition, its layout and its views are those of release 1.0.
 Its hand-off views come from ``make eco-views`` into ``build/views_1_1/``, with the same files and contents as the views above.
-In the release run (``runs/release_1_1.rst``, commit 7b7a175) ``make eco-views`` wrote all 28 views from the release-1.1 layout in 5 minutes; the manifest gives the partition's sign-off verdict PASS and the top's OPEN.
+In the release run (``runs/release_1_1.rst``, commit 91b9ffb, from a clean checkout's ``make signoff``) ``make eco-views`` wrote all 28 views from the release-1.1 layout in 5 minutes; the manifest gives the partition's sign-off verdict PASS and the top's OPEN.
 The top's layout meets every limit of the specification; the one open item is a size goal of the change itself (3,805 nets rerouted against a goal of 2,600, ``signoff/pending``), which is why ``signoff run --release`` fails on the ECO's configuration, and release 1.1 went ahead with it.
 The top's pins and their order are those of release 1.0 (``doc/pins_lamoille_bc.rst``; the release run's table is equal line for line).
 At the top's pins the timing changed little: setup +0.030 ns and hold +0.045 ns inside the top, clk_core insertion 3.683 ns in func_a (3.657 ns in release 1.0), and the port registers within 0.196 ns of the clk_core median (0.198 ns).
@@ -256,9 +256,11 @@ Open items
 ----------
 
 ``signoff/pending`` in the repository is the full list. At release 1.0 (commit 69974f5) it held no row: both levels give SIGNOFF PASS, also with ``--release``, and every own check passes (``runs/release_1.rst``).
-At release 1.1 (commit 7b7a175) it holds the size goal of the ECO that was missed (nets rerouted) and the release row that follows from it; every limit of the specification is met and every own check passes (``runs/release_1_1.rst``).
+At release 1.1 (commit 91b9ffb) it holds the size goal of the ECO that was missed (nets rerouted) and the release row that follows from it; every limit of the specification is met and every own check passes (``runs/release_1_1.rst``).
 The clk_core skew through the hierarchy, open until release 1.0, is 0.674 ns there against the specification's 0.7 ns (``make check-skew``), after the release-1.0 ECO delays the configuration's capture gate by 0.3 ns (``runs/top_trial_2.rst``), and 0.649 ns in release 1.1 (``make eco-check-skew``).
 
 Still listed as a weakness, though no check fails on it:
+
+- Release 1.1's timing round buffers released paths too, and on one of them the buffers cost more than they gained: the worst func_a setup path, ``u_config.settings_core[1]`` to ``u_tracker.symbols[7]``, has +0.030 ns where release 1.0 had +0.159 ns (flat, slow corner), since three buffers of the round (``eco11_t_buffer_22512`` to ``22514``, 0.90 ns in all) sit on it against 0.75 ns that they took off the stages they unload, and both clocks of the path arrive later by 0.058 and 0.079 ns (``scripts/sta/path_compare.py``, ``runs/release_1_1.rst``). The path meets its limit; it is the top's least margin in func_a.
 
 - A switch of the template source between the reference and the combined stream skips or repeats one word at the template. :doc:`design_review` shows from the RTL that this word always precedes the end that the tracker discards after the switch; that argument was read, not simulated.

@@ -275,7 +275,7 @@ The top of :doc:`top_signoff_5` is the flow database of :doc:`top_signoff_4` (co
    * - :doc:`release_1_1`
      - 09831cb with the release-1.1 patch
      - both
-     - release 1.1 in steps in a clean clone: partition ``--release`` PASS; ECO configuration SIGNOFF OPEN (31 passed), ``--release`` FAIL on nets_rerouted alone; every own check passing; ``make eco-views``
+     - release 1.1 by ``make signoff`` from a clean checkout (commit 91b9ffb, two passes, the ECO layout byte for byte the same in both): partition ``--release`` PASS; release 1.0's runs PASS; ECO configuration SIGNOFF OPEN (31 passed), ``--release`` FAIL on nets_rerouted alone; every own check passing; ``make eco-views``
      - +0.030 (top), +0.031 (partition)
      - 0
      - +0.045 (top), +0.051 (partition)
