@@ -47,6 +47,7 @@ module axil_regs
   input  logic [15:0]                status_updates,
   input  logic [4*OFFSET_BITS-1:0]   status_offsets,
   input  logic [23:0]                status_lags,
+  input  logic [127:0]               status_peaks,
   input  logic [15:0]                status_search
 );
 
@@ -60,6 +61,9 @@ module axil_regs
   localparam logic [5:0] ADDRESS_TRACK  = 6'h06;
   localparam logic [5:0] ADDRESS_STATUS = 6'h07;
   localparam logic [5:0] ADDRESS_SEARCH = 6'h10;
+
+  // identifier of release 2.0
+  localparam logic [31:0] RELEASE_ID = 32'h4C42_0200;
 
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
@@ -322,7 +326,7 @@ module axil_regs
     read_mapped = 1'b1;
     read_value = '0;
     unique casez (read_address)
-      ADDRESS_ID: read_value = BLOCK_ID;
+      ADDRESS_ID: read_value = RELEASE_ID;
       ADDRESS_MODE: read_value = {22'd0, clock_source, 7'd0, mode};
       ADDRESS_FOLD: read_value = {16'd0, template_shift, hist_shift, fold_length, 1'b0, period_code};
       ADDRESS_CORR: read_value = {19'd0, disc_shift, 4'd0, corr_shift};
@@ -333,6 +337,7 @@ module axil_regs
       6'b0010??: read_value = {17'd0, status_offsets[OFFSET_BITS*read_address[1:0] +: OFFSET_BITS]};
       6'b0011??: read_value = {26'd0, status_lags[6*read_address[1:0] +: 6]};
       ADDRESS_SEARCH: read_value = {16'd0, status_search};
+      6'b0101??: read_value = status_peaks[32*read_address[1:0] +: 32];
       default: read_mapped = 1'b0;
     endcase
   end

@@ -89,14 +89,18 @@ module lamoille_bc
   logic [1:0] reference;
   logic track_enable;
 
-  logic [STATUS_BITS-1:0] status_core;
-  logic [STATUS_BITS-1:0] status_aclk;
+  // Release 1.1 carries the four coarse peaks above the status word of release 1.0.
+  localparam int STATUS_WIDTH = STATUS_BITS + 128;
+
+  logic [STATUS_WIDTH-1:0] status_core;
+  logic [STATUS_WIDTH-1:0] status_aclk;
   logic [1:0] clock_source;
   logic status_busy;
   logic status_tracking;
   logic [3:0] status_sticky;
   logic [15:0] status_updates;
   logic [23:0] status_lags;
+  logic [127:0] status_peaks;
   logic [15:0] status_search;
 
   logic [511:0] soft_tdata;
@@ -223,6 +227,7 @@ module lamoille_bc
     .status_updates (status_updates),
     .status_offsets (status_aclk[81:22]),
     .status_lags    (status_lags),
+    .status_peaks   (status_peaks),
     .status_search  (status_search)
   );
 
@@ -252,7 +257,9 @@ module lamoille_bc
   assign {track_enable, reference, ki_shift, kp_shift, gain, disc_shift, corr_shift, template_shift, hist_shift,
           fold_length, period_code} = settings;
 
-  status_cdc u_status (
+  status_cdc #(
+    .WIDTH(STATUS_WIDTH)
+  ) u_status (
     .clk_core       (clk_core),
     .control_reset_n(control_reset_n),
     .status_core    (status_core),
@@ -265,6 +272,7 @@ module lamoille_bc
     .clock_source   (clock_source)
   );
 
+  assign status_peaks = status_aclk[STATUS_WIDTH-1:STATUS_BITS];
   assign {status_search, status_lags} = status_aclk[STATUS_BITS-1:82];
   assign {status_updates, status_sticky, status_tracking, status_busy} = status_aclk[21:0];
 
@@ -344,6 +352,7 @@ module lamoille_bc
     .status_sticky           (status_core[5:2]),
     .status_updates          (status_core[21:6]),
     .status_lags             (status_core[105:82]),
+    .status_peaks            (status_core[STATUS_WIDTH-1:STATUS_BITS]),
     .status_search           (status_core[121:106])
   );
 

@@ -1,15 +1,17 @@
 // Tracker status from clk_core to aclk by a free-running toggle handshake, and the clk_core source state into aclk.
 module status_cdc
   import lamoille_pkg::*;
-(
+#(
+  parameter int WIDTH = STATUS_BITS
+) (
   input  logic                   clk_core,
   input  logic                   control_reset_n,
-  input  logic [STATUS_BITS-1:0] status_core,
+  input  logic [WIDTH-1:0]       status_core,
 
   input  logic                   aclk,
   input  logic                   aclk_reset_n,
   input  logic                   rst_aclk_n,
-  output logic [STATUS_BITS-1:0] status_aclk,
+  output logic [WIDTH-1:0]       status_aclk,
 
   input  logic                   running_a,
   input  logic                   running_b,
@@ -19,7 +21,7 @@ module status_cdc
   logic request;
   logic acknowledge_in_core;
   logic send;
-  logic [STATUS_BITS-1:0] held_status;
+  logic [WIDTH-1:0] held_status;
   logic request_in_aclk;
   logic acknowledge;
   logic capture;

@@ -54,6 +54,7 @@ module tracker
   output logic [3:0]                     status_sticky,
   output logic [15:0]                    status_updates,
   output logic [23:0]                    status_lags,
+  output logic [127:0]                   status_peaks,
   output logic [15:0]                    status_search
 );
 
@@ -395,10 +396,15 @@ module tracker
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    for (int n = 0; n < 4; n++) begin
-      if (peak_take[n]) begin
-        peak_value[n] <= result_data[32*n +: 32];
+  // The peaks are read back with the lags, so both clear on the same reset.
+  always_ff @(posedge clk_core or negedge control_reset_n) begin
+    if (!control_reset_n) begin
+      peak_value <= '0;
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        if (peak_take[n]) begin
+          peak_value[n] <= result_data[32*n +: 32];
+        end
       end
     end
   end
@@ -536,6 +542,7 @@ module tracker
   assign status_sticky = sticky;
   assign status_updates = updates;
   assign status_lags = peak_lag;
+  assign status_peaks = peak_value;
   assign status_search = search_count;
 
   // rshift(x, s) is x >>> s plus bit s-1 of x, and that bit is kept apart to ride along as a carry-in
