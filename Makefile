@@ -256,29 +256,72 @@ check-skew: check-sta-inputs
 check-flat-timing: check-sta-inputs
 	python3 scripts/sta/flat_timing.py $(STA_LEVELS)
 
-# Sequential equivalence of the tracker against commit ec2a5b4, whose source select was
-# a decode of the state and whose loop formed the error in the cycle the discriminators
-# arrived. The source select register and the sampled error must change no output in any
-# cycle. One bad case drops one state from the registered decode, and the other scales the
-# error by the gain of cycle 4 in place of the sampled one. Both must fail.
+# Skew, insertion and port-register arrivals on the top's clock-tree database, before routing:
+# the top with the flow's placement estimate of its wires, the partition with its sign-off
+# extraction. The estimate serves every corner, and only the slow one is read.
+CTS_CHECK = build/checks/cts
+CTS_LEVELS = --top-netlist $(CTS_CHECK)/export/lamoille_bc.v --top-spef $(CTS_CHECK)/export/lamoille_bc_{corner}.spef \
+  --channel-netlist $(CHANNEL_RC)/layout/final.v --channel-spef $(CHANNEL_RC)/parasitics/slow_1p08V_125C.spef
+
+.PHONY: check-cts-clocks
+check-cts-clocks:
+	rm -rf $(CTS_CHECK)
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/sta/export_cts.tcl RUN_LOG_NAME_STEM=4_2_export_cts \
+	  EXPORT_DIR=$(CURDIR)/$(CTS_CHECK)/export > /dev/null
+	test -s $(CTS_CHECK)/export/lamoille_bc.v
+	test -s $(CTS_CHECK)/export/lamoille_bc_slow.spef
+	status=0; \
+	python3 scripts/sta/clock_skew.py $(CTS_LEVELS) --out $(CTS_CHECK)/skew || status=1; \
+	python3 scripts/sta/clock_insertion.py $(CTS_LEVELS) --out $(CTS_CHECK)/insertion || status=1; \
+	python3 scripts/sta/port_arrivals.py $(CTS_LEVELS) --levels lamoille_bc --out $(CTS_CHECK)/port_arrivals || status=1; \
+	exit $$status
+
+# Folded RTL against release 1.1's patched copy, which it must equal but for the ID, and the
+# partition sources against release 1.0. The bad case changes one constant of the tracker.
+FOLD_BAD = $(BUILD_DIR)/fold_bad
+
+.PHONY: check-fold check-fold-bad
+check-fold:
+	scripts/equiv/fold_check.sh
+
+check-fold-bad:
+	rm -rf $(FOLD_BAD)
+	mkdir -p $(FOLD_BAD)
+	cp -r rtl $(FOLD_BAD)/rtl
+	sed -i "s/ACCUMULATOR_LOW = 23'h00_0080;/ACCUMULATOR_LOW = 23'h00_0040;/" $(FOLD_BAD)/rtl/tracker.sv
+	! cmp -s rtl/tracker.sv $(FOLD_BAD)/rtl/tracker.sv
+	! scripts/equiv/fold_check.sh $(FOLD_BAD)/rtl > $(FOLD_BAD)/fold_check.log 2>&1
+	grep "^FAIL: tracker.sv differs from release 1.1's patched copy" $(FOLD_BAD)/fold_check.log
+	grep "^FAIL fold check" $(FOLD_BAD)/fold_check.log
+
+# Sequential equivalence of the tracker against release 1.1's patched copy (the rtl/ of commit
+# 91b9ffb with its eco/release_1_1_rtl.patch), which already has the peak output and its
+# reset. One bad case drops one state from the registered source select, and the other scales
+# the error by the gain of cycle 4 in place of the sampled one. Each must leave an unproven
+# equivalence cell, since a proof that stops on a port or parse error compares nothing.
 # The template histogram is proven against commit c909448, before its bins were split into
 # halves, by k-induction on a miter. Its bad cases write the high half with the low half's
 # group enable, and drop the carry into the high half. Both must fail with a counterexample.
 EQUIV_BAD = $(BUILD_DIR)/equiv_bad
+TRACKER_REFERENCE = --patch eco/release_1_1_rtl.patch 91b9ffb
 
 .PHONY: check-equiv check-equiv-bad
 check-equiv:
-	scripts/equiv/against_revision.sh ec2a5b4 tracker
+	scripts/equiv/against_revision.sh $(TRACKER_REFERENCE) tracker
 	scripts/equiv/template_proof.sh c909448
 
 check-equiv-bad:
 	mkdir -p $(EQUIV_BAD)
 	sed 's/FINE_WAIT, FINE_RUN, FINE_RESULT};$$/FINE_WAIT, FINE_RUN};/' rtl/tracker.sv > $(EQUIV_BAD)/decode.sv
 	! cmp -s rtl/tracker.sv $(EQUIV_BAD)/decode.sv
-	! scripts/equiv/against_revision.sh ec2a5b4 tracker $(EQUIV_BAD)/decode.sv
+	! scripts/equiv/against_revision.sh $(TRACKER_REFERENCE) tracker $(EQUIV_BAD)/decode.sv > $(EQUIV_BAD)/decode.log 2>&1
+	grep -E 'Found [0-9]+ unproven \$$equiv cells' $(EQUIV_BAD)/decode.log
+	grep -m 3 'Unproven \$$equiv' $(EQUIV_BAD)/decode.log
 	sed 's/scale(error_sample\[n\], sample_kp_shift)/scale(error_sample[n], kp_shift)/' rtl/tracker.sv > $(EQUIV_BAD)/gain.sv
 	! cmp -s rtl/tracker.sv $(EQUIV_BAD)/gain.sv
-	! scripts/equiv/against_revision.sh ec2a5b4 tracker $(EQUIV_BAD)/gain.sv
+	! scripts/equiv/against_revision.sh $(TRACKER_REFERENCE) tracker $(EQUIV_BAD)/gain.sv > $(EQUIV_BAD)/gain.log 2>&1
+	grep -E 'Found [0-9]+ unproven \$$equiv cells' $(EQUIV_BAD)/gain.log
+	grep -m 3 'Unproven \$$equiv' $(EQUIV_BAD)/gain.log
 	sed 's/\.enable     (high_hit\[g\])/.enable     (group_hit[g])/' rtl/template_histogram.sv > $(EQUIV_BAD)/enable.sv
 	! cmp -s rtl/template_histogram.sv $(EQUIV_BAD)/enable.sv
 	! scripts/equiv/template_proof.sh c909448 $(EQUIV_BAD)/enable.sv > $(EQUIV_BAD)/enable.log 2>&1
@@ -287,6 +330,26 @@ check-equiv-bad:
 	! cmp -s rtl/template_histogram.sv $(EQUIV_BAD)/carry.sv
 	! scripts/equiv/template_proof.sh c909448 $(EQUIV_BAD)/carry.sv > $(EQUIV_BAD)/carry.log 2>&1
 	grep "found a counterexample" $(EQUIV_BAD)/carry.log
+
+# The utilization check must fail on a top floorplan off its target, such as release 1.0's
+# (56.3% of the top region). UTILIZATION_BAD_FLOW is the flow folder of such a build, made
+# in a checkout of its own, and UTILIZATION_BAD_TOP its top floorplan.
+UTILIZATION_BAD_FLOW ?=
+UTILIZATION_BAD_TOP ?= $(UTILIZATION_BAD_FLOW)/lamoille_bc/results/ihp-sg13g2/lamoille_bc/base/2_floorplan.odb
+UTILIZATION_BAD_CHANNEL = $(UTILIZATION_BAD_FLOW)/aperture_channel/results/ihp-sg13g2/aperture_channel/base
+UTILIZATION_BAD = $(BUILD_DIR)/utilization_bad
+
+.PHONY: check-utilization-bad
+check-utilization-bad:
+	test -n "$(UTILIZATION_BAD_FLOW)"
+	test -f $(UTILIZATION_BAD_TOP)
+	mkdir -p $(UTILIZATION_BAD)
+	! python3 scripts/sta/utilization.py --top-floorplan $(UTILIZATION_BAD_TOP) \
+	  --top-final $(UTILIZATION_BAD_FLOW)/lamoille_bc/results/ihp-sg13g2/lamoille_bc/eco/6_final.odb \
+	  --channel-floorplan $(UTILIZATION_BAD_CHANNEL)/2_floorplan.odb --channel-final $(UTILIZATION_BAD_CHANNEL)/6_final.odb \
+	  --out $(UTILIZATION_BAD) > $(UTILIZATION_BAD)/utilization.log 2>&1
+	grep "^  top region: .* points from the target" $(UTILIZATION_BAD)/utilization.log
+	grep "^FAIL utilization" $(UTILIZATION_BAD)/utilization.log
 
 # The template histogram beside its text at commit c909448 in simulation, with the fold phase
 # as the top counts it (strict) and free (every difference classified)
@@ -308,49 +371,54 @@ ECO_TOP_KEY = $(BUILD_DIR)/lamoille_bc/eco_top.key
 eco-top: $(ECO_TOP_RESULT)
 
 $(ECO_TOP_KEY): FORCE
-	python3 eco/content_key.py $@ $(TOP_RESULTS)/6_final.odb signoff/lamoille_bc.toml flow/eco.mk \
-	  flow/scripts/eco.tcl flow/scripts/eco_edits.tcl $(TOP_SDC) $(sort $(wildcard $(TOP_VIEWS)/*))
+	python3 scripts/content_key.py $@ $(TOP_RESULTS)/6_final.odb signoff/lamoille_bc.toml flow/eco.mk \
+	  flow/scripts/eco.tcl flow/scripts/eco_edits.tcl scripts/sta/partition_insertion.py \
+	  scripts/sta/clock_tree.py scripts/sta/clock_tree.tcl $(TOP_SDC) $(sort $(wildcard $(TOP_VIEWS)/*))
+
+# The round re-taps the partitions' clock root from their insertion as the flat timing of this
+# layout reads it, with the top's sign-off extraction and the partition's own.
+PARTITION_INSERTION = $(BUILD_DIR)/lamoille_bc/partition_insertion.txt
+TOP_RC = build/signoff/lamoille_bc
 
 $(ECO_TOP_RESULT): $(ECO_TOP_KEY)
 	sed -e 's#/lamoille_bc/eco2*/6_final#/lamoille_bc/base/6_final#' -e '/^\[frozen\]/,/^keep/d' \
 	  signoff/lamoille_bc.toml > $(TOP_ROUTE_TOML)
 	! grep -q "eco2*/6_final\|^\[frozen\]" $(TOP_ROUTE_TOML)
-	signoff run $(TOP_ROUTE_TOML) --only parasitics -j $(NUM_CORES) --out build/signoff/lamoille_bc
-	$(MAKE) eco ECO_LEVEL=lamoille_bc ECO_VARIANT=eco ECO_EDITS_TCL=$(CURDIR)/flow/scripts/eco_edits.tcl
+	signoff run $(TOP_ROUTE_TOML) --only parasitics -j $(NUM_CORES) --out $(TOP_RC)
+	rm -f $(PARTITION_INSERTION)
+	python3 scripts/sta/partition_insertion.py --top-netlist $(TOP_RC)/layout/final.v \
+	  --top-spef $(TOP_RC)/parasitics/slow_1p08V_125C.spef --channel-netlist $(CHANNEL_RC)/layout/final.v \
+	  --channel-spef $(CHANNEL_RC)/parasitics/slow_1p08V_125C.spef --out build/checks/partition_insertion \
+	  --result $(PARTITION_INSERTION)
+	$(MAKE) eco ECO_LEVEL=lamoille_bc ECO_VARIANT=eco ECO_EDITS_TCL=$(CURDIR)/flow/scripts/eco_edits.tcl \
+	  ECO_PARTITION_INSERTION=$$(cat $(PARTITION_INSERTION))
 
-# Everything from a clean checkout: release 1.0 (both levels to GDS, the top's ECO round, the
-# sign-off command on each level, then the own checks), then the functional ECO of release
-# 1.1 on that layout. make signoff-1.0 builds and signs off release 1.0 alone.
+# Everything from a clean checkout: both levels to GDS, the top's post-route round, the
+# sign-off command on each level, then the own checks.
 #
 # The stages form one graph, which make signoff runs up to four at a time:
-#   views-channel -> final-top -> eco-top -> top sign-off run -> ECO layout -> ECO sign-off run
-# with the partition's sign-off run and the patched copy's synthesis beside the top's flow, and
-# the own checks of release 1.0 beside the ECO layout. The order follows what each stage reads:
-# the top's levels check reads the partition's run, and the ECO's functional stage reads the
-# extraction that the release-1.0 sign-off run of the top leaves in build/signoff/lamoille_bc.
-# Each flow stage keeps its thread count (NUM_CORES, ECO11_THREADS), so the layouts do not
-# depend on what runs beside them.
+#   views-channel -> final-top -> eco-top -> top sign-off run -> own checks
+# with the partition's sign-off run beside the top's flow. The top's levels check reads the
+# partition's run. Each flow stage keeps its thread count (NUM_CORES, ECO_THREADS), so the
+# layouts do not depend on what runs beside them.
 #
-# A sign-off run and a set of own checks is keyed on the content of what it reads (the
+# A sign-off run and the set of own checks is keyed on the content of what it reads (the
 # committed sources, constraints, scripts and configurations, the layouts, the views and the
 # sign-off command's version) and is not run again while that is unchanged, so that a make
-# signoff that stopped goes on where it stopped, and a change to the ECO's inputs alone does
-# not redo release 1.0. A run's stamp lies in its own output folder, which every sign-off run
-# empties: any other run into that folder makes the next make signoff run it again. Only a run
-# or a set of checks that succeeded (SIGNOFF PASS or OPEN, every own check passing) leaves a
-# stamp.
+# signoff that stopped goes on where it stopped. A run's stamp lies in its own output folder,
+# which every sign-off run empties: any other run into that folder makes the next make signoff
+# run it again. Only a run or a set of checks that succeeded (SIGNOFF PASS or OPEN, every own
+# check passing) leaves a stamp.
 MAKE_STAMPS = build/make
 SIGNOFF_VERSION = $(MAKE_STAMPS)/signoff.version
-RUN_KEY = python3 eco/content_key.py
+RUN_KEY = python3 scripts/content_key.py
 # Committed files that a sign-off run reads (the configurations, the design files and what they
 # name, the flow settings, the record), and those that the own checks read besides (their
-# scripts and make rules); eco/ joins both for release 1.1, its make rules only the checks'.
+# scripts and make rules)
 FIND_SOURCES = find $(1) -type f -not -path '*/.*' -not -path '*/__pycache__/*' 2>/dev/null
 SIGNOFF_SOURCES = $(sort $(shell $(call FIND_SOURCES,rtl tb tests model constraints designs signoff \
   flow/aperture_channel flow/lamoille_bc flow/scripts)) doc/specification.rst runs/signoff.csv)
-SIGNOFF_SOURCES_1_1 = $(sort $(SIGNOFF_SOURCES) $(filter-out %.mk,$(shell $(call FIND_SOURCES,eco))))
 CHECK_SOURCES = $(sort $(SIGNOFF_SOURCES) $(shell $(call FIND_SOURCES,scripts)) Makefile $(wildcard flow/*.mk))
-CHECK_SOURCES_1_1 = $(sort $(CHECK_SOURCES) $(shell $(call FIND_SOURCES,eco)))
 # Threads of a sign-off run beside the top's flow, and of one that runs alone
 SIGNOFF_JOBS_BESIDE = 6
 SIGNOFF_JOBS_ALONE = 12
@@ -359,13 +427,11 @@ SIGNOFF_JOBS_ALONE = 12
 CHANNEL_VIEW_FILES = $(addprefix $(TOP_VIEWS)/aperture_channel,.lef _slow.lib _typ.lib _fast.lib)
 CHANNEL_RUN_DONE = $(SIGNOFF_OUT)/aperture_channel/make.done
 TOP_RUN_DONE = $(SIGNOFF_OUT)/lamoille_bc/make.done
-CHECKS_1_0_DONE = build/checks/release_1_0.done
+CHECKS_DONE = build/checks/release.done
 
-.PHONY: signoff signoff-1.0 stage-views-channel stage-final-top stage-eco-top
+.PHONY: signoff stage-views-channel stage-final-top stage-eco-top FORCE
 signoff:
-	$(MAKE) -j4 signoff-1.0 signoff-1.1
-
-signoff-1.0: $(CHECKS_1_0_DONE)
+	$(MAKE) -j4 $(CHECKS_DONE)
 
 $(SIGNOFF_VERSION): FORCE
 	mkdir -p $(dir $@)
@@ -373,8 +439,7 @@ $(SIGNOFF_VERSION): FORCE
 	cmp -s $@.new $@ || mv $@.new $@
 	rm -f $@.new
 
-# The flow stages decide themselves what to redo. Each runs in a make of its own with one job,
-# as it did when make signoff ran them one after another.
+# The flow stages decide themselves what to redo. Each runs in a make of its own with one job.
 stage-views-channel: $(CHANNEL_SDC)
 	$(MAKE) -j1 views-channel
 
@@ -401,11 +466,10 @@ $(TOP_RUN_DONE): $(MAKE_STAMPS)/top_run.key
 	signoff run signoff/lamoille_bc.toml -j $(SIGNOFF_JOBS_ALONE)
 	cp $< $@
 
-$(MAKE_STAMPS)/checks_1_0.key: FORCE $(CHANNEL_RUN_DONE) $(TOP_RUN_DONE)
+$(MAKE_STAMPS)/checks.key: FORCE $(CHANNEL_RUN_DONE) $(TOP_RUN_DONE)
 	$(RUN_KEY) $@ $(CHECK_SOURCES) $(CHANNEL_RUN_DONE) $(TOP_RUN_DONE) $(CHANNEL_FINAL) $(TOP_FINAL)
 
-$(CHECKS_1_0_DONE): $(MAKE_STAMPS)/checks_1_0.key
+$(CHECKS_DONE): $(MAKE_STAMPS)/checks.key
 	rm -f $@
-	$(MAKE) -k -j2 check-gatesim check-sta
+	$(MAKE) -k -j4 check-gatesim check-sta
 	cp $< $@
-include eco/release_1_1.mk

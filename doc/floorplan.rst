@@ -166,9 +166,16 @@ Outline
 
 The partition die is 2,924.16 x 559.44 um.
 The four partitions form a column with 20 um channels, 4 x 559.44 + 3 x 20 = 2,297.76 um, which fits in a top core of 608 rows (2,298.24 um).
-Each partition keeps a 10 um halo, so the partitions and their halos take a column 2,944.16 um wide over the whole core height, 6,766,344 um2.
-At 54%, the estimated 633,000 um2 of top cells need 1,172,222 um2 more, which sets the core width to 3,454.08 um and leaves a top region 490 um wide.
-A 30 um strip at the west edge holds the port buffers of the aperture inputs.
+Each partition keeps a 10 um halo, so the partitions and their halos take a column 2,944.16 um wide over the whole core height.
+A 30 um strip at the west edge holds the port buffers of the aperture inputs, and its 20 um with rows count in the top's free area, as the utilization check measures it.
+
+The top region is sized from the floorplan database of the release-2.0 RTL, which holds the peak read-back.
+Its cells take 682,590 um2 there, with scan flops and tie cells and without the ABC buffers.
+At 54% they need 1,264,056 um2, which over the core height of 2,298.24 um is 550.01 um of free width.
+Less the 20 um of strip rows, the top region is 530.01 um wide, and on the site grid (0.48 um) the core grows from release 1.0's by 84 sites to a region of 530.24 um.
+The region then starts at 53.98% (``make check-utilization``).
+The die is 3,513.60 x 2,320.92 um (8,154,785 um2, 1.51 to 1), and the same figures stand in ``flow/lamoille_bc/config.mk``.
+Release 1.0's outline (3,473.28 um wide, a top region of 489.92 um) was set before the template change of the RTL freeze and started at 56.3%.
 
 .. list-table::
    :header-rows: 1
@@ -177,10 +184,10 @@ A 30 um strip at the west edge holds the port buffers of the aperture inputs.
      - x (um)
      - y (um)
    * - die
-     - 0 to 3,473.28
+     - 0 to 3,513.60
      - 0 to 2,320.92
    * - core
-     - 9.60 to 3,463.68
+     - 9.60 to 3,504.00
      - 11.34 to 2,309.58
    * - ``u_channel0``
      - 39.60 to 2,963.76
@@ -195,10 +202,9 @@ A 30 um strip at the west edge holds the port buffers of the aperture inputs.
      - 39.60 to 2,963.76
      - 1,749.66 to 2,309.10
    * - top region
-     - 2,973.76 to 3,463.68
+     - 2,973.76 to 3,504.00
      - 11.34 to 2,309.58
 
-The die is 1.50 times as wide as it is tall.
 The 20 um channels are covered by the halos, so they hold no cells and only route, and 20 um of the west strip has rows.
 The macro script finds the partitions by master name and stacks them by instance name from the south.
 

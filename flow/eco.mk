@@ -9,14 +9,15 @@ ECO_SETUP_MARGIN ?= 0.1
 ECO_HOLD_MARGIN ?= 0.05
 
 # Edits by hand ahead of the resizer (flow/scripts/eco_edits.tcl), at the top only.
-# The partitions' registers arrive 1.47 ns after their clock pins in the flat timing of the
-# routed top with the sign-off extraction (make check-skew, mean over the 21,008 partition
-# registers less each pin's arrival); the partition's slow view gives 1.272 ns.
-# The configuration's capture gate reached its registers 0.5 ns before the top's mean.
+# ECO_PARTITION_INSERTION is the partitions' own clock insertion, which the make rule eco-top
+# measures on the flat timing of the layout that the round starts from, with its sign-off
+# extraction (scripts/sta/partition_insertion.py), so the round takes no figure from an
+# earlier layout. The partition's slow view gives 1.272 ns, and the flat timing of the routed
+# release-1.0 top read 1.47 ns.
 # A clock move keeps 0.15 ns of the setup slack that it spends. The slew threshold leaves
 # 0.3 ns below the slow corner's limit of 2.507 ns for the extraction of the new wires.
 ECO_EDITS_TCL ?=
-ECO_PARTITION_INSERTION ?= 1.47
+ECO_PARTITION_INSERTION ?=
 ECO_DELAY_GATES ?= u_config.u_capture_gate.u_cell
 ECO_CLOCK_MARGIN ?= 0.15
 # The capture gate's registers launch the reference select and the period code, whose paths

@@ -42,7 +42,7 @@ switch $level {
     error "CHECK_LEVEL must be aperture_channel or lamoille_bc, not $level."
   }
 }
-set utilization_tolerance 3.0
+set utilization_tolerance 1.0
 
 # Flow settings
 set settings [dict create]
@@ -215,8 +215,8 @@ foreach keepout $keepouts {
 }
 set utilization [expr {100.0 * $cell_area / $free_area}]
 if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-  fail [format "utilization %.1f%%, target %.0f%% within %.0f points" \
-    $utilization $target_utilization $utilization_tolerance]
+  fail [format "utilization %.1f%% is %.1f points from the target %.0f%%, more than %.1f" \
+    $utilization [expr {abs($utilization - $target_utilization)}] $target_utilization $utilization_tolerance]
 }
 lappend notes [format "utilization %.1f%%" $utilization]
 

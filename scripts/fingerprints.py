@@ -1,17 +1,19 @@
 #!/usr/bin/env python3
 """Print the SHA-256 of the netlists and databases that make signoff builds.
 
-A later build compares its own list with a committed one line by line, to show whether it
-came out byte for byte as that build did. Files that are missing are listed as missing, and
-the exit status is then 1. GDS files are left out, since they carry the date they were written.
+A later build compares its own list with a committed one, to show whether it came out byte
+for byte as that build did: with --against, every file named in both lists must have the same
+hash, and --prefix keeps to the files under one folder (aperture_channel/ for the partition).
+Files that are missing are listed as missing, and the exit status is then 1. GDS files are left
+out, since they carry the date they were written.
 
-usage: fingerprints.py [BUILD_FLOW_DIR]   (default build/flow)
+usage: fingerprints.py [BUILD_FLOW_DIR] [--against LIST] [--prefix FOLDER]   (default build/flow)
 """
+import argparse
 import hashlib
 import os
 import sys
 
-FLOW = sys.argv[1] if len(sys.argv) > 1 else "build/flow"
 CHANNEL = "aperture_channel/results/ihp-sg13g2/aperture_channel/base"
 TOP = "lamoille_bc/results/ihp-sg13g2/lamoille_bc"
 FILES = [
@@ -27,11 +29,6 @@ FILES = [
     f"{TOP}/base/6_final.odb",
     f"{TOP}/eco/6_final.v",
     f"{TOP}/eco/6_final.odb",
-    f"{TOP}/release_1_1_synth/1_2_yosys.v",
-    f"{TOP}/release_1_1_edit/6_1_fill.odb",
-    f"{TOP}/release_1_1/6_final.odb",
-    f"{TOP}/release_1_1_timing/6_final.v",
-    f"{TOP}/release_1_1_timing/6_final.odb",
 ]
 
 
@@ -44,15 +41,43 @@ def sha256(path):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("flow", nargs="?", default="build/flow")
+    parser.add_argument("--against", help="a committed list written by this script")
+    parser.add_argument("--prefix", default="", help="only the files under this folder")
+    args = parser.parse_args()
+
+    reference = {}
+    if args.against:
+        for line in open(args.against):
+            if line.startswith("#") or not line.strip():
+                continue
+            digest, name = line.split()
+            reference[name] = digest
+
     missing = 0
+    differ = 0
+    compared = 0
     for name in FILES:
-        path = os.path.join(FLOW, name)
-        if os.path.exists(path):
-            print(f"{sha256(path)}  {name}")
-        else:
+        if not name.startswith(args.prefix):
+            continue
+        path = os.path.join(args.flow, name)
+        if not os.path.exists(path):
             print(f"{'missing':64}  {name}")
             missing += 1
-    return 1 if missing else 0
+            continue
+        digest = sha256(path)
+        verdict = ""
+        if name in reference:
+            compared += 1
+            verdict = "  equal" if reference[name] == digest else "  DIFFERS"
+            differ += reference[name] != digest
+        print(f"{digest}  {name}{verdict}")
+    if args.against:
+        print(f"{compared} compared with {args.against}, {differ} differ, {missing} missing")
+        if compared == 0:
+            return 1
+    return 1 if missing or differ else 0
 
 
 if __name__ == "__main__":

@@ -34,25 +34,19 @@ flow_steps() {
   step top_synth make synth-top NUM_CORES=8
   step top_early signoff_partial $out/top_early.out run signoff/lamoille_bc.toml -j 4 \
     --early build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/base/1_2_yosys.v --out $out/signoff_top_early
-  step eco_synth make eco-synth NUM_CORES=8
-  step eco_early signoff_partial $out/eco_early.out run signoff/lamoille_bc_1_1.toml -j 4 \
-    --early build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/release_1_1_synth/1_2_yosys.v --out $out/signoff_eco_early
 }
-
-# Release 1.1 is judged on the patched copy, which the ECO's design file names.
-step eco_source make eco-source
 
 flow_steps &
 flow=$!
 
 step model python3 -m pytest -q model/test_model.py
+step fold_check make check-fold
+step fold_check_bad make check-fold-bad
 step floorplan_check_bad make check-floorplan-bad
 step channel_function signoff_partial $out/channel_function.out run signoff/aperture_channel.toml \
   --only lock,design,bench,coverage,mutants -j 6 --out $out/signoff_channel_function
 step top_function signoff_partial $out/top_function.out run signoff/lamoille_bc.toml \
   --only lock,design,bench,coverage,mutants -j 6 --out $out/signoff_top_function
-step eco_function signoff_partial $out/eco_function.out run signoff/lamoille_bc_1_1.toml \
-  --only lock,design,bench,coverage,mutants -j 6 --out $out/signoff_eco_function
 wait $flow
 
 passed=$(grep -l "^PASS" $out/status/* | wc -l)

@@ -37,9 +37,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 7272.7
 export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 0
 
-# Floorplan
-export DIE_AREA = 0 0 3473.28 2320.92
-export CORE_AREA = 9.60 11.34 3463.68 2309.58
+# Floorplan. The top region east of the partition column is 530.24 um wide: 682,590 um2 of
+# cells at the floorplan over 54% and the 2,298.24 um core height, less the 20 um of west-strip
+# rows that also hold top cells, rounded to the site grid (doc/floorplan.rst).
+export DIE_AREA = 0 0 3513.60 2320.92
+export CORE_AREA = 9.60 11.34 3504.00 2309.58
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -93,6 +95,10 @@ export CTS_ROOT_BYPASS = clk_a clk_b
 export CTS_CORE_MUX = u_clock_mux.u_core_select.u_mux
 # The partitions' clock pins get a tree of their own after the tree builder's (cts_post.tcl).
 export CTS_PARTITION_TREE = aperture_channel
+# The partitions' registers arrive 1.47 ns after their clock pins in the flat timing of the
+# routed release-1.0 top with its sign-off extraction, where the partition's slow view gives
+# 1.272 ns. The partition is unchanged since, so the clock stage taps their root from 1.47 ns.
+export CTS_PARTITION_INSERTION = 1.47
 export CTS_BALANCE_GATES = u_template.gen_group*.u_bin_gate.u_cell u_template.gen_group*.u_high_gate.u_cell
 export SETUP_SLACK_MARGIN = 0.05
 # The rebuffer move strung 45 buf_1 cells on one adder bit into the template bins (5 ns at

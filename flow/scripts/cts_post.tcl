@@ -306,48 +306,55 @@ if {[info exists ::env(CTS_PARTITION_TREE)]} {
 
   # Where the root should tap the register tree's delay chain. The gated registers are already
   # balanced against the others, so the mean over all of them is the target.
+  # The view gives the partition's own tree with an ideal slew at its pin, which the routed
+  # top's flat timing read 0.2 ns longer, so the measured figure is taken where it is set.
   lassign [::partition_clock_insertion [lindex $::env(ADDITIONAL_SLOW_LIBS) 0]] inside_min inside_max
-  set inside [expr {($inside_min + $inside_max) / 2.0}]
-  set top_sum 0.0
-  set top_count 0
-  foreach pin [all_registers -clock clk_core -clock_pins] {
-    set top_sum [expr {$top_sum + [get_property $pin arrival_max_rise]}]
-    incr top_count
+  set view_inside [expr {($inside_min + $inside_max) / 2.0}]
+  set inside $view_inside
+  if {[info exists ::env(CTS_PARTITION_INSERTION)]} {
+    set inside $::env(CTS_PARTITION_INSERTION)
   }
-  set top_mean [expr {$top_sum / $top_count}]
-  set wanted [expr {$top_mean - $inside}]
-  utl::info FLW 935 "Top registers at [format %.3f $top_mean] ns and the partitions' own tree at\
-    [format %.3f $inside] ns, so their pins are wanted at [format %.3f $wanted] ns."
+  utl::info FLW 938 "Partition insertion [format %.3f $inside] ns (view [format %.3f $view_inside] ns)."
 
   # The root may tap any net of the chain of single-load delay buffers that follows the mux
-  # towards the register tree, and takes the one that brings the pins closest to the wanted
-  # arrival. The arrival is not monotonic along the chain, since the mux itself drives the
-  # root's wire poorly.
-  proc ::pin_arrival {channels} {
+  # towards the register tree, and takes the one that brings the pins closest to the top
+  # registers' mean less the partitions' own tree. Both are read again for every tap, because
+  # the root's wire loads the net that it taps: on the mux's own output it made every top
+  # register 0.2 ns later, and a target read there set the pins that much too late.
+  proc ::tap_arrivals {channels} {
     estimate_parasitics -placement
     set sum 0.0
     foreach entry $channels {
       set sum [expr {$sum + [get_property [get_pins [[lindex $entry 1] getName]/clk_core] arrival_max_rise]}]
     }
-    return [expr {$sum / [llength $channels]}]
+    set pins [expr {$sum / [llength $channels]}]
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+    return [list $pins [expr {$sum / $count}]]
   }
-  set tap $core_net
-  set error [expr {abs([::pin_arrival $channels] - $wanted)}]
-  foreach next [::delay_chain $core_net] {
-    set net [$next getNet]
+  set tap ""
+  set error 0.0
+  foreach net [concat [list $core_net] [lmap next [::delay_chain $core_net] {$next getNet}]] {
     [$root findITerm A] disconnect
     [$root findITerm A] connect $net
-    set arrival [::pin_arrival $channels]
-    utl::info FLW 937 "Tapping [$net getName] puts the pins at [format %.3f $arrival] ns."
-    if {abs($arrival - $wanted) < $error} {
+    lassign [::tap_arrivals $channels] pins top_mean
+    set wanted [expr {$top_mean - $inside}]
+    utl::info FLW 937 "Tapping [$net getName] puts the pins at [format %.3f $pins] ns and the top\
+      registers at [format %.3f $top_mean] ns, so the pins are wanted at [format %.3f $wanted] ns."
+    if {$tap eq "" || abs($pins - $wanted) < $error} {
       set tap $net
-      set error [expr {abs($arrival - $wanted)}]
+      set error [expr {abs($pins - $wanted)}]
     }
   }
   [$root findITerm A] disconnect
   [$root findITerm A] connect $tap
-  utl::info FLW 936 "Partition clock root taps [$tap getName], pins at\
-    [format %.3f [::pin_arrival $channels]] ns."
+  lassign [::tap_arrivals $channels] pins top_mean
+  utl::info FLW 936 "Partition clock root taps [$tap getName], pins at [format %.3f $pins] ns,\
+    top registers at [format %.3f $top_mean] ns."
   foreach entry $channels {
     set name [[lindex $entry 1] getName]
     utl::info FLW 931 "$name/clk_core at [format %.3f [get_property [get_pins $name/clk_core] arrival_max_rise]] ns."

@@ -58,6 +58,10 @@ foreach inst [$block getInsts] {
 set root_input [get_pins partition_clock_root/A]
 set tap_net [[$root findITerm A] getNet]
 set pins_now [::mean_arrival $channel_pins]
+if {![string is double -strict $::env(ECO_PARTITION_INSERTION)]} {
+  utl::error FLW 949 "ECO_PARTITION_INSERTION is not a measured figure: '$::env(ECO_PARTITION_INSERTION)'."
+}
+utl::info FLW 948 "Partition insertion $::env(ECO_PARTITION_INSERTION) ns, measured on this layout."
 set wanted [expr {$top_mean - $::env(ECO_PARTITION_INSERTION)}]
 set tap_now [::eco_arrival $root_input]
 utl::info FLW 952 "Partition pins at [format %.3f $pins_now] ns, wanted at [format %.3f $wanted] ns."

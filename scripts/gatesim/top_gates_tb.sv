@@ -13,7 +13,7 @@ module top_gates_tb;
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_MODE = 8'h04;
   localparam logic [7:0] ADDR_GAIN = 8'h10;
-  localparam logic [31:0] ID_VALUE = 32'h4C42_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4C42_0200;
 
   string test;
   int seed;

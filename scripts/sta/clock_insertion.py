@@ -1,8 +1,14 @@
 #!/usr/bin/env python3
 """clk_core insertion delay, late, from the clock input ports through the mux to every sink."""
 
+import statistics
+
 import clock_tree
 import common
+
+# Release 1.1's figures at the slow corner, printed beside ours, since the chip balances the
+# time-tagger's and decoder's clocks to this block's insertion (runs/release_1_1.rst)
+RELEASE_1_1 = {"func_a": (3.683, 3.279), "func_b": (3.597, 3.196)}
 
 
 def check():
@@ -25,6 +31,11 @@ def check():
                 print(f"    {level}: {len(own)} sinks, late {min(s[3] for s in own):.3f} to {latest[3]:.3f} ns "
                       f"({latest[4]})")
             worst = max(s[3] for s in sinks)
+            median = statistics.median(s[3] for s in sinks)
+            earlier = ""
+            if corner == "slow" and mode in RELEASE_1_1:
+                earlier = " (release 1.1: {:.3f} ns, median {:.3f} ns)".format(*RELEASE_1_1[mode])
+            print(f"  {mode} {corner}: insertion {worst:.3f} ns, median of the sinks {median:.3f} ns{earlier}")
             figures.append(f"{mode} {corner} {worst:.3f} ns")
             passed = passed and worst <= args.limit
     common.finish("clock_insertion", passed, f"{', '.join(figures)} (limit {args.limit} ns)", problems)

@@ -6,6 +6,10 @@ import statistics
 
 import common
 
+# clk_core median of release 1.1 at the slow corner, printed beside ours, since the chip
+# balances the time-tagger's and decoder's clocks to it (runs/release_1_1.rst)
+RELEASE_1_1_MEDIAN = {"func_a": 3.279, "func_b": 3.196}
+
 
 def check():
     parser = common.arguments(__doc__, ["func_a", "func_b", "shift"], ["slow"])
@@ -49,7 +53,10 @@ def check():
                         worst = (offset, f"{register} ({port}, {clock})")
                 medians = ", ".join(f"{clock} {statistics.median(times):.3f} ns of {len(times)}"
                                     for clock, times in sorted(registers.items()))
-                print(f"  {design} {mode} {corner}: {len(checked)} port registers, median {medians}, "
+                earlier = ""
+                if design == "lamoille_bc" and corner == "slow" and mode in RELEASE_1_1_MEDIAN:
+                    earlier = f" (release 1.1: clk_core {RELEASE_1_1_MEDIAN[mode]:.3f} ns)"
+                print(f"  {design} {mode} {corner}: {len(checked)} port registers, median {medians}{earlier}, "
                       f"worst {worst[0]:+.3f} ns at {worst[1]}")
                 figures.append(f"{design} {mode} {worst[0]:+.3f} ns")
                 passed = passed and abs(worst[0]) <= args.window

@@ -11,6 +11,11 @@ import common
 CHANNEL = common.CHANNEL_RESULTS
 TOP = common.TOP_RESULTS
 
+# Starting utilization at the floorplan, in percent
+CHANNEL_TARGET = 52.0
+TOP_TARGET = 54.0
+TOLERANCE = 1.0
+
 
 def measure(database, halo, log, timeout):
     if not os.path.isfile(database):
@@ -40,9 +45,6 @@ def check():
     parser.add_argument("--channel-final", default=f"{CHANNEL}/6_final.odb")
     parser.add_argument("--top-floorplan", default=f"{TOP}/2_floorplan.odb")
     parser.add_argument("--top-final", default=f"{TOP}/../eco/6_final.odb")
-    parser.add_argument("--channel-target", type=float, default=52.0, help="percent")
-    parser.add_argument("--top-target", type=float, default=54.0, help="percent")
-    parser.add_argument("--tolerance", type=float, default=3.0, help="points either side of the target")
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--out", default=os.path.join(common.SCRATCH, "utilization"))
     args = parser.parse_args()
@@ -50,8 +52,8 @@ def check():
     problems = []
     figures = []
     passed = True
-    levels = (("partition", args.channel_floorplan, args.channel_final, 40.0, args.channel_target),
-              ("top region", args.top_floorplan, args.top_final, 10.0, args.top_target))
+    levels = (("partition", args.channel_floorplan, args.channel_final, 40.0, CHANNEL_TARGET),
+              ("top region", args.top_floorplan, args.top_final, 10.0, TOP_TARGET))
     for name, floorplan, final, halo, target in levels:
         results = {}
         for stage, database in (("floorplan", floorplan), ("final", final)):
@@ -64,7 +66,10 @@ def check():
               f"{100.0 * final_logic / final_free:.1f}% without buffers, {100.0 * final_placed / final_free:.1f}% "
               f"with every buffer")
         figures.append(f"{name} {start:.1f}% at the floorplan, {100.0 * final_placed / final_free:.1f}% final")
-        passed = passed and abs(start - target) <= args.tolerance
+        if abs(start - target) > TOLERANCE:
+            passed = False
+            problems.append(f"{name}: {start:.1f}% at the floorplan is {abs(start - target):.1f} points from "
+                            f"the target {target:.0f}%, more than {TOLERANCE:.1f}")
         if name == "partition":
             sizes = {(m[1], m[5], m[6]) for m in macros}
             if len(macros) != 2 or len(sizes) != 1:
@@ -77,8 +82,8 @@ def check():
                 print("  " + ", ".join(f"{m[0]} at ({m[3]}, {m[4]}) {m[2]}" for m in channels)
                       + ", each the same hardened partition")
     common.finish("utilization", passed,
-                  f"{'; '.join(figures)} (targets {args.channel_target:.0f}% and {args.top_target:.0f}% "
-                  f"within {args.tolerance:.1f} points)", problems)
+                  f"{'; '.join(figures)} (targets {CHANNEL_TARGET:.0f}% and {TOP_TARGET:.0f}% "
+                  f"within {TOLERANCE:.1f} point)", problems)
 
 
 if __name__ == "__main__":
