@@ -27,7 +27,7 @@ OFFSET = 0x20
 LAG = 0x30
 SEARCH = 0x40
 PEAK = 0x50
-ID_VALUE = 0x4C420101
+ID_VALUE = 0x4C420200
 
 # Cases that the release-1.0 testbench reads as well keep its identifier.
 RELEASE_1_0_ID = 0x4C420100
@@ -48,6 +48,19 @@ FINE_COPY_AGAIN = 74
 # accumulate, then one cycle to count it, one to apply and two to the offset register
 COARSE_OFFSET_REGISTER = 1037
 COARSE_RESTART = 1040
+
+# The template takes the reference aperture's word from the combiner's input register and the combined word from the
+# output register, so at its input mux the reference stream leads by two words. The tracker changes the source in
+# the first cycle of ACQUIRE_RESTART or TRACK_RESTART, five cycles before the first word whose end the restart can
+# discard, and so a switch skips or repeats the lead's words at the template.
+TEMPLATE_LEAD = 2
+SWITCH_TO_WORD = 5
+
+# TRACK cleared during a fine pass lets the tracker go idle in the cycle after the discriminators arrive. An ACQUIRE
+# written during a fine pass waits for it and starts the acquisition a cycle later, which clears the integrators in
+# the cycle in which they would take the pass's update, so only its proportional part reaches the offsets.
+STOP_AFTER_PASS = FINE_OFFSET_REGISTER - 2
+ACQUIRE_AFTER_PASS = FINE_OFFSET_REGISTER - 1
 
 
 def saturate(value, bits):
@@ -297,8 +310,8 @@ class LoopFilter:
         self.accumulator = min(max(total, 0), ACCUMULATOR_MAX)
         return total != self.accumulator
 
-    def update(self, error, kp_shift, ki_shift):
-        self.integrator = saturate(self.integrator + rshift(error, ki_shift), 24)
+    def update(self, error, kp_shift, ki_shift, cleared=False):
+        self.integrator = 0 if cleared else saturate(self.integrator + rshift(error, ki_shift), 24)
         return self.add(rshift(error, kp_shift) + self.integrator)
 
 
@@ -342,6 +355,8 @@ class Top:
         self.passes = []
         self.stopping = False
         self.fine_updates = []
+        self.ends = {}
+        self.switches = []
 
     def set_offset(self, aperture, code, word):
         self.offsets[aperture, word:] = code
@@ -427,6 +442,8 @@ class Top:
             self.scheduled.remove(item)
             if item[1] == "restart":
                 self.restart = True
+                if self.state == "tracking":
+                    self.switch_source("combined", word - SWITCH_TO_WORD)
             elif item[1] == "correct":
                 clamped = [self.filters[n].add(item[2][n]) for n in range(APERTURES)]
                 self.apply_filters(word + OFFSET_TO_WORD, clamped)
@@ -436,26 +453,52 @@ class Top:
                 self.acquiring = False
                 if settings.track:
                     self.state = "tracking"
-                    self.template_source = "combined"
                 else:
                     self.state = "idle"
             elif item[1] == "update" and self.state == "tracking":
+                waited = any(address == TRACK and data & 1 and self.waits_for_pass(line + self.write_delay)
+                             for line, address, data in self.events)
                 clamped = []
                 for n in range(APERTURES):
                     if n == settings.reference:
                         clamped.append(False)
                         continue
-                    clamped.append(self.filters[n].update(item[2][n], settings.kp_shift, settings.ki_shift))
+                    clamped.append(self.filters[n].update(item[2][n], settings.kp_shift, settings.ki_shift, waited))
                 self.apply_filters(item[3], clamped)
                 self.updates += 1
                 self.fine_updates.append((item[3], [loop.offset for loop in self.filters]))
-                if self.stopping:
-                    self.stop_tracking()
+                if waited:
+                    start = word - FINE_OFFSET_REGISTER + ACQUIRE_AFTER_PASS + SWITCH_TO_WORD
+                    self.scheduled.append((start, "acquire", None, None))
+                elif self.stopping:
+                    self.stop_tracking(word - FINE_OFFSET_REGISTER + STOP_AFTER_PASS)
+            elif item[1] == "acquire":
+                self.start_acquisition(word)
 
-    def stop_tracking(self):
+    def switch_source(self, source, cycle):
+        if source != self.template_source:
+            self.switches.append((cycle, source))
+        self.template_source = source
+
+    def stop_tracking(self, cycle):
         self.state = "idle"
-        self.template_source = "reference"
+        self.switch_source("reference", cycle)
         self.stopping = False
+
+    def waits_for_pass(self, word):
+        """Whether an ACQUIRE that takes effect at word waits for the fine pass in progress."""
+        if self.state != "tracking" or not self.passes or self.passes[-1][0] != "fine":
+            return False
+        start = self.passes[-1][1]
+        return start + SWITCH_TO_WORD < word <= start + ACQUIRE_AFTER_PASS + SWITCH_TO_WORD
+
+    def start_acquisition(self, word):
+        self.state = "acquire"
+        self.acquiring = True
+        self.switch_source("reference", word - SWITCH_TO_WORD)
+        for loop in self.filters:
+            loop.integrator = 0
+        self.restart = True
 
     def run_events(self, word):
         for line, address, data in self.events:
@@ -469,12 +512,9 @@ class Top:
             if action.get("clear"):
                 self.sticky = 0
             if action.get("acquire"):
-                self.state = "acquire"
-                self.acquiring = True
-                self.template_source = "reference"
-                for loop in self.filters:
-                    loop.integrator = 0
-                self.restart = True
+                # ignored during an acquisition
+                if not self.acquiring and not self.waits_for_pass(word):
+                    self.start_acquisition(word)
             elif address == TRACK and not data & 2 and self.state == "tracking":
                 # a pass that has started completes and applies its update, one still waiting is dropped
                 waiting = [item for item in self.scheduled if item[1] == "update"]
@@ -483,7 +523,7 @@ class Top:
                 else:
                     for item in waiting:
                         self.scheduled.remove(item)
-                    self.stop_tracking()
+                    self.stop_tracking(word - SWITCH_TO_WORD)
 
     def run(self):
         settings = self.settings
@@ -514,10 +554,12 @@ class Top:
                     self.restart = False
                     count = 0
                     start = word + 1
+                    self.ends[word] = False
                 else:
                     count += 1
                     if count == symbols:
                         count = 0
+                        self.ends[word] = word > self.busy_until
                         if word > self.busy_until:
                             self.copy(start, word)
                         start = word + 1
@@ -535,6 +577,55 @@ class Top:
             self.coarse(last, banks, template)
         else:
             self.fine(last, banks, template)
+
+    def template_trace(self, lead=TEMPLATE_LEAD):
+        """Copied integrations as the template histogram folds them.
+
+        In cycle c the template takes the combined word c, or the reference aperture's word c + lead, with that
+        word's end and copy. Returns (cycle, end word, [(word, source), ...]) for every copied end it sees.
+        """
+        switches = sorted(self.switches)
+        source = "reference"
+        folded = []
+        conversions = []
+        for cycle in range(self.words):
+            while switches and switches[0][0] <= cycle:
+                source = switches.pop(0)[1]
+            word = cycle + lead if source == "reference" else cycle
+            if word >= self.words:
+                break
+            folded.append((word, source))
+            if word in self.ends:
+                if self.ends[word]:
+                    conversions.append((cycle, word, folded))
+                folded = []
+        return conversions
+
+    def switch_words(self, lead=TEMPLATE_LEAD):
+        """Every source switch as (cycle, new source, words skipped or repeated, end of the integration of each)."""
+        ends = sorted(self.ends)
+        found = []
+        for cycle, source in sorted(self.switches):
+            words = list(range(cycle, cycle + lead))
+            closing = [next((end for end in ends if end >= word), None) for word in words]
+            found.append((cycle, source, words, closing))
+        return found
+
+    def template_faults(self, lead=TEMPLATE_LEAD):
+        """Searches whose template is not the words of their copied integration, each once, from their source.
+
+        A switch to the reference skips the words of the lead, so this also finds a skipped end, after which the
+        copied integration holds the words before it. Returns (pass kind, start, first word, last word).
+        """
+        conversions = self.template_trace(lead)
+        faults = []
+        for (first, last, _), (kind, start) in zip(self.copies, self.passes):
+            source = "reference" if kind == "coarse" else "combined"
+            made = [conversion for conversion in conversions if conversion[0] < start]
+            wanted = [(word, source) for word in range(first, last + 1)]
+            if not made or made[-1][1] != last or made[-1][2] != wanted:
+                faults.append((kind, start, first, last))
+        return faults
 
 
 def periodic_stream(lines, patterns, period_code):

@@ -209,7 +209,7 @@ def peak_reads(patterns, gains, fold=0x0540, corr=0x0004):
     lags = [top.read(model.LAG + 4 * n) for n in range(4)]
     peaks = [top.read(model.PEAK + 4 * n) for n in range(4)]
     assert peaks == [top.peaks[-4 + n][lag] & 0xFFFFFFFF for n, lag in enumerate(lags)]
-    assert top.read(model.ID) == 0x4C420101
+    assert top.read(model.ID) == 0x4C420200
     return lags, peaks
 
 
@@ -242,3 +242,40 @@ def test_running_peaks():
     # the first result and each larger one, in lag order; equal results load nothing
     assert model.running_peaks([5, 7, 7, 3, 9] + [-1] * 59) == [(0, 5), (1, 7), (4, 9)]
     assert model.running_peaks([-8, -9, -3] + [-3] * 61) == [(0, -8), (2, -3)]
+
+
+def switch_phases(lead):
+    # ACQUIRE written between fine passes at four consecutive lines, so the switch to the reference falls on each
+    # word phase of the symbol; returns the searches whose template is not their own integration, and the sources
+    # that the template folded for them, by phase
+    base = np.ones(64, dtype=np.int64)
+    base[10:13] = (15, 12, 6)
+    stream = model.periodic_stream(2600, [base, np.roll(base, 1), base, base], 0)
+    setup = [(model.FOLD, 0x0040), (model.CORR, 0x0003), (model.LOOP, 0x0C08)]
+    setup += [(model.OFFSET + 4 * n, 2048 * 8) for n in range(4)]
+    faults = {}
+    for line in range(1960, 1964):
+        top = model.Top(stream, setup, [(300, model.TRACK, 3), (line, model.TRACK, 3)], wait=50).run()
+        (cycle, source), = [switch for switch in top.switches if switch[1] == "reference"]
+        searches = [start for kind, start in top.passes if kind == "coarse"]
+        assert len(searches) == 2 and cycle > [start for kind, start in top.passes if kind == "fine"][0] + 74
+        found = top.template_faults(lead)
+        sources = set()
+        for kind, start, first, last in found:
+            folded = [conversion for conversion in top.template_trace(lead) if conversion[0] < start][-1][2]
+            sources |= {source for _, source in folded}
+        faults[int(top.phases[cycle])] = (found, sources)
+    return faults
+
+
+def test_template_switch_within_discarded_integration():
+    # The restart discards the first end at least 5 words after the switch, so the words that a switch to the
+    # reference skips stay inside the discarded integration for a lead of up to 5 words. At a lead of 6 the switch
+    # on phase 2 skips that end, and the next copied integration starts with the combined words before it.
+    for lead in range(1, 6):
+        assert all(not found for found, _ in switch_phases(lead).values()), lead
+    faults = switch_phases(6)
+    assert [phase for phase in faults if faults[phase][0]] == [2]
+    (kind, _, first, last), = faults[2][0]
+    assert kind == "coarse" and last - first + 1 == 64
+    assert faults[2][1] == {"combined", "reference"}
