@@ -256,6 +256,18 @@ check-skew: check-sta-inputs
 check-flat-timing: check-sta-inputs
 	python3 scripts/sta/flat_timing.py $(STA_LEVELS)
 
+# The kit's extra DRC rules, which the sign-off configuration leaves out and --release skips
+# over 10,000 cells, once on the top's final layout, from a copy of the configuration that
+# turns them on with four times the time-outs. They run on one core.
+DRC_EXTRA_TOML = $(BUILD_DIR)/lamoille_bc.drc_extra.toml
+
+.PHONY: check-drc-extra
+check-drc-extra:
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^design = .*/&\npatience = 4/' \
+	  signoff/lamoille_bc.toml > $(DRC_EXTRA_TOML)
+	grep -q "^extra_rules = true$$" $(DRC_EXTRA_TOML)
+	signoff run $(DRC_EXTRA_TOML) --only drc -j 4 --out build/signoff/lamoille_bc_drc_extra
+
 # Skew, insertion and port-register arrivals on the top's clock-tree database, before routing:
 # the top with the flow's placement estimate of its wires, the partition with its sign-off
 # extraction. The estimate serves every corner, and only the slow one is read.

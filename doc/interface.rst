@@ -211,8 +211,8 @@ A read of an unmapped address returns zero with SLVERR.
      - ID
      - RO
      - 31:0
-     - 0x4C42_0101
-     - block identifier in bits 31:16 (0x4C42), release in bits 15:8 (major) and 7:0 (minor); release 1.0 reads 0x4C42_0100
+     - 0x4C42_0200
+     - block identifier in bits 31:16 (0x4C42), release in bits 15:8 (major) and 7:0 (minor); release 1.0 read 0x4C42_0100 and release 1.1 0x4C42_0101
    * - 0x04
      - MODE
      - RW
@@ -350,7 +350,7 @@ A read of an unmapped address returns zero with SLVERR.
      - RO
      - 31:0
      - 0
-     - coarse correlation peak of aperture N from the last acquisition, signed, the result at lag LAGN (release 1.1)
+     - coarse correlation peak of aperture N from the last acquisition, signed, the result at lag LAGN (present since release 1.1)
 
 
 Ordering and collisions
@@ -380,7 +380,7 @@ The table gives the outcome wherever two requests can meet on one register or on
    * - ACQUIRE written while an acquisition runs
      - The write is ignored. STATUS bit 0 stays set and the acquisition in progress continues.
    * - ACQUIRE written while tracking
-     - Tracking stops and a new acquisition starts, as from idle.
+     - Tracking stops and a new acquisition starts, as from idle. A fine pass that is running completes first, and only the proportional part of its update reaches the offsets, because the loop integrators clear in the cycle in which the acquisition starts.
    * - TRACK cleared while a fine pass runs
      - The pass completes and its update is applied, and then the tracker returns to idle.
    * - CLEAR written in the clk_core cycle in which a channel's offset saturates

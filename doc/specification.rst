@@ -315,7 +315,7 @@ An acquisition starts with a write of ACQUIRE and runs:
 4. The peak lag l (0 to 63) is read as a signed lag of -32 to +31 bins, and every channel other than the reference adds l x 2^k slots to its offset accumulator, keeping its guard bits, with the clamp and sticky bit of the loop filter. The integration in progress is discarded at the next symbol end.
 5. If TRACK is set, tracking follows; otherwise the tracker returns to idle.
 
-From release 1.1 the top also keeps the peak value of each channel, the signed 32-bit result sat32(C >>> corr_shift) at the peak lag, and software reads it as PEAKN beside LAGN.
+The top also keeps the peak value of each channel, the signed 32-bit result sat32(C >>> corr_shift) at the peak lag, and software reads it as PEAKN beside LAGN.
 Control software compares the four peaks to find an aperture that has faded or is blocked, and lowers its gain.
 The peak value and the lag are loaded in the same cycle, by the first result of a search and by every later result that is larger, and both are cleared by the control reset (rst_n or aresetn).
 Fine passes leave both unchanged.
@@ -324,7 +324,7 @@ For example, with gains (16, 24, 16, 12) and one symbol pattern on all four aper
 Every peak is a correlation against the reference aperture's template, so it scales with the reference's gain and counts as well as with its own.
 A faded reference therefore still shows in the ratios of the four peaks, but a blocked reference gives a template of zero and all four peaks at or near 0.
 Software then selects another reference aperture (LOOP bits 17:16) and acquires again.
-Release 1.1 adds these registers to the signed-off release-1.0 layout as a functional ECO, and the partition is unchanged.
+PEAK0 to PEAK3 came in release 1.1 as a functional ECO on the release-1.0 layout, and from release 2.0 they are part of the RTL, with the same behaviour.
 
 A search is either a coarse search or a fine pass, and the correlation banks and the template are frozen during both.
 ACQUIRE during an acquisition is ignored.
