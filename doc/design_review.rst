@@ -203,6 +203,7 @@ Four broken copies each failed on the first case: the high half clocked by ``gro
        In the top, read in the RTL and not simulated: the reference markers are the tracker's second fold stage and the combined markers its third, so the reference leads by one word, and the source select changes in the cycle t0 in which the tracker enters ``ACQUIRE_RESTART`` or ``TRACK_RESTART``, the only states entered with a change of source.
        The switch skips or repeats the fold word of cycle t0 - 3 at the template, while the tracker takes its discarded end from the fold stage only from cycle t0 on, and the template sees that end two or three cycles later, from the new source.
        So the switch cannot fall between the two copies of the discarded end in the top, and the copied integration after it holds words of the new source only.
+       Release 2.0's case ``template_switch`` simulated this (row T1) and corrected the reading in two places: the words hit are the fold words of cycles t0 - 4 and t0 - 3, since the reference leads by two words at the template, and clearing TRACK also changes the source, on the way to idle, without a restart.
    * - The bank frozen for a pass or a coarse search, with ends during and just after it discarded, and a conversion after it.
      - The bank rotates 64 places per pass and returns unchanged.
        The window matches bins (j + m) mod 64 in every pass cycle, and the next conversion loads the new template (569 passes in the search case).
@@ -262,8 +263,8 @@ The two ``saturate24`` texts were proven equal for every input by a Yosys SAT mi
      - ``reference_word`` follows a new setting one word after ``out_tuser`` does. The one word lies in an integration that is already mixed, and the specification now asks for the reference to be held through a copied integration. Reviewed by reading only, not simulated.
      - Outside the specification
    * - A switch of the template source from combined to reference (from the first review)
-     - The module takes phase, end and copy from the selected stream, so a switch can skip the symbol end that the tracker discards, and the next copied integration then holds combined words from before the switch. This holds for the previous text too, and rests on an assumed lead of the reference stream of 1 to 4 words. In the top the lead is one word and the tracker takes its discarded end only after the switch (see the template review's table); this was read in the RTL and not simulated.
-     - No issue in the top, by reading
+     - The module takes phase, end and copy from the selected stream, so a switch can skip the symbol end that the tracker discards, and the next copied integration then holds combined words from before the switch. This holds for the previous text too, and rests on an assumed lead of the reference stream of 1 to 4 words. In the top the tracker takes its discarded end only after the switch (see the template review's table). This was first read in the RTL alone; release 2.0's case ``template_switch`` simulates it (row T1 below), and found the lead at the template to be two words, not one.
+     - No issue in the top, simulated
 
 Release 1.1: peak read-back
 ---------------------------
