@@ -230,6 +230,23 @@ foreach pin_name $violators {
     utl::info FLW 957 "[$net getName]: fanout $fanout, [$driver_inst getName] ($driver_master) cloned as\
       $name for [llength $moved] loads."
   } else {
+    # Where the net's antenna diodes alone would keep it over the limit behind a buffer (the
+    # global router's repair put eight on one register's net), they are removed, and a buffer
+    # at the loads takes every load. The net's wires are routed again, and the round's own
+    # antenna repair then protects the new ones.
+    if {$diodes + 1 > $fanout_limit} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+          odb::dbInst_destroy $inst
+        }
+      }
+      utl::info FLW 963 "[$net getName]: $diodes antenna diodes removed."
+      set take_all 1
+    } else {
+      set take_all 0
+    }
+
     # A buffer for the loads with the most setup slack, as few as bring the fanout to the limit
     set ranked {}
     foreach iterm $loads {
@@ -241,7 +258,7 @@ foreach pin_name $violators {
       lappend ranked [list $slack $pin $iterm]
     }
     set ranked [lsort -real -decreasing -index 0 $ranked]
-    set count [expr {$fanout - $fanout_limit + 1}]
+    set count [expr {$take_all ? [llength $ranked] : $fanout - $fanout_limit + 1}]
     set chosen [lrange $ranked 0 [expr {$count - 1}]]
     set pins [lmap entry $chosen {lindex $entry 1}]
     set cx 0.0
