@@ -468,7 +468,7 @@ Floorplan and clocking
 ----------------------
 
 Every figure in this section is an estimate from the register and cell counts of the plan, kept because the budgets below were derived from it.
-The first synthesis came out far larger (a partition places at 42,859 cells and 668,008 um2, the top at 34,960 cells), and the outlines built from those measured figures are given in :doc:`floorplan`: a partition of 2,924 x 559 um and a die of 3,473 x 2,321 um.
+The first synthesis came out far larger (a partition places at 42,859 cells and 668,008 um2, the top at 34,960 cells), and the outlines built from those measured figures are given in :doc:`floorplan`: a partition of 2,924 x 559 um and a die of 3,473 x 2,321 um, which release 2.0 widens to 3,514 x 2,321 um for the top region at 54%.
 The clock legs grow with the die, to about 1,380 um in the top and 2,900 um across a partition, so the insertion and skew budgets below must be derived again before the clock tree is built.
 
 Cell area and utilization

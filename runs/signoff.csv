@@ -17,19 +17,19 @@ aperture_channel,wire_length_um,2.26316e+06
 lamoille_bc,bench_cycles,4000
 lamoille_bc,bench_latency_cycles,10
 lamoille_bc,bench_slots_per_cycle,16
-lamoille_bc,cell_area_um2,815709
-lamoille_bc,core_area_um2,7.9383e+06
-lamoille_bc,die_area_um2,8.06121e+06
-lamoille_bc,excepted_endpoints,1698
+lamoille_bc,cell_area_um2,852661
+lamoille_bc,core_area_um2,8.03097e+06
+lamoille_bc,die_area_um2,8.15478e+06
+lamoille_bc,excepted_endpoints,2466
 lamoille_bc,exceptions,10
-lamoille_bc,hold_slack_ns,0.048283
+lamoille_bc,hold_slack_ns,0.030215
 lamoille_bc,max_delays_ns,7.2727
 lamoille_bc,period_ns,7.2727
-lamoille_bc,power_mw,303.91
-lamoille_bc,setup_slack_ns,0.16596
-lamoille_bc,synth_cells,40466
-lamoille_bc,timed_endpoints,44661
-lamoille_bc,wire_length_um,3.13058e+06
+lamoille_bc,power_mw,306.258
+lamoille_bc,setup_slack_ns,0.098807
+lamoille_bc,synth_cells,41919
+lamoille_bc,timed_endpoints,46709
+lamoille_bc,wire_length_um,3.32502e+06
 lamoille_bc_1_1,bench_cycles,4000
 lamoille_bc_1_1,bench_latency_cycles,10
 lamoille_bc_1_1,bench_slots_per_cycle,16
