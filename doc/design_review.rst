@@ -273,7 +273,7 @@ Release 1.1 adds PEAK0 to PEAK3 as a functional ECO on the release-1.0 top (:doc
 The plan of the ECO was reviewed against the released RTL, flow and run records, which gave rows E1 to E5.
 The RTL patch was then reviewed from the specification and the patch alone, by working cases in the top-level testbench, which gave rows P1 to P9.
 Rows P3 to P9 were worked and found to be handled, and they stay in the bench as cases.
-The tasks ``review_*`` and the checks of ``acquire_peaks`` are in the test patch ``eco/release_1_1_tests.patch``.
+The tasks ``review_*`` and the checks of ``acquire_peaks`` came in release 1.1's test patch and are part of the testbench from release 2.0. The ECO scripts named in rows E1 to E5 stay at release 1.1's commit (91b9ffb).
 
 .. list-table::
    :header-rows: 1
@@ -354,3 +354,50 @@ The tasks ``review_*`` and the checks of ``acquire_peaks`` are in the test patch
      - handled
      - None needed.
      - ``axil``
+
+Release 2.0: the top respun with the peak read-back in its RTL
+--------------------------------------------------------------
+
+Release 2.0 writes release 1.1's function into the RTL and implements the top afresh in an outline sized for 54%.
+The plan of the respin was reviewed against the requirements, the locked limits and the released flow and run records, which gave rows S1 to S5.
+Row T1 is the template source switch, simulated for the first time in this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The clock stage tapped the partitions' clock root from the view's 1.272 ns, while the routed top measured 1.47 ns, so the partition pins came 0.55 ns late and the top's port registers 0.55 to 0.59 ns early. Skew reached 0.674 ns only with the post-route re-tap and the 0.3 ns capture-gate delay (0.953 ns before), and padding that gate at the clock stage cost 0.93 ns of setup.
+     - serious
+     - The clock stage takes the partitions' insertion as 1.47 ns (``CTS_PARTITION_INSERTION``). Its first run showed a second cause: the top registers' mean was read with the partition root still on the mux's output, which made it 0.19 ns late, so the stage now reads pins and mean again for each tap (:doc:`runs/top_2_0_clock_stage`). The post-route round stays a scripted stage (``make eco-top``), and reads the partitions' insertion from the flat timing of the 2.0 layout with its own sign-off extraction (``scripts/sta/partition_insertion.py``), and everything else from that extraction and the layout's own timing.
+     - ``make check-cts-clocks`` on the clock-stage database: skew 0.816 ns (the capture gate, delayed after routing), insertion 3.702 ns, port arrivals -0.187 ns. After the post-route round, on the sign-off extraction: skew 0.557 ns, insertion 3.572 ns, port arrivals -0.212 ns at the top (``make check-skew``, ``check-insertion``, ``check-port-arrivals``, :doc:`runs/release_2`)
+   * - S2
+     - 2.0 is not a drop-in replacement for 1.1: the outline grows, the pin script moves the east pins and recentres the north and south rows, and a new tree moves the clk_core median to which the chip balances the time-tagger's and decoder's clocks (3.279 ns in func_a in 1.1).
+     - serious
+     - The integration notes say that 2.0 is a new macro for the chip, with a new outline, pin table and clock balance, and give its insertion and median in each mode beside 1.1's. The insertion and port-arrival checks print both.
+     - ``make check-insertion`` and ``make check-port-arrivals`` print release 1.1's figures beside 2.0's: insertion 3.572 and 3.552 ns against 3.683 and 3.597 ns, median 3.243 and 3.224 ns against 3.279 and 3.196 ns (func_a, func_b); ``scripts/views/pin_compare.py`` on the two pin tables: every edge's order unchanged, the east edge 40.32 um and the north and south rows 20.16 um east, the west edge in place
+   * - S3
+     - The earlier releases' commits hold the die-area goal of 8,100,000 um2, so a build of one of them beside today's limits fails lock, and main's make graph keyed its stages with a script in eco/.
+     - minor
+     - The content keys moved to ``scripts/content_key.py`` before the release-1.1 files left main. Each earlier release is built in a checkout of its own at its release commit, as the README says. Both earlier outlines meet the raised goal (8,061,205 um2).
+     - At 69974f5 and 91b9ffb beside today's limits: lock fails and nothing else (design passes); at 91b9ffb in a checkout of its own: lock not applicable, design and bench pass after ``make eco-source`` (:doc:`runs/release_2`). Main's ``make signoff`` (:doc:`runs/release_2`).
+   * - S4
+     - check-equiv proved the tracker against its text at the freeze, but the 1.1 tracker has a new output (``status_peaks``) and a reset on ``peak_value``, so equiv_make stops on the unmatched port, and the broken-copy test passes for that wrong reason.
+     - serious
+     - The tracker is proved against release 1.1's patched tracker (the rtl/ of 91b9ffb with its RTL patch), and each broken copy must leave an unproven equivalence cell in its log. The proof against the freeze text stays with release 1.0's commit.
+     - ``make check-equiv``: 1,314 equivalence cells proven; ``make check-equiv-bad``: 2 and 68 unproven cells in the two broken copies; the old proof now stops on the unmatched port, which the new test rejects
+   * - S5
+     - At 690,000 um2 the plan's 550 um region gave 52.7% and its 3,515 um die 54.4%, because the utilization check counts the 20 um of west-strip rows in the top's free area.
+     - minor
+     - The region's width is the 2.0 floorplan's cell area over 0.54 over the core height, less those 20 um, on the site grid: 682,590 um2 give 530.24 um and a die of 3,513.60 x 2,320.92 um (:doc:`floorplan`). The utilization check holds both levels within one point of their targets.
+     - ``make check-utilization``: top region 54.0% at the floorplan, partition 51.3%; ``make check-utilization-bad`` fails on release 1.0's floorplan (56.3%, 2.3 points off); die area 8,154,785 um2 (``signoff run`` goals) against 8,250,000 um2
+   * - T1
+     - The template source switched between the reference and the combined stream on every word phase: ACQUIRE waiting for a fine pass, ACQUIRE between passes, the switch into tracking, and TRACK cleared.
+     - handled
+     - None needed. The reference leads by two words at the template, so a switch in cycle t0 skips or repeats the output words of cycles t0 and t0 + 1, while the restart discards the first end at t0 + 5 or later, three words of margin. Clearing TRACK also changes the source but starts no pass. A copy of the RTL whose source select is 4 cycles late fails the case.
+     - ``template_switch`` in the ``tracking`` run, checked against the model at every write arrival from 0 to 48 cycles, where leads of 1 to 4 words also stay inside the discarded integration

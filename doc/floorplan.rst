@@ -270,8 +270,8 @@ After global placement a hook stops the flow on an unconstrained endpoint, an SD
      - Partition
      - Top
    * - utilization
-     - 52% within 3 points
-     - 54% within 3 points
+     - 52% within one point
+     - 54% within one point
    * - halo, no row or cell inside
      - 40 um
      - 10 um
@@ -294,11 +294,9 @@ After global placement a hook stops the flow on an unconstrained endpoint, an SD
 Routed figures
 --------------
 
-Both levels routed on these outlines with no overflow and no routing violations (:doc:`runs/channel_signoff_2`, :doc:`runs/top_signoff_1`).
-Timing repair, the clock trees, hold buffers and antenna diodes raised utilization from 51.3% to 59.9% in the partition and from 52.8% to 65.1% in the top region (``make check-sta``).
-A partition holds 49,954 placed cells and the top 39,504 synthesized cells besides the partitions, about 240,000 in all against the 83,000 of the plan.
-The top's global routing needed more of Metal2 and Metal3 than the partitions, because every partition pin and the combiner tree meet in the 490 um column of the top region.
+Both levels route on these outlines with no overflow and no routing violations (:doc:`runs/channel_signoff_2`, :doc:`runs/release_2`).
+On the release-2.0 layouts, timing repair, the clock trees, hold buffers and antenna diodes raise utilization from 51.3% to 59.7% in the partition and from 54.0% to 67.2% in the top region (``make check-utilization``).
+A partition holds 50,132 placed cells and the top 46,528 besides the partitions, 247,056 in all against the 83,000 of the plan.
+The top's global routing needs more of Metal2 and Metal3 than the partitions, because every partition pin and the combiner tree meet in the 530 um column of the top region; global routing used 27.9% of the top's resources, with no overflow.
 
-For the die to join the limits, the measured cell area and the required utilization give these outlines.
-A partition's cells take 668,008 um2 at the floorplan, which with its two SRAMs (262,918 um2 with their halos) and 52% gives a core of about 1,547,550 um2, and with the 2,905 um length set by the SRAMs and the pins, the outline of 2,924.16 x 559.44 um (1.636 mm2).
-The top region's 629,470 um2 at 54% needs 1,165,685 um2, a column 490 um wide beside the partitions, and the die is 3,473.28 x 2,320.92 um (8.061 mm2, 1.50 to 1).
+Release 1.0's outline was sized from the synthesis of the RTL freeze before the template change: the top region's 629,470 um2 at 54% needed a column 490 um wide and a die of 3,473.28 x 2,320.92 um (8.061 mm2, 1.50 to 1), and the later RTL filled it to 56.3% at the floorplan.

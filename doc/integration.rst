@@ -75,10 +75,10 @@ Clocks
 clk_core is made inside the block by a glitch-free mux of clk_a and clk_b, followed by scan_clk under test_mode.
 It is never an output, and the chip sees it only through the insertion delay of the block.
 The insertion delay from the clock pins through the mux to any sink is at most 4.6 ns at the slow corner.
-On the layout of release 1.0 (``runs/release_1.rst``, flat through both levels with the sign-off extraction, ``make check-insertion`` and ``make check-port-arrivals`` at commit 69974f5) it is at most 3.657 ns in func_a and 3.570 ns in func_b, and the median clk_core arrival over the block's registers, to which the stream budgets are referenced, is 3.261 ns in func_a and 3.179 ns in func_b. Every stream port register lies within 0.198 ns of it.
+On the layout of release 2.0 (``runs/release_2.rst``, flat through both levels with the sign-off extraction, ``make check-insertion`` and ``make check-port-arrivals``) it is at most 3.572 ns in func_a and 3.552 ns in func_b, and the median clk_core arrival over the block's registers, to which the stream budgets are referenced, is 3.243 ns in func_a and 3.224 ns in func_b. Every stream port register lies within 0.212 ns of it.
 The time-tagger's and the decoder's clocks must be balanced to that median, because the stream port budgets are referenced to the clock at the block's port registers.
 The hand-off Liberty models carry the same insertion in their arcs, at each corner.
-These are the figures of release 1.0, whose layout gives SIGNOFF PASS at both levels from one clean-checkout ``make signoff``.
+Release 1.1's figures, which a chip built for it was balanced to, are given under Releases below.
 
 Although aclk is derived from the same source as clk_a, the block treats every crossing between aclk and clk_core as asynchronous.
 The chip constraints must not declare aclk and clk_a synchronous across the block.
@@ -131,7 +131,7 @@ The port-to-port latency is the same in both modes.
 Pin sides and order
 -------------------
 
-The outline is a rectangle of 3,473.28 x 2,320.92 um (8.061 mm2), and the partition's 2,924.16 x 559.44 um.
+The outline is a rectangle of 3,513.60 x 2,320.92 um (8.155 mm2), and the partition's 2,924.16 x 559.44 um.
 
 .. list-table::
    :header-rows: 1
@@ -159,10 +159,27 @@ Signals inside the block route up to TopMetal1.
 Outline and supplies
 --------------------
 
-The block's outline is 3,473.28 um wide and 2,320.92 um high (8,061,205 um2), with the core inset by about 10 um on each side (``runs/release_1.rst``).
+The block's outline is 3,513.60 um wide and 2,320.92 um high (8,154,785 um2), with the core inset by about 10 um on each side (``runs/release_2.rst``).
 The chip's power grid connects to the block's TopMetal2 horizontal straps, which span the whole die; the block has one supply and one ground net.
 The specification allows 3% of static IR drop per rail, shared between the block's levels at 1.5% each.
-Sign-off measured 0.13% inside the partition and 0.34% (4.1 mV) on the top's grid in the release run (``runs/release_1.rst``), with its sources on the TopMetal2 straps, so the drops add to about 0.5%.
+Sign-off measured these drops, with the sources on the TopMetal2 straps at the top and on the TopMetal1 supply pins in the partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top (``runs/release_2.rst``)
+     - Partition
+     - Sum
+   * - VDD
+     - 0.178% (2.13 mV)
+     - 0.134% (1.61 mV)
+     - 0.31%
+   * - VSS
+     - 0.224% (2.69 mV)
+     - 0.116% (1.39 mV)
+     - 0.34%
+
 The chip's own drop up to those straps is not part of these figures and must fit the chip's budget.
 
 Hand-off views
@@ -172,6 +189,7 @@ Hand-off views
 It needs the routed flow results and the sign-off runs in ``build/signoff/``, takes about seven minutes on four threads and fails if any view is missing or empty.
 ``build/views/manifest.txt`` lists every file with its size, the commit it was built from and each layout's sign-off verdict.
 The views are generated layout data and are not kept in the repository.
+In the release run of release 2.0 (``runs/release_2.rst``, commit e427443) ``make views`` wrote all 28 views from the release layouts in under five minutes, with the sign-off verdict PASS for both levels in the manifest, and the top's pin table equal to :doc:`pins_lamoille_bc`.
 
 .. list-table::
    :header-rows: 1
@@ -237,30 +255,60 @@ In shift, test_mode and scan_en are high and test_mode also clocks the aclk doma
 rst_n and aresetn are asynchronous inputs bounded with set_max_delay, with no hold check and no port budget.
 Every exception and its reason is listed in :doc:`constraints`.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 adds the aperture peak read-back to release 1.0 and changes nothing else at the block's pins.
-Control software reads PEAK0 to PEAK3 (0x50 + 4N) after an acquisition, beside LAG0 to LAG3, to find a faded or blocked aperture and lower its gain (:doc:`interface`, register map).
-The ID register reads 0x4C42_0101, so software can tell the two releases apart, and 0x44 to 0x4C and 0x60 upward still answer SLVERR.
+Release 2.0 is the block that this repository builds.
+It carries release 1.1's function, the aperture peak read-back (PEAK0 to PEAK3 at 0x50 + 4N beside LAG0 to LAG3, :doc:`interface`), written into the RTL, and its ID register reads 0x4C42_0200.
+Control software reads the peaks after an acquisition to find a faded or blocked aperture and lower its gain.
 Note that every peak is a correlation against the reference aperture, so a blocked reference shows as four peaks at or near 0, and software then selects another reference and acquires again.
 
-The change is a functional ECO on the routed top of release 1.0, and the partition, its layout and its views are those of release 1.0.
-Its hand-off views come from ``make eco-views`` into ``build/views_1_1/``, with the same files and contents as the views above.
-In the release run (``runs/release_1_1.rst``, commit 91b9ffb, from a clean checkout's ``make signoff``) ``make eco-views`` wrote all 28 views from the release-1.1 layout in 5 minutes; the manifest gives the partition's sign-off verdict PASS and the top's OPEN.
-The top's layout meets every limit of the specification; the one open item is a size goal of the change itself (3,805 nets rerouted against a goal of 2,600, ``signoff/pending``), which is why ``signoff run --release`` fails on the ECO's configuration, and release 1.1 went ahead with it.
-The top's pins and their order are those of release 1.0 (``doc/pins_lamoille_bc.rst``; the release run's table is equal line for line).
-At the top's pins the timing changed little: setup +0.030 ns and hold +0.045 ns inside the top, clk_core insertion 3.683 ns in func_a (3.657 ns in release 1.0), and the port registers within 0.196 ns of the clk_core median (0.198 ns).
+No port is added or removed, but 2.0 is a new macro for the chip, not a drop-in replacement for 1.1:
+
+- The outline is 40.32 um wider (3,513.60 x 2,320.92 um), so that the top region starts at the specified 54% (:doc:`floorplan`).
+- The pins keep their order on every edge. The west aperture pins stay where they were, the east edge with the clock and output pins moves 40.32 um east with the die's edge (their heights are unchanged), and the north AXI4-Lite and south test rows move 20.16 um east, centred over the wider top region (``scripts/views/pin_compare.py`` against release 1.1's table). The new table is :doc:`pins_lamoille_bc`.
+- The clock tree is new, so the insertion and the clk_core median, to which the chip balances the time-tagger's and decoder's clocks, move (table below).
+- The partition and its views are those of releases 1.0 and 1.1, rebuilt from the same sources (``scripts/fingerprints.py`` against ``runs/release_1_1_fingerprints.txt``).
+
+.. list-table:: clk_core at the slow corner, flat through both levels with the sign-off extraction (``make check-insertion``, ``make check-port-arrivals``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0, func_a
+     - Release 2.0, func_b
+     - Release 1.1, func_a
+     - Release 1.1, func_b
+   * - Insertion, clock pins to the latest sink
+     - 3.572 ns
+     - 3.552 ns
+     - 3.683 ns
+     - 3.597 ns
+   * - Median over the block's registers (the reference of the stream budgets)
+     - 3.243 ns
+     - 3.224 ns
+     - 3.279 ns
+     - 3.196 ns
+   * - Worst stream port register against that median
+     - -0.212 ns
+     - -0.212 ns
+     - -0.196 ns
+     - -0.196 ns
+
+The chip must balance the time-tagger's and the decoder's clocks to release 2.0's median, which lies 0.036 ns earlier than release 1.1's in func_a and 0.028 ns later in func_b.
+
+Releases 1.0 (commit 69974f5, ID 0x4C42_0100) and 1.1 (commit 91b9ffb, ID 0x4C42_0101) keep their outline of 3,473.28 x 2,320.92 um and their own pin table and clock figures, which their records give (``runs/release_1.rst``, ``runs/release_1_1.rst``).
+Each builds from its release commit in a checkout of its own.
 
 Open items
 ----------
 
-``signoff/pending`` in the repository is the full list. At release 1.0 (commit 69974f5) it held no row: both levels give SIGNOFF PASS, also with ``--release``, and every own check passes (``runs/release_1.rst``).
-At release 1.1 (commit 91b9ffb) it holds the size goal of the ECO that was missed (nets rerouted) and the release row that follows from it; every limit of the specification is met and every own check passes (``runs/release_1_1.rst``).
-The clk_core skew through the hierarchy, open until release 1.0, is 0.674 ns there against the specification's 0.7 ns (``make check-skew``), after the release-1.0 ECO delays the configuration's capture gate by 0.3 ns (``runs/top_trial_2.rst``), and 0.649 ns in release 1.1 (``make eco-check-skew``).
+``signoff/pending`` in the repository is the full list.
+At release 2.0 (e427443) it holds no row: both levels give SIGNOFF PASS, also with ``--release``, and every own check passes (``runs/release_2.rst``).
+At release 1.0 (commit 69974f5) it held no row either, and at release 1.1 (commit 91b9ffb) it held the size goal of that ECO (nets rerouted), which a respin has no counterpart of.
 
-Still listed as a weakness, though no check fails on it:
+Still listed as weaknesses, though no check fails on them:
 
-- Release 1.1's timing round buffers released paths too, and on one of them the buffers cost more than they gained: the worst func_a setup path, ``u_config.settings_core[1]`` to ``u_tracker.symbols[7]``, has +0.030 ns where release 1.0 had +0.159 ns (flat, slow corner), since three buffers of the round (``eco11_t_buffer_22512`` to ``22514``, 0.90 ns in all) sit on it against 0.75 ns that they took off the stages they unload, and both clocks of the path arrive later by 0.058 and 0.079 ns (``scripts/sta/path_compare.py``, ``runs/release_1_1.rst``). The path meets its limit; it is the top's least margin in func_a.
-
-- A switch of the template source between the reference and the combined stream skips or repeats one word at the template. :doc:`design_review` shows from the RTL that this word always precedes the end that the tracker discards after the switch; that argument was read, not simulated.
+- The clock stage alone misses skew, 0.816 ns against 0.7 ns on the clock-tree database, on the registers behind the configuration's capture gate, which arrive 0.4 ns before the top's mean. The post-route round delays that gate by four tree buffers from the routed layout's own timing and wins the setup back, and the routed block has 0.557 ns (``runs/top_2_0_clock_stage.rst``, ``runs/release_2.rst``).
+- The top's hold margin at the fast corner is 0.030 ns (release 1.1: 0.045 ns), and its least setup margin in func_a 0.099 ns, on a path that the capture gate's registers launch (``u_config.settings_core[2]`` to ``u_template.lane[154]``).
+- Four of the top's mutants survive, each in logic whose change the specification leaves undefined or which its reset sequence hides (``runs/mutants_2.rst``).
+- When the reference aperture's symbol marker comes earlier than the fold phase expects, the template's fold phase catches up four words late. The ``template_switch`` case keeps its stream drops where nothing is copied, so this is seen in simulation but not checked against the model.

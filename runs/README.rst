@@ -8,6 +8,7 @@ The RTL was frozen at commit 3e4cff1. One later change, for the setup misses of 
 The flow scripts of the first two runs are those of commit 31e6b3d less its SDC changes, and the later runs use the flow as committed with their records.
 The top of :doc:`top_signoff_5` is the flow database of :doc:`top_signoff_4` (commit e31553f) with the ECO round of commit 116fd59; it is the first top that gives SIGNOFF PASS.
 :doc:`release_1` built both levels again from a clean checkout at commit 69974f5 with one ``make signoff``: the routed flow databases came out byte for byte as those of :doc:`channel_signoff_3` and :doc:`top_signoff_4`, the ECO round as that of :doc:`top_trial_2`, and both levels and every own check pass.
+Release 1.1's runs (``eco_1_1_*``, :doc:`release_1_1`) used the ECO scripts of commit 91b9ffb, which stay there. Release 2.0 folds that RTL into ``rtl/`` and freezes it at commit 01ea4e0; its runs are :doc:`mutants_2`, :doc:`top_2_0_clock_stage` and :doc:`release_2`.
 
 .. list-table::
    :header-rows: 1
@@ -282,6 +283,36 @@ The top of :doc:`top_signoff_5` is the flow database of :doc:`top_signoff_4` (co
      - 0
      - 0
      - 850,598 (top), 774,440 (partition)
+   * - :doc:`mutants_2`
+     - 01ea4e0
+     - top
+     - function checks of the folded RTL: the reset check after rst_n catches the clk_a reset synchronizer's mutant; mutants 28 of 30 and 18 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`top_2_0_clock_stage`
+     - 01ea4e0
+     - top
+     - release-2.0 outline (53.98% at the floorplan), two clock trees: the partition root tapped from 1.47 ns, with the top registers' mean read once (skew 1.014 ns) and then for every tap (0.816 ns, on the capture gate alone); global routing without overflow
+     - -0.291 (global route estimate)
+     - -6.9 (endpoint TNS estimate)
+     - not read
+     - 0
+     -
+     - 682,590 (floorplan)
+   * - :doc:`release_2`
+     - 01ea4e0
+     - both
+     - release 2.0 by ``make signoff`` from a clean checkout (commit e427443): both levels SIGNOFF PASS, also with ``--release``; every own check passing; ``make views``; the kit's extra DRC rules on the top passing
+     - +0.099 (top), +0.031 (partition)
+     - 0
+     - +0.030 (top), +0.051 (partition)
+     - 0
+     - 0
+     - 852,661 (top), 774,439 (partition)
 
 Figures of the routed runs are sign-off's, at the slow corner in func_a, with its own extraction.
 The function checks are recorded in :doc:`mutants_1`, and those of the RTL of commit c909448 in :doc:`top_signoff_3`.
