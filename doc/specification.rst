@@ -132,6 +132,7 @@ TVALID and TUSER
 ~~~~~~~~~~~~~~~~
 
 The channel keeps a 256-entry history of TVALID and TUSER in flops, written at t mod 256 and read at (t - W) mod 256 with the SRAMs.
+The history is kept in 32 groups of eight words, and each group is clocked through a clock gate of its own only in the eight cycles in which the write address lies in it.
 ``soft_tvalid`` and ``soft_tuser`` are the TVALID and TUSER of the word t - W, the newer of the two words that form the output word.
 An input symbol start therefore appears in the output word marked by ``soft_tuser``, at slot S of that word, delayed by a further f/8 slot.
 
@@ -145,6 +146,7 @@ Slot i of a word at fold phase p has slot phase 16p + i and lands in bin (16p + 
 
 The words that fall in one bin are summed in the binning network before the bin adders, so consecutive words in one bin (k = 5 and 6) lose no counts.
 The accumulating bank has 64 bins of 20 bits, and each bin saturates at 2^20 - 1.
+Each bin is clocked through a clock gate of its own, which opens only in a cycle in which the bin is hit or cleared, so at period code k a bin takes an edge in at most one cycle of 4 x 2^k between clears.
 An integration is 2^n symbols.
 At its end the bins are copied into the correlation bank and cleared, unless a search is running. The correlator reads each bank entry as the 16-bit value sat16(bin >> hist_shift), so the shift and saturation are built once on the read path rather than 64 times at the copy.
 An integration that ends during a search is discarded (cleared, not copied), so the correlation bank is frozen for the whole search.
@@ -461,14 +463,14 @@ There are 20 chains, four in each partition and four in the top.
 test_mode selects scan_clk for clk_core and for the aclk domain, and holds every reset inactive.
 The reset synchronizers and reset registers are themselves on the chains and still take rst_n and aresetn at their clear pins, so the tester holds both pins high while it shifts.
 The aclk flops form the last of the top's four chains on their own, so no chain passes from the clk_core tree to the aclk tree and no lockup latch is needed.
-Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1 with their test enable on scan_en.
+Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1 with their test enable on scan_en, so every register behind a gate shifts on every scan clock.
 
 
 Floorplan and clocking
 ----------------------
 
 Every figure in this section is an estimate from the register and cell counts of the plan, kept because the budgets below were derived from it.
-The first synthesis came out far larger (a partition places at 42,859 cells and 668,008 um2, the top at 34,960 cells), and the outlines built from those measured figures are given in :doc:`floorplan`: a partition of 2,924 x 559 um and a die of 3,473 x 2,321 um, which release 2.0 widens to 3,514 x 2,321 um for the top region at 54%.
+The first synthesis came out far larger (a partition places at 42,859 cells and 668,008 um2, the top at 34,960 cells), and the outlines built from those measured figures are given in :doc:`floorplan`: a partition of 2,924 x 559 um and a die of 3,473 x 2,321 um, which release 2.0 widens to 3,514 x 2,321 um for the top region at 54%, and release 2.1 narrows to a partition of 2,832 x 559 um and a die of 3,421 x 2,321 um after its clock gates removed 17,450 um2 of partition cells.
 The clock legs grow with the die, to about 1,380 um in the top and 2,900 um across a partition, so the insertion and skew budgets below must be derived again before the clock tree is built.
 
 Cell area and utilization
@@ -567,6 +569,7 @@ On the signed-off levels it is 3.657 ns in func_a, with the partitions' register
 Two things set those figures.
 Every clock buffer costs about 0.1 ns at the slow corner, while 500 um of wire costs a few picoseconds, so both trees place a buffer every 500 um.
 The tree builder pads the way into each clock gate and each clock input of the mux as if it were a register, so the stage after the tree takes those pads out of the mux and adds tree buffers ahead of the template's bin gates until the registers behind them arrive with the ungated ones.
+In the partition the same stage puts chains of small buffers (sg13g2_buf_2) ahead of the histogram's 64 bin gates and the delay line's 32 history gates, since each chain drives one gate pin and switches in every cycle.
 
 Skew is measured with the 5% derates applied to the part of each pair's clock path that is not shared.
 Only the pins and the mux are shared (0.8 ns), so about 3.0 ns diverges and the derates take about 2 x 0.05 x 3.0 = 0.3 ns of the 0.7 ns limit.
@@ -579,3 +582,13 @@ Partitions route on Metal1 to Metal5.
 Their grid has Metal1 rails, TopMetal1 vertical straps that are the partition's supply pins, and Metal5 horizontal straps over the SRAMs, which cross the SRAMs' Metal4 supply pins.
 The top routes signals up to TopMetal1 and spreads TopMetal2 horizontal straps over the whole die, joined to the partitions' TopMetal1 pins.
 The drops of the two levels add, so the 3% static IR limit is split into 1.5% for the partition and 1.5% for the top.
+
+Power
+~~~~~
+
+The power figure that sign-off holds against its goal (at most 275.0 mW from release 2.1) is that of the func_a workload run of the testbench at the typical corner, with extracted parasitics.
+It is the top's own cells from a simulation of the top's final netlist, plus each of the four partitions counted with the partition's own run, whose activity is that of ``u_channel0`` in the same workload.
+In that run every aperture streams with TVALID high at period code 2, channel 0 sits at D = 0, so its SRAM read port is off, and no search or tracking runs.
+The figure therefore leaves out the correlators and the tracker at work, and a channel whose delay line is read.
+Our own script (``scripts/power/run_power.sh``) reports, from the sign-off netlists and extraction, the power of the whole block in the tracking run and of channel 3 (D = 2000.75) in the workload, beside the figure, so that a saving that only holds while a unit is idle shows as such.
+These figures are reported, not held to a limit.

@@ -131,6 +131,7 @@ module aperture_channel
   delay_line u_delay_line (
     .clk             (clk_core),
     .rst_n                (local_rst_n),
+    .scan_en         (scan_en),
     .word            (input_word),
     .word_valid      (input_valid),
     .word_user       (input_user),

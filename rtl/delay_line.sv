@@ -5,6 +5,7 @@
 module delay_line (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [63:0] word,
   input  logic        word_valid,
@@ -82,15 +83,32 @@ module delay_line (
     .read_data     (sram_high_data)
   );
 
-  // TVALID and TUSER history
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      history_valid <= '0;
-      history_user <= '0;
-    end else begin
-      history_valid[write_address] <= word_valid;
-      history_user[write_address] <= word_user;
+  // TVALID and TUSER history, in groups of eight words. Each group is clocked only while the write pointer is
+  // inside it, one cycle in 32.
+  for (genvar g = 0; g < 32; g++) begin : gen_history
+    logic       group_clk;
+    logic [7:0] valid_words;
+    logic [7:0] user_words;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_address[7:3] == 5'(g)),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_words <= '0;
+        user_words <= '0;
+      end else begin
+        valid_words[write_address[2:0]] <= word_valid;
+        user_words[write_address[2:0]] <= word_user;
+      end
     end
+
+    assign history_valid[8 * g +: 8] = valid_words;
+    assign history_user[8 * g +: 8] = user_words;
   end
 
   // offset sampled on the read edge

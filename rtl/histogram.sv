@@ -143,19 +143,33 @@ module histogram
   end
 
   // Bins, each with its own adder so that the add and saturation are alone in their cycle. The word that carries
-  // fold_end is added in the cycle before the clear, so the copy includes it.
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BINS; b++) begin
-      logic        hit;
-      logic [20:0] total;
-      hit = ((6'(b) ^ first_bin) & ~{2'b00, bin_mask}) == 6'd0;
-      total = {1'b0, bin_total[b]} + 21'(increment[b % SLOTS]);
+  // fold_end is added in the cycle before the clear, so the copy includes it. A bin is clocked only in the cycles
+  // that hit or clear it, which is one cycle in four at most between clears.
+  for (genvar b = 0; b < BINS; b++) begin : gen_bin
+    logic        hit;
+    logic [20:0] total;
+    logic        bin_clk;
+    logic [19:0] count;
+
+    assign hit = ((6'(b) ^ first_bin) & ~{2'b00, bin_mask}) == 6'd0;
+    assign total = {1'b0, count} + 21'(increment[b % SLOTS]);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clear || hit),
+      .test_enable (scan_en),
+      .gated_clk   (bin_clk)
+    );
+
+    always_ff @(posedge bin_clk) begin
       if (clear) begin
-        bin_total[b] <= hit ? 20'(increment[b % SLOTS]) : 20'd0;
-      end else if (hit) begin
-        bin_total[b] <= total[20] ? 20'hFFFFF : total[19:0];
+        count <= hit ? 20'(increment[b % SLOTS]) : 20'd0;
+      end else begin
+        count <= total[20] ? 20'hFFFFF : total[19:0];
       end
     end
+
+    assign bin_total[b] = count;
   end
 
   // correlation bank

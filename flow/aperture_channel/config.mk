@@ -36,9 +36,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 7272.7
 export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 0
 
-# Floorplan
-export DIE_AREA = 0 0 2924.16 559.44
-export CORE_AREA = 9.60 11.34 2914.56 548.10
+# Floorplan. The core keeps its 142 rows and is 2,812.32 um wide: 648,213 um2 of cells at the
+# floorplan over 52%, plus both SRAMs with their halos, over the core height, on the site grid
+# (doc/floorplan.rst).
+export DIE_AREA = 0 0 2831.52 559.44
+export CORE_AREA = 9.60 11.34 2821.92 548.10
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -70,6 +72,10 @@ export SKIP_REPORT_METRICS ?= 0
 export CTS_BUF_DISTANCE = 500
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
+# The registers behind the histogram's bin gates and the delay line's history gates would come
+# out early, so each gate gets a chain of small buffers ahead of it (cts_post.tcl).
+export CTS_BALANCE_GATES = u_histogram.gen_bin*.u_gate.u_cell u_delay_line.gen_history*.u_gate.u_cell
+export CTS_BALANCE_BUFFER = sg13g2_buf_2
 # Port budgets count from the built tree, so timing is repaired after the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl

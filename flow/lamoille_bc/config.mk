@@ -39,9 +39,10 @@ export SYNTH_HIERARCHICAL = 0
 
 # Floorplan. The top region east of the partition column is 530.24 um wide: 682,590 um2 of
 # cells at the floorplan over 54% and the 2,298.24 um core height, less the 20 um of west-strip
-# rows that also hold top cells, rounded to the site grid (doc/floorplan.rst).
-export DIE_AREA = 0 0 3513.60 2320.92
-export CORE_AREA = 9.60 11.34 3504.00 2309.58
+# rows that also hold top cells, rounded to the site grid (doc/floorplan.rst). The die is as
+# much narrower than release 2.0's as the partition (92.64 um).
+export DIE_AREA = 0 0 3420.96 2320.92
+export CORE_AREA = 9.60 11.34 3411.36 2309.58
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -95,10 +96,12 @@ export CTS_ROOT_BYPASS = clk_a clk_b
 export CTS_CORE_MUX = u_clock_mux.u_core_select.u_mux
 # The partitions' clock pins get a tree of their own after the tree builder's (cts_post.tcl).
 export CTS_PARTITION_TREE = aperture_channel
-# The partitions' registers arrive 1.47 ns after their clock pins in the flat timing of the
-# routed release-1.0 top with its sign-off extraction, where the partition's slow view gives
-# 1.272 ns. The partition is unchanged since, so the clock stage taps their root from 1.47 ns.
-export CTS_PARTITION_INSERTION = 1.47
+# The partitions' registers arrived 1.47 ns (release 1.0) and 1.452 ns (release 2.0) after their
+# clock pins in the flat timing of the routed top with its sign-off extraction, where the
+# partition's slow view gave 1.272 ns, because the view's tree starts from an ideal slew at the
+# pin. The clock stage taps their root from the view's figure plus 0.19 ns, and the post-route
+# round measures the insertion again on the layout.
+export CTS_PARTITION_INSERTION_OFFSET = 0.19
 export CTS_BALANCE_GATES = u_template.gen_group*.u_bin_gate.u_cell u_template.gen_group*.u_high_gate.u_cell
 export SETUP_SLACK_MARGIN = 0.05
 # The rebuffer move strung 45 buf_1 cells on one adder bit into the template bins (5 ns at

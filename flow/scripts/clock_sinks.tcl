@@ -28,8 +28,8 @@ proc ::gate_sinks {gate} {
 
 # Puts a chain of count tree buffers ahead of one clock input, stacked at x, y for the
 # legalizer.
-proc ::insert_delay {block iterm count prefix x y} {
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
+proc ::insert_delay {block iterm count prefix x y {cell sg13g2_buf_16}} {
+  set master [[ord::get_db] findMaster $cell]
   set previous [$iterm getNet]
   $iterm disconnect
   for {set i 0} {$i < $count} {incr i} {

@@ -163,7 +163,13 @@ if {[info exists ::env(CTS_BALANCE_GATES)]} {
   set target [::mean_arrival $ungated]
   utl::info FLW 926 "Ungated clk_core registers: [llength $ungated], mean arrival [format %.3f $target] ns."
 
-  # A tree buffer with its short hop costs about 0.1 ns at the slow corner.
+  # A tree buffer with its short hop costs about 0.1 ns at the slow corner. A chain that drives
+  # one gate needs no large buffer, and at the partition, where it switches in every cycle for
+  # each of 96 gates, a small one saves power.
+  set pad_cell sg13g2_buf_16
+  if {[info exists ::env(CTS_BALANCE_BUFFER)]} {
+    set pad_cell $::env(CTS_BALANCE_BUFFER)
+  }
   set index 0
   foreach gate $gates {
     set mean [::mean_arrival $sinks($gate)]
@@ -173,7 +179,7 @@ if {[info exists ::env(CTS_BALANCE_GATES)]} {
       continue
     }
     set location [$gate getLocation]
-    ::insert_delay $block [$gate findITerm CLK] $count "gatebuf_$index" {*}$location
+    ::insert_delay $block [$gate findITerm CLK] $count "gatebuf_$index" {*}$location $pad_cell
     incr index
   }
 
@@ -313,6 +319,8 @@ if {[info exists ::env(CTS_PARTITION_TREE)]} {
   set inside $view_inside
   if {[info exists ::env(CTS_PARTITION_INSERTION)]} {
     set inside $::env(CTS_PARTITION_INSERTION)
+  } elseif {[info exists ::env(CTS_PARTITION_INSERTION_OFFSET)]} {
+    set inside [expr {$view_inside + $::env(CTS_PARTITION_INSERTION_OFFSET)}]
   }
   utl::info FLW 938 "Partition insertion [format %.3f $inside] ns (view [format %.3f $view_inside] ns)."
 
