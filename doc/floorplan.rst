@@ -65,7 +65,10 @@ Outline
 Each SRAM (RM_IHPSG13_2P_256x32_c2_bm_bist) is 702.83 x 136.97 um and keeps a 40 um halo on its logic sides, so each takes 742.83 x 176.97 = 131,459 um2 of the core.
 The core was sized from the previous netlist, with 674,093 um2 of cells at the floorplan, which at 52% need 1,296,333 um2, and with both SRAMs the core is 1,559,251 um2.
 We keep the core 142 rows tall (536.76 um, rows of 3.78 um), which brings the die of the top to 1.5 times as wide as it is tall, and the core width is then 2,904.96 um.
-The current netlist fills it to 51.5%.
+That netlist filled it to 51.3% up to release 2.0.
+Release 2.1 clocks the histogram's bins and the delay line's history through gates in place of their recirculating enables, which took the cells at the floorplan to 648,213 um2, 50.0% of that core and outside its window of one point.
+The core keeps its 142 rows, its west end and its west pins, and narrows to what 52% needs: 648,213 / 0.52 = 1,246,563 um2 of free area plus the SRAMs' 262,918 um2, over 536.76 um, is 2,812.17 um, or 2,812.32 um on the site grid (0.48 um).
+The partition then starts at 52.0%, and the die is 2,831.52 x 559.44 um.
 The core's lower left corner must lie on a row boundary (a multiple of 3.78 um), so the margin is 9.60 um at the sides and 11.34 um at the bottom and top.
 
 .. list-table::
@@ -75,10 +78,10 @@ The core's lower left corner must lie on a row boundary (a multiple of 3.78 um),
      - x (um)
      - y (um)
    * - die
-     - 0 to 2,924.16
+     - 0 to 2,831.52
      - 0 to 559.44
    * - core
-     - 9.60 to 2,914.56
+     - 9.60 to 2,821.92
      - 11.34 to 548.10
    * - south SRAM, MX
      - 9.60 to 712.43
@@ -164,7 +167,7 @@ Top
 Outline
 ~~~~~~~
 
-The partition die is 2,924.16 x 559.44 um.
+The partition die is 2,831.52 x 559.44 um.
 The four partitions form a column with 20 um channels, 4 x 559.44 + 3 x 20 = 2,297.76 um, which fits in a top core of 608 rows (2,298.24 um).
 Each partition keeps a 10 um halo, so the partitions and their halos take a column 2,944.16 um wide over the whole core height.
 A 30 um strip at the west edge holds the port buffers of the aperture inputs, and its 20 um with rows count in the top's free area, as the utilization check measures it.
@@ -174,7 +177,8 @@ Its cells take 682,590 um2 there, with scan flops and tie cells and without the 
 At 54% they need 1,264,056 um2, which over the core height of 2,298.24 um is 550.01 um of free width.
 Less the 20 um of strip rows, the top region is 530.01 um wide, and on the site grid (0.48 um) the core grows from release 1.0's by 84 sites to a region of 530.24 um.
 The region then starts at 53.98% (``make check-utilization``).
-The die is 3,513.60 x 2,320.92 um (8,154,785 um2, 1.51 to 1), and the same figures stand in ``flow/lamoille_bc/config.mk``.
+Release 2.1 keeps that region and its width, so the die narrows with the partition by 92.64 um to 3,420.96 x 2,320.92 um (7,939,774 um2, 1.47 to 1), and the same figures stand in ``flow/lamoille_bc/config.mk``.
+Release 2.0's die was 3,513.60 um wide (8,154,785 um2).
 Release 1.0's outline (3,473.28 um wide, a top region of 489.92 um) was set before the template change of the RTL freeze and started at 56.3%.
 
 .. list-table::
@@ -184,25 +188,25 @@ Release 1.0's outline (3,473.28 um wide, a top region of 489.92 um) was set befo
      - x (um)
      - y (um)
    * - die
-     - 0 to 3,513.60
+     - 0 to 3,420.96
      - 0 to 2,320.92
    * - core
-     - 9.60 to 3,504.00
+     - 9.60 to 3,411.36
      - 11.34 to 2,309.58
    * - ``u_channel0``
-     - 39.60 to 2,963.76
+     - 39.60 to 2,871.12
      - 11.34 to 570.78
    * - ``u_channel1``
-     - 39.60 to 2,963.76
+     - 39.60 to 2,871.12
      - 590.78 to 1,150.22
    * - ``u_channel2``
-     - 39.60 to 2,963.76
+     - 39.60 to 2,871.12
      - 1,170.22 to 1,729.66
    * - ``u_channel3``
-     - 39.60 to 2,963.76
+     - 39.60 to 2,871.12
      - 1,749.66 to 2,309.10
    * - top region
-     - 2,973.76 to 3,504.00
+     - 2,881.12 to 3,411.36
      - 11.34 to 2,309.58
 
 The 20 um channels are covered by the halos, so they hold no cells and only route, and 20 um of the west strip has rows.

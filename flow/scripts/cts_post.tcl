@@ -82,45 +82,49 @@ if {[info exists ::env(CTS_CORE_MUX)]} {
 # The tree is built within the cells' fanout limit of 8 (CTS_CLUSTER_SIZE and a buffer every
 # CTS_BUF_DISTANCE). Any clock buffer still over it gets a twin on the same input net, which
 # takes the eastern half of the loads, until none is over.
-set block [ord::get_db_block]
-set split 0
-set over 1
-while {$over} {
-  set over 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match "clkbuf_*" $name] && ![string match "delaybuf_*" $name]} {
-      continue
-    }
-    set out_net [[$inst findITerm X] getNet]
-    set loads {}
-    foreach iterm [$out_net getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        lappend loads [list [lindex [$iterm getAvgXY] 1] $iterm]
+proc ::split_over_fanout {block} {
+  set split 0
+  set over 1
+  while {$over} {
+    set over 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match "clkbuf_*" $name] && ![string match "delaybuf_*" $name]} {
+        continue
       }
+      set out_net [[$inst findITerm X] getNet]
+      set loads {}
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          lappend loads [list [lindex [$iterm getAvgXY] 1] $iterm]
+        }
+      }
+      if {[llength $loads] <= 8} {
+        continue
+      }
+      set twin [odb::dbInst_create $block [$inst getMaster] "${name}_split"]
+      set twin_net [odb::dbNet_create $block "[$out_net getName]_split"]
+      $twin_net setSigType CLOCK
+      [$twin findITerm A] connect [[$inst findITerm A] getNet]
+      [$twin findITerm X] connect $twin_net
+      set location [$inst getLocation]
+      $twin setLocation [lindex $location 0] [lindex $location 1]
+      $twin setPlacementStatus PLACED
+      set loads [lsort -integer -index 0 $loads]
+      foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
+        set iterm [lindex $load 1]
+        $iterm disconnect
+        $iterm connect $twin_net
+      }
+      incr split
+      set over 1
     }
-    if {[llength $loads] <= 8} {
-      continue
-    }
-    set twin [odb::dbInst_create $block [$inst getMaster] "${name}_split"]
-    set twin_net [odb::dbNet_create $block "[$out_net getName]_split"]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$inst findITerm A] getNet]
-    [$twin findITerm X] connect $twin_net
-    set location [$inst getLocation]
-    $twin setLocation [lindex $location 0] [lindex $location 1]
-    $twin setPlacementStatus PLACED
-    set loads [lsort -integer -index 0 $loads]
-    foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
-      set iterm [lindex $load 1]
-      $iterm disconnect
-      $iterm connect $twin_net
-    }
-    incr split
-    set over 1
   }
+  return $split
 }
-utl::info FLW 924 "Split $split clock buffers over the fanout limit."
+
+set block [ord::get_db_block]
+utl::info FLW 924 "Split [::split_over_fanout $block] clock buffers over the fanout limit."
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
@@ -171,10 +175,30 @@ if {[info exists ::env(CTS_BALANCE_GATES)]} {
     set pad_cell $::env(CTS_BALANCE_BUFFER)
   }
   set index 0
+  set lifted 0
   foreach gate $gates {
     set mean [::mean_arrival $sinks($gate)]
     set count [expr {int(round(($target - $mean) / 0.1))}]
     utl::info FLW 927 "[$gate getName]: [llength $sinks($gate)] registers, mean arrival [format %.3f $mean] ns, $count buffers ahead."
+
+    # At the partition most gates' registers come out late instead, by up to 0.37 ns, because
+    # the gate sits at the registers' level and its own subtree follows. A gate 0.15 ns or more
+    # late moves one level up, onto the input net of the tree buffer that drives it.
+    if {$count <= -2} {
+      set clock_pin [$gate findITerm CLK]
+      set parent_buffer ""
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match "clkbuf_*" [[$iterm getInst] getName]]} {
+          set parent_buffer [$iterm getInst]
+        }
+      }
+      if {$parent_buffer ne ""} {
+        $clock_pin disconnect
+        $clock_pin connect [[$parent_buffer findITerm A] getNet]
+        incr lifted
+      }
+      continue
+    }
     if {$count <= 0} {
       continue
     }
@@ -183,6 +207,9 @@ if {[info exists ::env(CTS_BALANCE_GATES)]} {
     incr index
   }
 
+  if {$lifted > 0} {
+    utl::info FLW 939 "Moved $lifted late gates one tree level up, split [::split_over_fanout $block] buffers."
+  }
   detailed_placement
   estimate_parasitics -placement
   foreach gate $gates {
