@@ -175,16 +175,29 @@ if {[info exists ::env(CTS_BALANCE_GATES)]} {
     set pad_cell $::env(CTS_BALANCE_BUFFER)
   }
   set index 0
-  set lifted 0
   foreach gate $gates {
     set mean [::mean_arrival $sinks($gate)]
     set count [expr {int(round(($target - $mean) / 0.1))}]
     utl::info FLW 927 "[$gate getName]: [llength $sinks($gate)] registers, mean arrival [format %.3f $mean] ns, $count buffers ahead."
 
-    # At the partition most gates' registers come out late instead, by up to 0.37 ns, because
-    # the gate sits at the registers' level and its own subtree follows. A gate 0.15 ns or more
-    # late moves one level up, onto the input net of the tree buffer that drives it.
-    if {$count <= -2} {
+    if {$count <= 0} {
+      continue
+    }
+    set location [$gate getLocation]
+    ::insert_delay $block [$gate findITerm CLK] $count "gatebuf_$index" {*}$location $pad_cell
+    incr index
+  }
+
+  # At the partition most gates' registers come out late instead, by up to 0.37 ns, because
+  # the gate sits at the registers' level and its own subtree follows. A gate whose registers
+  # are 0.15 ns or more late moves one level up, onto the input net of the tree buffer that
+  # drives it, in up to three rounds, each timed again.
+  for {set round 1} {$round <= 3} {incr round} {
+    set lifted 0
+    foreach gate $gates {
+      if {[::mean_arrival $sinks($gate)] < $target + 0.15} {
+        continue
+      }
       set clock_pin [$gate findITerm CLK]
       set parent_buffer ""
       foreach iterm [[$clock_pin getNet] getITerms] {
@@ -197,18 +210,12 @@ if {[info exists ::env(CTS_BALANCE_GATES)]} {
         $clock_pin connect [[$parent_buffer findITerm A] getNet]
         incr lifted
       }
-      continue
     }
-    if {$count <= 0} {
-      continue
+    if {$lifted == 0} {
+      break
     }
-    set location [$gate getLocation]
-    ::insert_delay $block [$gate findITerm CLK] $count "gatebuf_$index" {*}$location $pad_cell
-    incr index
-  }
-
-  if {$lifted > 0} {
-    utl::info FLW 939 "Moved $lifted late gates one tree level up, split [::split_over_fanout $block] buffers."
+    utl::info FLW 939 "Round $round: moved $lifted late gates one tree level up, split [::split_over_fanout $block] buffers."
+    estimate_parasitics -placement
   }
   detailed_placement
   estimate_parasitics -placement
