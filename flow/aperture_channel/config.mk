@@ -83,6 +83,10 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 # on the configuration fan-out paths, so setup is repaired with that margin.
 export SETUP_SLACK_MARGIN = 0.45
 export HOLD_SLACK_MARGIN = 0.05
+# With the bins' enable muxes gone, the rebuffer move strung 30 buffers on one carry of a bin
+# adder after the tree (3.6 ns at the slow corner, -1.36 ns at global route), so setup repair
+# only sizes, swaps, clones and splits loads, as at the top.
+export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone,split
 
 # Routing
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_post.tcl
