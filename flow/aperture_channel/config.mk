@@ -72,9 +72,13 @@ export SKIP_REPORT_METRICS ?= 0
 export CTS_BUF_DISTANCE = 500
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-# The registers behind the histogram's bin gates and the delay line's history gates would come
-# out early, so each gate gets a chain of small buffers ahead of it (cts_post.tcl).
-export CTS_BALANCE_GATES = u_histogram.gen_bin*.u_gate.u_cell u_delay_line.gen_history*.u_gate.u_cell
+# The registers behind the histogram's bin gates and the delay line's history gates are
+# balanced after the tree (cts_post.tcl): a gate whose registers come out early gets a chain of
+# small buffers ahead of it, and one whose registers come out late moves up the tree. The bins
+# are set 0.3 ns after the ungated registers' mean, because their adder path from the increment
+# registers takes the whole cycle (-0.08 ns at global route with the bins at the mean, and
+# sign-off extracts such paths slower than the flow).
+export CTS_BALANCE_GATES = u_histogram.gen_bin*.u_gate.u_cell:0.3 u_delay_line.gen_history*.u_gate.u_cell
 export CTS_BALANCE_BUFFER = sg13g2_buf_2
 # Port budgets count from the built tree, so timing is repaired after the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1

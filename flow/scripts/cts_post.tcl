@@ -139,11 +139,15 @@ source [file join [file dirname [info script]] clock_sinks.tcl]
 
 if {[info exists ::env(CTS_BALANCE_GATES)]} {
   set block [ord::get_db_block]
+  # An entry may end in :SKEW, a time in ns by which the registers behind its gates should
+  # come after the ungated registers' mean, where their input paths need it.
   set gates {}
   foreach inst [$block getInsts] {
-    foreach pattern $::env(CTS_BALANCE_GATES) {
+    foreach entry $::env(CTS_BALANCE_GATES) {
+      lassign [split $entry :] pattern skew
       if {[string match $pattern [$inst getName]]} {
         lappend gates $inst
+        set wanted_skew($inst) [expr {$skew eq "" ? 0.0 : $skew}]
       }
     }
   }
@@ -177,7 +181,7 @@ if {[info exists ::env(CTS_BALANCE_GATES)]} {
   set index 0
   foreach gate $gates {
     set mean [::mean_arrival $sinks($gate)]
-    set count [expr {int(round(($target - $mean) / 0.1))}]
+    set count [expr {int(round(($target + $wanted_skew($gate) - $mean) / 0.1))}]
     utl::info FLW 927 "[$gate getName]: [llength $sinks($gate)] registers, mean arrival [format %.3f $mean] ns, $count buffers ahead."
 
     if {$count <= 0} {
@@ -195,7 +199,7 @@ if {[info exists ::env(CTS_BALANCE_GATES)]} {
   for {set round 1} {$round <= 3} {incr round} {
     set lifted 0
     foreach gate $gates {
-      if {[::mean_arrival $sinks($gate)] < $target + 0.15} {
+      if {[::mean_arrival $sinks($gate)] < $target + $wanted_skew($gate) + 0.15} {
         continue
       }
       set clock_pin [$gate findITerm CLK]
