@@ -296,60 +296,41 @@ check-cts-clocks:
 	python3 scripts/sta/port_arrivals.py $(CTS_LEVELS) --levels lamoille_bc --out $(CTS_CHECK)/port_arrivals || status=1; \
 	exit $$status
 
-# Folded RTL against release 1.1's patched copy, which it must equal but for the ID, and the
-# partition sources against release 1.0. The bad case changes one constant of the tracker.
-FOLD_BAD = $(BUILD_DIR)/fold_bad
+# Release 2.1 clock gating against release 2.0 (commit e427443). Each gated register is proven
+# as a register with its gate's enable, with scan_en tied low. The histogram's bad cases drop
+# clear from the bin gate's enable and saturate at 0xFFFFE, and the delay line's decode each
+# group one group late and reset the history on the gated clock alone. Each must leave an
+# unproven equivalence cell.
+EQUIV_2_1 = build/equiv_2_1
+RELEASE_2_0 = e427443
 
-.PHONY: check-fold check-fold-bad
-check-fold:
-	scripts/equiv/fold_check.sh
+.PHONY: check-equiv-2-1 check-equiv-2-1-bad
+check-equiv-2-1:
+	scripts/equiv/gated_against_revision.sh $(RELEASE_2_0) histogram
+	scripts/equiv/gated_against_revision.sh $(RELEASE_2_0) delay_line
 
-check-fold-bad:
-	rm -rf $(FOLD_BAD)
-	mkdir -p $(FOLD_BAD)
-	cp -r rtl $(FOLD_BAD)/rtl
-	sed -i "s/ACCUMULATOR_LOW = 23'h00_0080;/ACCUMULATOR_LOW = 23'h00_0040;/" $(FOLD_BAD)/rtl/tracker.sv
-	! cmp -s rtl/tracker.sv $(FOLD_BAD)/rtl/tracker.sv
-	! scripts/equiv/fold_check.sh $(FOLD_BAD)/rtl > $(FOLD_BAD)/fold_check.log 2>&1
-	grep "^FAIL: tracker.sv differs from release 1.1's patched copy" $(FOLD_BAD)/fold_check.log
-	grep "^FAIL fold check" $(FOLD_BAD)/fold_check.log
-
-# Sequential equivalence of the tracker against release 1.1's patched copy (the rtl/ of commit
-# 91b9ffb with its eco/release_1_1_rtl.patch), which already has the peak output and its
-# reset. One bad case drops one state from the registered source select, and the other scales
-# the error by the gain of cycle 4 in place of the sampled one. Each must leave an unproven
-# equivalence cell, since a proof that stops on a port or parse error compares nothing.
-# The template histogram is proven against commit c909448, before its bins were split into
-# halves, by k-induction on a miter. Its bad cases write the high half with the low half's
-# group enable, and drop the carry into the high half. Both must fail with a counterexample.
-EQUIV_BAD = $(BUILD_DIR)/equiv_bad
-TRACKER_REFERENCE = --patch eco/release_1_1_rtl.patch 91b9ffb
-
-.PHONY: check-equiv check-equiv-bad
-check-equiv:
-	scripts/equiv/against_revision.sh $(TRACKER_REFERENCE) tracker
-	scripts/equiv/template_proof.sh c909448
-
-check-equiv-bad:
-	mkdir -p $(EQUIV_BAD)
-	sed 's/FINE_WAIT, FINE_RUN, FINE_RESULT};$$/FINE_WAIT, FINE_RUN};/' rtl/tracker.sv > $(EQUIV_BAD)/decode.sv
-	! cmp -s rtl/tracker.sv $(EQUIV_BAD)/decode.sv
-	! scripts/equiv/against_revision.sh $(TRACKER_REFERENCE) tracker $(EQUIV_BAD)/decode.sv > $(EQUIV_BAD)/decode.log 2>&1
-	grep -E 'Found [0-9]+ unproven \$$equiv cells' $(EQUIV_BAD)/decode.log
-	grep -m 3 'Unproven \$$equiv' $(EQUIV_BAD)/decode.log
-	sed 's/scale(error_sample\[n\], sample_kp_shift)/scale(error_sample[n], kp_shift)/' rtl/tracker.sv > $(EQUIV_BAD)/gain.sv
-	! cmp -s rtl/tracker.sv $(EQUIV_BAD)/gain.sv
-	! scripts/equiv/against_revision.sh $(TRACKER_REFERENCE) tracker $(EQUIV_BAD)/gain.sv > $(EQUIV_BAD)/gain.log 2>&1
-	grep -E 'Found [0-9]+ unproven \$$equiv cells' $(EQUIV_BAD)/gain.log
-	grep -m 3 'Unproven \$$equiv' $(EQUIV_BAD)/gain.log
-	sed 's/\.enable     (high_hit\[g\])/.enable     (group_hit[g])/' rtl/template_histogram.sv > $(EQUIV_BAD)/enable.sv
-	! cmp -s rtl/template_histogram.sv $(EQUIV_BAD)/enable.sv
-	! scripts/equiv/template_proof.sh c909448 $(EQUIV_BAD)/enable.sv > $(EQUIV_BAD)/enable.log 2>&1
-	grep "found a counterexample" $(EQUIV_BAD)/enable.log
-	sed 's/+ HIGH_BITS.(carry\[l\]);/;/' rtl/template_histogram.sv > $(EQUIV_BAD)/carry.sv
-	! cmp -s rtl/template_histogram.sv $(EQUIV_BAD)/carry.sv
-	! scripts/equiv/template_proof.sh c909448 $(EQUIV_BAD)/carry.sv > $(EQUIV_BAD)/carry.log 2>&1
-	grep "found a counterexample" $(EQUIV_BAD)/carry.log
+check-equiv-2-1-bad:
+	mkdir -p $(EQUIV_2_1)
+	sed 's/\.enable      (clear || hit)/.enable      (hit)/' rtl/histogram.sv > $(EQUIV_2_1)/bin_enable.sv
+	! cmp -s rtl/histogram.sv $(EQUIV_2_1)/bin_enable.sv
+	! scripts/equiv/gated_against_revision.sh $(RELEASE_2_0) histogram $(EQUIV_2_1)/bin_enable.sv > $(EQUIV_2_1)/bin_enable.log 2>&1
+	grep -E 'Found a total of [0-9]+ unproven \$$equiv cells' $(EQUIV_2_1)/bin_enable.log
+	grep -m 3 'Unproven \$$equiv' $(EQUIV_2_1)/bin_enable.log
+	sed "s/count <= total\[20\] ? 20'hFFFFF/count <= total[20] ? 20'hFFFFE/" rtl/histogram.sv > $(EQUIV_2_1)/saturation.sv
+	! cmp -s rtl/histogram.sv $(EQUIV_2_1)/saturation.sv
+	! scripts/equiv/gated_against_revision.sh $(RELEASE_2_0) histogram $(EQUIV_2_1)/saturation.sv > $(EQUIV_2_1)/saturation.log 2>&1
+	grep -E 'Found a total of [0-9]+ unproven \$$equiv cells' $(EQUIV_2_1)/saturation.log
+	grep -m 3 'Unproven \$$equiv' $(EQUIV_2_1)/saturation.log
+	sed "s/== 5'(g))/== 5'(g + 1))/" rtl/delay_line.sv > $(EQUIV_2_1)/group_decode.sv
+	! cmp -s rtl/delay_line.sv $(EQUIV_2_1)/group_decode.sv
+	! scripts/equiv/gated_against_revision.sh $(RELEASE_2_0) delay_line $(EQUIV_2_1)/group_decode.sv > $(EQUIV_2_1)/group_decode.log 2>&1
+	grep -E 'Found a total of [0-9]+ unproven \$$equiv cells' $(EQUIV_2_1)/group_decode.log
+	grep -m 3 'Unproven \$$equiv' $(EQUIV_2_1)/group_decode.log
+	sed 's/always_ff @(posedge group_clk or negedge rst_n)/always_ff @(posedge group_clk)/' rtl/delay_line.sv > $(EQUIV_2_1)/group_reset.sv
+	! cmp -s rtl/delay_line.sv $(EQUIV_2_1)/group_reset.sv
+	! scripts/equiv/gated_against_revision.sh $(RELEASE_2_0) delay_line $(EQUIV_2_1)/group_reset.sv > $(EQUIV_2_1)/group_reset.log 2>&1
+	grep -E 'Found a total of [0-9]+ unproven \$$equiv cells' $(EQUIV_2_1)/group_reset.log
+	grep -m 3 'Unproven \$$equiv' $(EQUIV_2_1)/group_reset.log
 
 # The utilization check must fail on a top floorplan off its target, such as release 1.0's
 # (56.3% of the top region). UTILIZATION_BAD_FLOW is the flow folder of such a build, made

@@ -39,15 +39,23 @@ flow_steps() {
 flow_steps &
 flow=$!
 
+# The proofs take one core each, about 2.5 and 5 minutes.
+equiv_steps() {
+  step equiv_2_1 make check-equiv-2-1
+  step equiv_2_1_bad make check-equiv-2-1-bad
+}
+
+equiv_steps &
+equiv=$!
+
 step model python3 -m pytest -q model/test_model.py
-step fold_check make check-fold
-step fold_check_bad make check-fold-bad
 step floorplan_check_bad make check-floorplan-bad
 step channel_function signoff_partial $out/channel_function.out run signoff/aperture_channel.toml \
   --only lock,design,bench,coverage,mutants -j 6 --out $out/signoff_channel_function
 step top_function signoff_partial $out/top_function.out run signoff/lamoille_bc.toml \
   --only lock,design,bench,coverage,mutants -j 6 --out $out/signoff_top_function
 wait $flow
+wait $equiv
 
 passed=$(grep -l "^PASS" $out/status/* | wc -l)
 failed=$(grep -l "^FAIL" $out/status/* | wc -l)
