@@ -170,10 +170,10 @@ include flow/views.mk
 .PHONY: pictures
 pictures:
 	convert build/flow/aperture_channel/reports/ihp-sg13g2/aperture_channel/base/final_all.webp.png \
-	  -resize 1200x -colors 64 runs/aperture_channel_routed.png
+	  -resize 1200x -colors 64 runs/aperture_channel_2_1_routed.png
 	convert build/flow/lamoille_bc/reports/ihp-sg13g2/lamoille_bc/eco/final_all.webp.png -resize x700 \
 	  \( build/flow/lamoille_bc/reports/ihp-sg13g2/lamoille_bc/eco/final_clocks.webp.png \
-	  -gravity East -crop 22%x100%+0+0 +repage -resize x700 \) +append -colors 64 runs/lamoille_bc_2_0_routed.png
+	  -gravity East -crop 22%x100%+0+0 +repage -resize x700 \) +append -colors 64 runs/lamoille_bc_2_1_routed.png
 
 # Floorplan and scan targets on the latest placed database of each level; the top is
 # checked once it has been placed.

@@ -1,10 +1,10 @@
 Floorplan, power grid and clock structure
 =========================================
 
-.. figure:: ../runs/aperture_channel_routed.png
+.. figure:: ../runs/aperture_channel_2_1_routed.png
    :width: 100%
 
-   The routed partition, with the delay-line SRAMs at the west end and the logic towards the east pins (from the layout of the sign-off of record).
+   The routed partition of release 2.1, with the delay-line SRAMs at the west end and the logic towards the east pins.
 
 Lamoille-BC is built in two levels.
 The aperture channel is hardened once as a partition with two delay-line SRAMs, and the top places it four times in a column along its west edge, with the top logic in a column to the east.
