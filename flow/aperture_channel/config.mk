@@ -75,10 +75,10 @@ export CTS_CLUSTER_DIAMETER = 60
 # The registers behind the histogram's bin gates and the delay line's history gates are
 # balanced after the tree (cts_post.tcl): a gate whose registers come out early gets a chain of
 # small buffers ahead of it, and one whose registers come out late moves up the tree. The bins
-# are set 0.3 ns after the ungated registers' mean, because their adder path from the increment
-# registers takes the whole cycle (-0.08 ns at global route with the bins at the mean, and
-# sign-off extracts such paths slower than the flow).
-export CTS_BALANCE_GATES = u_histogram.gen_bin*.u_gate.u_cell:0.3 u_delay_line.gen_history*.u_gate.u_cell
+# are set 0.15 ns after the ungated registers' mean, because their adder path from the
+# increment registers takes nearly the whole cycle and sign-off extracts it slower than the
+# flow (runs/channel_2_1_tree.rst). More would make them the block's latest clk_core sinks.
+export CTS_BALANCE_GATES = u_histogram.gen_bin*.u_gate.u_cell:0.15 u_delay_line.gen_history*.u_gate.u_cell
 export CTS_BALANCE_BUFFER = sg13g2_buf_2
 # Port budgets count from the built tree, so timing is repaired after the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -86,7 +86,9 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 # Sign-off extracts the routed partition about 0.45 ns slower than the flow's own estimate
 # on the configuration fan-out paths, so setup is repaired with that margin.
 export SETUP_SLACK_MARGIN = 0.45
-export HOLD_SLACK_MARGIN = 0.05
+# Sign-off found a scan path from the correlation bank into a late bin 0.2 ps short of hold at
+# the fast corner after the flow had repaired it to 0.05 ns, so the margin is larger.
+export HOLD_SLACK_MARGIN = 0.08
 # With the bins' enable muxes gone, the rebuffer move strung 30 buffers on one carry of a bin
 # adder after the tree (3.6 ns at the slow corner, -1.36 ns at global route), so setup repair
 # only sizes, swaps, clones and splits loads, as at the top.

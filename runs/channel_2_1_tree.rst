@@ -1,0 +1,114 @@
+Partition 2.1: clock tree and repair with the gated banks
+=========================================================
+
+The 2.1 partition clocks its 64 histogram bins and 32 history groups through gates (:doc:`power_2_0`).
+Five passes of the partition flow in the release checkout, each from the tree stage or earlier, settled how those gates are balanced and how setup is repaired.
+All figures are the flow's own, at the slow corner: arrivals are mean late clock arrivals of the registers behind a gate, from ``cts_post.tcl`` (FLW-0926 to FLW-0939), against the mean of the 3,460 ungated clk_core registers, 2.389 ns in every pass.
+
+First tree (commit e8376dc)
+---------------------------
+
+The tree builder balances each gate's clock pin as if it were a register and builds the gate's own subtree behind it, so the registers behind the new gates came out late, not early as the template's gates do at the top.
+Of the 96 gates, 69 had their registers 0.05 ns or more after the ungated mean and 32 of them 0.15 ns or more (the message of commit 0390611 says 86; the log shows 69).
+The history groups were the latest, at a mean of 2.598 ns and up to 2.759 ns, against 2.641 ns for the latest ungated register, which would have stretched clk_core skew through the hierarchy.
+No gate was early enough to be padded.
+
+Late gates moved up the tree (0390611, 7a40376)
+-----------------------------------------------
+
+A gate 0.15 ns or more late now moves onto the input net of the tree buffer that drives it.
+One level moved the 25 latest gates only 0.04 to 0.10 ns earlier, because the buffer a level up drives a longer net, and up to three rounds, each timed again, moved two more gates twice; the latest history registers stayed at 2.74 ns.
+
+Rebuffer chain (7a40376)
+------------------------
+
+With the bins' enable muxes gone, setup repair after the tree strung 30 rebuffer cells on one carry of a bin adder, 3.6 ns at the slow corner::
+
+    Startpoint: u_histogram.increment[0][0]$_DFF_P_
+    Endpoint: u_histogram.gen_bin[32].count[3]$_DFF_P_
+    ... rebuffer15680 ... rebuffer15657 (sg13g2_buf_1 to sg13g2_buf_8, one load each)
+    [INFO FLW-0009] Clock clk_core slack -1.363
+
+The partition's setup repair now leaves the rebuffer move out (``SETUP_MOVE_SEQUENCE``), as the top's has since release 1.0.
+
+Bins at the mean (64c64b0), then 0.3 ns after it (686439c)
+----------------------------------------------------------
+
+Without the chain, the worst path at global route was the same adder, a 20-bit ripple carry and its saturation select, from an increment register at 2.47 ns into a bin whose registers the routed estimate put at 2.07 ns.
+Each increment bit feeds four bins spread over the histogram, so some bins sit 0.4 ns before their launch registers.
+The bin gates are now balanced to 0.3 ns after the ungated mean (``u_histogram.gen_bin*.u_gate.u_cell:0.3`` in ``CTS_BALANCE_GATES``), which puts 140 sg13g2_buf_2 ahead of the bin gates.
+That skew also helps the gate enables, whose hit decode from ``first_bin`` and ``period_code`` set the partition's worst path in release 2.0.
+It costs hold buffers on the increment-to-bin paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Bin registers (ns)
+     - History registers (ns)
+     - Hold buffers at the tree
+     - Worst slack at global route
+   * - release 2.0
+     - no gates
+     - no gates
+     - 1,246
+     - +0.29 ns
+   * - e8376dc, first tree
+     - mean 2.483, 2.338 to 2.624
+     - mean 2.598, up to 2.759
+     - not recorded
+     - stopped before
+   * - 7a40376, late gates moved, rebuffer move on
+     - all gates 2.180 to 2.747
+     - up to 2.747
+     - 542
+     - -1.363 ns
+   * - 64c64b0, rebuffer move off
+     - at the mean, no buffers ahead
+     - up to 2.747
+     - 543
+     - -0.075 ns
+   * - 686439c, bins 0.3 ns late
+     - mean 2.715, 2.650 to 2.800
+     - mean 2.567, up to 2.738
+     - 787
+     - +0.162 ns
+   * - trial, bins 0.45 ns late
+     - not recorded
+     - not recorded
+     - 958
+     - +0.293 ns
+
+The first tree's figures come from a timing session on its tree database with the platform's placement estimate, the others from the stage's own messages.
+The trial with 0.45 ns ran from the same placement through global routing only, in a work folder of its own, and was not kept.
+
+Sign-off of pass 686439c
+------------------------
+
+The routed partition of that pass (commit 43c2da0 for the sign-off files, the flow unchanged since 686439c) gave SIGNOFF FAIL on slack and record alone; every other check passed, equiv and rtl included::
+
+    setup/func_a/slow_1p08V_125C  -0.094113 ns, u_histogram.increment[0][85]$_DFF_P_/Q to u_histogram.gen_bin[55].count[2]$_DFF_P_/D; 8 of 10694 endpoints miss
+    hold/func_a/fast_1p32V_m40C   -0.000215 ns, u_histogram.bank[642]$_DFF_P_/Q to u_histogram.gen_bin[32].count[4]$_DFF_P_/SCD
+    power_mw 47.749 (release 2.0: 60.438), clock 13.834 (17.804), sequential 15.067 (23.444), combinational 9.336 (9.679), macro 9.511 (9.511)
+
+The setup miss is the bin adder again, 6.33 ns from the increment register's Q to the bin's D, with launch and capture clocks equal (2.124 and 2.141 ns), so the 0.3 ns of skew did not reach this bin.
+The flow's final report had +0.23 ns there, so sign-off read the path 0.32 ns slower.
+The hold miss is a scan shift path from the correlation bank, which its own gate leaves early, into a bin that the skew made late.
+The partition's power fell by 12.69 mW, which at four partitions would take the figure from 306.3 mW to about 255.5 mW if the top stays at 64.5 mW.
+
+The tree builder puts every clock gate on its macro tree with the SRAMs and balances the register tree against the gates' own subtrees, so the register tree got seven delay buffers ahead of it where release 2.0 had two, and the partition's slow view gives an insertion of 1.832 ns against 1.272 ns.
+The top's clock stage, built on those views, put the partition pins at 2.214 ns and every clk_core sink later than in release 2.0 (``make check-cts-clocks`` on the clock-tree database)::
+
+    FAIL clock_skew: func_a slow 0.984 ns, func_b slow 0.984 ns (limit 0.7 ns)
+    PASS clock_insertion: func_a slow 4.553 ns, func_b slow 4.537 ns (limit 4.6 ns)
+    FAIL port_arrivals: lamoille_bc func_a -0.312 ns, lamoille_bc func_b -0.312 ns, lamoille_bc shift -0.312 ns (window 0.3 ns)
+
+Release 2.0's clock stage read 0.816 ns, 3.702 ns and -0.187 ns, with the early end on the configuration's capture gate, which the post-route round delays; here the late end is a bin (``u_channel2/u_histogram.gen_bin[60].count[9]``, 4.553 ns against a median of 4.199 ns).
+The top was not routed further on these views.
+
+Next pass
+---------
+
+The bin adder is split in the RTL: the low 12 bits take the full add, the high 8 bits are the count's own or that plus one, and the saturation follows from the low carry and a full high part (proven equal to the 2.0 text like the rest of the histogram).
+On the synthesized netlists without wires the increment-to-bin path is 4.20 ns against 4.52 ns in pass 686439c and 5.28 ns in release 2.0, so most of the 6.33 ns at sign-off is wire and load, which the flow's setup repair can no longer buffer since the rebuffer move is off.
+The bins are set 0.15 ns late instead of 0.3 ns, which eases both the hold of the bank's scan path and the skew through the hierarchy, and the partition's hold margin is 0.08 ns.
