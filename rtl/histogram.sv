@@ -145,23 +145,14 @@ module histogram
   // Bins, each with its own adder so that the add and saturation are alone in their cycle. The word that carries
   // fold_end is added in the cycle before the clear, so the copy includes it. A bin is clocked only in the cycles
   // that hit or clear it, which is one cycle in four at most between clears.
-  // The increment has 12 bits, so only the low 12 bits of a bin take a full add. The high 8 bits are the count's
-  // own or that plus one, chosen by the low carry, and the bin saturates when that carry meets a full high part.
-  // This keeps the carry chain to 12 bits, because a 20-bit ripple with its saturation select took 6.3 ns.
   for (genvar b = 0; b < BINS; b++) begin : gen_bin
     logic        hit;
-    logic [12:0] low_sum;
-    logic [7:0]  high_next;
-    logic        high_full;
     logic [20:0] total;
     logic        bin_clk;
     logic [19:0] count;
 
     assign hit = ((6'(b) ^ first_bin) & ~{2'b00, bin_mask}) == 6'd0;
-    assign low_sum = {1'b0, count[11:0]} + {1'b0, increment[b % SLOTS]};
-    assign high_next = count[19:12] + 8'd1;
-    assign high_full = &count[19:12];
-    assign total = {low_sum[12] && high_full, low_sum[12] ? high_next : count[19:12], low_sum[11:0]};
+    assign total = {1'b0, count} + 21'(increment[b % SLOTS]);
 
     clock_gate u_gate (
       .clk         (clk),

@@ -112,3 +112,29 @@ Next pass
 The bin adder is split in the RTL: the low 12 bits take the full add, the high 8 bits are the count's own or that plus one, and the saturation follows from the low carry and a full high part (proven equal to the 2.0 text like the rest of the histogram).
 On the synthesized netlists without wires the increment-to-bin path is 4.20 ns against 4.52 ns in pass 686439c and 5.28 ns in release 2.0, so most of the 6.33 ns at sign-off is wire and load, which the flow's setup repair can no longer buffer since the rebuffer move is off.
 The bins are set 0.15 ns late instead of 0.3 ns, which eases both the hold of the bank's scan path and the skew through the hierarchy, and the partition's hold margin is 0.08 ns.
+
+Split adder withdrawn
+---------------------
+
+With the split adder (commit 5ffb24e) the partition's tree came out balanced (ungated mean 2.224 ns, bins 2.325 to 2.440 ns, history up to 2.394 ns, 46 buffers ahead of bin gates) and global routing read +0.419 ns, the worst path no longer in the histogram (``gain_reg[1]`` to ``u_interpolator.soft_counts[125]``).
+But on that RTL five of the partition's survivors and two of the top's lie in the new saturation terms and the high part's select, which only a saturating bin reaches, and the specification keeps every legal integration below saturation, so the locked testbench cannot reach them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - RTL of e8376dc
+     - RTL of 5ffb24e (split adder)
+     - Bars
+   * - top, all and control
+     - 27 of 30, 18 of 20
+     - 25 of 30, 18 of 20
+     - 26 and 14
+   * - partition, all and control
+     - 29 of 30, 19 of 20
+     - 26 of 30, 17 of 20
+     - 26 and 14
+
+The top's run fails its bar there (survivors ``gen_bin[18].low_sum[12]`` and ``gen_bin[21].low_sum[12]`` stuck at 0 in ``low_sum[12] && high_full``), and a new survivor cannot get a better test in this release, so the split adder was withdrawn and the histogram is again the text of commit e8376dc.
+That pass was stopped in detailed routing.
+The bin adder's setup is now to be met in the flow, and two partition passes from that RTL run side by side in work folders of their own: the bins 0.45 ns late with the rebuffer move off, and the bins 0.15 ns late with the rebuffer move on.
