@@ -276,6 +276,16 @@ check-drc-extra:
 	grep -q "^extra_rules = true$$" $(DRC_EXTRA_TOML)
 	signoff run $(DRC_EXTRA_TOML) --only drc -j 4 --out build/signoff/lamoille_bc_drc_extra
 
+# The same on the partition, whose extra rules take over an hour on one core
+DRC_EXTRA_CHANNEL_TOML = $(BUILD_DIR)/aperture_channel.drc_extra.toml
+
+.PHONY: check-drc-extra-channel
+check-drc-extra-channel:
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^design = .*/&\npatience = 4/' \
+	  signoff/aperture_channel.toml > $(DRC_EXTRA_CHANNEL_TOML)
+	grep -q "^extra_rules = true$$" $(DRC_EXTRA_CHANNEL_TOML)
+	signoff run $(DRC_EXTRA_CHANNEL_TOML) --only drc -j 4 --out build/signoff/aperture_channel_drc_extra
+
 # Skew, insertion and port-register arrivals on the top's clock-tree database, before routing:
 # the top with the flow's placement estimate of its wires, the partition with its sign-off
 # extraction. The estimate serves every corner, and only the slow one is read.

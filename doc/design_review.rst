@@ -401,3 +401,46 @@ Row T1 is the template source switch, simulated for the first time in this relea
      - handled
      - None needed. The reference leads by two words at the template, so a switch in cycle t0 skips or repeats the output words of cycles t0 and t0 + 1, while the restart discards the first end at t0 + 5 or later, three words of margin. Clearing TRACK also changes the source but starts no pass. A copy of the RTL whose source select is 4 cycles late fails the case.
      - ``template_switch`` in the ``tracking`` run, checked against the model at every write arrival from 0 to 48 cycles, where leads of 1 to 4 words also stay inside the discarded integration
+
+Release 2.1: power recovery
+---------------------------
+
+Release 2.1 keeps the function, register map and ID of release 2.0 and clocks the partition's histogram bins and delay-line history through gates, for less power in the func_a workload (:doc:`runs/power_2_0`).
+The plan was reviewed against the requirements, the locked limits, the sign-off command's definition of power and the released RTL, testbench and flow, which gave rows P1 to P5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Gating the delay-line SRAM writes leaves a stale word wherever TVALID was low, and the funnel shifter joins each word to the one before it, so a valid output at S or f not zero carries stale slots. The workload has TVALID high throughout, and channel 0's read port is already off at D = 0, so the figure would credit nothing anyway.
+     - serious
+     - The SRAMs keep their write in every cycle, and the power table credits them nothing.
+     - the locked testbench (``offset_steps`` has TVALID gaps at S and f not zero) passes on the 2.1 RTL; :doc:`runs/power_2_0` lists the SRAMs with no fix
+   * - P2
+     - The figure is the top's own cells plus four times the partition's own run, which takes ``u_channel0``'s activity at D = 0 in a run with no search and no tracking, so a saving in an idle unit counts in full and one in the partition four times.
+     - serious
+     - Causes are ranked from the partition's own per-instance report, the power instance stays ``u_channel0``, the specification says what the figure covers (Power), and ``scripts/power/run_power.sh`` reports the tracking run and channel 3 (D = 2000.75) beside it from the sign-off netlists and extraction.
+     - :doc:`runs/power_2_0`; ``run_power.sh`` on release 2.0: tracking run 336.83 mW for the whole block, ``u_channel3`` 70.14 mW and ``u_channel0`` 60.70 mW in the workload (sign-off's partition run 60.44 mW)
+   * - P3
+     - The partition starts at 51.3%, so only about 3,900 um2 of cells may go before its window of one point fails, while gating the bins and the history removes their enable muxes.
+     - serious
+     - The two fixes took the partition's cells at the floorplan from 665,663 to 648,213 um2 (50.0% of the 2.0 core), so the partition narrows at its height and west pins to a core of 2,812.32 um (52.0%), the top region keeps its 530.24 um and the die narrows by 92.64 um to 3,420.96 x 2,320.92 um. The integration notes call it a new footprint.
+     - ``check-floorplan`` on the placed partition: 52.2%; the top's cells are unchanged (682,590 um2), so its region stays at 53.98%
+   * - P4
+     - New gates move their registers in the clock tree, and padding costs power and setup; the histogram's hit logic is on the partition's worst path of 2.0 (+0.031 ns).
+     - serious
+     - The tree builder puts every gate on its macro tree and delays the register tree to balance the gates' subtrees, which left the gated registers up to 0.37 ns late, not early. The tree stage moves a gate 0.15 ns or more late one level up (up to three rounds), pads an early one with sg13g2_buf_2, and sets the bins 0.15 ns late for their adder path (``CTS_BALANCE_GATES`` in the partition's settings). The hit logic now drives the gate's enable, whose clock comes through the same padding. The capture gate's delay stays in the top's post-route round.
+     - :doc:`runs/channel_2_1_tree`: with the bins 0.3 ns late the partition signed off at -0.094 ns on the bin adder and its views took the top's clock stage to 0.984 ns of skew (insertion 4.553 ns, port arrivals -0.312 ns); the next pass splits the adder and sets the bins 0.15 ns late
+   * - P5
+     - The fold check and the proofs tie rtl/ to release 1.1's text and cannot see through a latch-based gate, so any 2.1 change fails them for that reason alone.
+     - serious
+     - Each changed module is proven against its 2.0 text (commit e427443), with every gated register modelled as a register with its gate's enable and scan_en tied low; the fold check and the proofs against 1.0 and 1.1 stay with release 2.0 at its commit.
+     - ``make check-equiv-2-1``: histogram 3,224 and delay line 1,622 equivalence cells proven; ``make check-equiv-2-1-bad``: 1,280, 64, 512 and 512 unproven cells in the four broken copies (bin gate without the clear, saturation at 0xFFFFE, history decoded one group late, history reset on the gated clock alone)
+
+Minor: most logic is already at its smallest size, so no downsizing step was added; both levels must be recorded again, since the record check holds power within 2% (the partition's record check fails on the 2.1 layout until then); the locked testbench cannot answer a new survivor, and the top's mutant run on the 2.1 RTL caught 27 of 30 and 18 of 20, one survivor lying in the new history groups (``gen_history[1].user_words[6]`` stuck at 0), against bars of 26 and 14.

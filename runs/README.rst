@@ -9,6 +9,7 @@ The flow scripts of the first two runs are those of commit 31e6b3d less its SDC 
 The top of :doc:`top_signoff_5` is the flow database of :doc:`top_signoff_4` (commit e31553f) with the ECO round of commit 116fd59; it is the first top that gives SIGNOFF PASS.
 :doc:`release_1` built both levels again from a clean checkout at commit 69974f5 with one ``make signoff``: the routed flow databases came out byte for byte as those of :doc:`channel_signoff_3` and :doc:`top_signoff_4`, the ECO round as that of :doc:`top_trial_2`, and both levels and every own check pass.
 Release 1.1's runs (``eco_1_1_*``, :doc:`release_1_1`) used the ECO scripts of commit 91b9ffb, which stay there. Release 2.0 folds that RTL into ``rtl/`` and freezes it at commit 01ea4e0; its runs are :doc:`mutants_2`, :doc:`top_2_0_clock_stage` and :doc:`release_2`.
+Release 2.1 changes the partition's histogram and delay line for power (:doc:`power_2_0`), with the RTL of commit e8376dc; its runs so far are :doc:`channel_2_1_tree`.
 
 .. list-table::
    :header-rows: 1
@@ -313,6 +314,26 @@ Release 1.1's runs (``eco_1_1_*``, :doc:`release_1_1`) used the ECO scripts of c
      - 0
      - 0
      - 852,661 (top), 774,439 (partition)
+   * - :doc:`power_2_0`
+     - 01ea4e0
+     - both
+     - power of the release-2.0 sign-off runs by group, unit and register bank, with the banks' update duty in the workload; causes ranked, two partition fixes chosen
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`channel_2_1_tree`
+     - e8376dc
+     - partition
+     - five passes of the tree and repair with the gated bins and history; the pass at 686439c signed off with setup -0.094 ns on the bin adder and hold -0.0002 ns, 47.75 mW (2.0: 60.44 mW), and its views gave the top's clock stage 0.984 ns of skew; a split adder (5ffb24e, global route +0.419 ns) withdrawn for its mutant survivors
+     - -0.094 (pass 686439c)
+     - -0.573
+     - -0.0002 (fast)
+     - 0
+     - 0
+     - 648,213 (floorplan)
 
 Figures of the routed runs are sign-off's, at the slow corner in func_a, with its own extraction.
 The function checks are recorded in :doc:`mutants_1`, and those of the RTL of commit c909448 in :doc:`top_signoff_3`.

@@ -7,13 +7,23 @@ The block is built in IHP SG13G2 at 137.5 MHz (mode A, clk_a) and 100 MHz (mode 
 
 ![Routed top of release 2.0: the four partitions in a column along the west edge and the top region east of them, with the top region's cells and clock tree on the right](runs/lamoille_bc_2_0_routed.png)
 
+## Release 2.1, in progress
+
+Release 2.1 is the same function, register map and ID (0x4C42_0200) as release 2.0, implemented again for at least 10% less power in the func_a workload: the top's sign-off power at most 275.0 mW, a goal in `signoff/lamoille_bc.limits.toml`, against release 2.0's 306.3 mW.
+It is not released. Main carries its RTL, proofs and flow, and no 2.1 layout of both levels has been signed off yet; `signoff/pending` lists what is open.
+
+- Where the power goes (`runs/power_2_0.rst`): the partition's 1,280 histogram bins, hit or cleared in 11.3% of the cycles, drew 13.9 mW with their share of the clock tree, and its 512 TVALID and TUSER history flops, each written once in 256 cycles, 5.4 mW; a partition counts four times in the figure.
+- RTL (`rtl/histogram.sv`, `rtl/delay_line.sv`, frozen at the text of commit e8376dc, the last change; a split bin adder tried at 5ffb24e was withdrawn at 292c717, since the locked testbench cannot reach its new saturation terms and the top's mutant score fell to 25 of 30): each bin is clocked through its own gate when it is hit or cleared, and the history in 32 groups of eight words, each clocked only while the write pointer is in it. `make check-equiv-2-1` proves both modules equal to their 2.0 text with each gated register modelled as a register with its gate's enable and scan_en low, and `make check-equiv-2-1-bad` requires each of four broken copies to leave unproven equivalence cells. The latch timing, glitches on the gated clocks and scan mode are not proven; timing sign-off and the scan shift simulation cover them.
+- The partition's cells at the floorplan fell from 665,663 to 648,213 um2, so the partition narrows to 2,831.52 x 559.44 um at 52.0% with its height and west pins kept, and the die narrows by as much to 3,420.96 x 2,320.92 um with the top region's width kept: a new footprint for the chip (`doc/floorplan.rst`).
+- The first routed 2.1 partition (`runs/channel_2_1_tree.rst`) drew 47.75 mW in its sign-off run against release 2.0's 60.44 mW, which would put the figure near 255.5 mW, and passed every check but setup (-0.094 ns on the bin adder) and a hold miss of 0.2 ps. Its views took the top's clock stage to 0.984 ns of skew. The flow's settings for the next pass are chosen from two partition passes run side by side (the same record).
+- `scripts/power/run_power.sh` reports the whole block in the tracking run and each channel in the workload beside the sign-off figure; on release 2.0 the tracking run draws 336.83 mW and `u_channel3` (D = 2000.75) 70.14 mW in the workload, against `u_channel0`'s 60.70 mW.
+- Mutants on the 2.1 RTL: top 27 of 30 and 18 of 20, partition 29 of 30 and 19 of 20 (bars 26 and 14), with one survivor in the new history groups; the locked testbench cannot answer a new survivor in this release.
+
 ## Release 2.0
 
 Release 2.0 is commit e427443 (`runs/release_2.rst`): the top respun, with release 1.1's peak read-back written into its RTL and implemented afresh in an outline whose top region starts at the specified 54%.
-Since release 1.1 the outline is 40.32 um wider (3,513.60 x 2,320.92 um), the east pins and the north and south rows sit over the wider top region in the same order (`doc/pins_lamoille_bc.rst`), the clock tree is new, so the clk_core insertion and median move (`doc/integration.rst`), the ID register reads 0x4C42_0200, and PEAK0 to PEAK3 are part of the RTL; nothing is added or removed at the pins, but for the chip it is a new macro with a new outline, pin table and clock balance.
-The partition is unchanged: the flow rebuilt it from the same sources into the same routed layout and views, byte for byte, and its synthesized netlist differs only in the `src` attributes that name the checkout's folder (`scripts/fingerprints.py` against `runs/release_1_1_fingerprints.txt`).
+Since release 1.1 the outline is 40.32 um wider (3,513.60 x 2,320.92 um), the east pins and the north and south rows sit over the wider top region in the same order, the clock tree is new, so the clk_core insertion and median move (`doc/integration.rst`), the ID register reads 0x4C42_0200, and PEAK0 to PEAK3 are part of the RTL; nothing is added or removed at the pins, but for the chip it is a new macro with a new outline, pin table and clock balance.
 From a clean checkout, one `make signoff` built both levels to GDS, ran the top's post-route round, the sign-off command on each level and every own check: `signoff run` says SIGNOFF PASS on the partition `aperture_channel` and on the top `lamoille_bc`, at every corner in func_a, func_b and shift, and so does `signoff run --release` on both, with `signoff/pending` empty. Every own check passes, the kit's extra DRC rules pass on the top, and `make views` wrote all 28 hand-off views.
-The records that follow the release commit change no build input.
 
 | Release | Commit | What it is | Outline | ID |
 | --- | --- | --- | --- | --- |
@@ -21,15 +31,14 @@ The records that follow the release commit change no build input.
 | 1.1 | 91b9ffb | PEAK0 to PEAK3 as a functional ECO on the routed 1.0 top; one size goal of the change open (`runs/release_1_1.rst`) | as 1.0 | 0x4C42_0101 |
 | 2.0 | e427443 | the top respun with the peak read-back in its RTL, in an outline at 54% (`runs/release_2.rst`) | 3,513.60 x 2,320.92 um | 0x4C42_0200 |
 
-Main builds release 2.0 alone.
-An earlier release is built in a checkout of its own at its release commit, with `make signoff` (at 91b9ffb, releases 1.0 and 1.1; at 69974f5, or `make signoff-1.0` at 91b9ffb, release 1.0 alone).
-Those commits carry the limits file of their time, whose die-area goal was 8,100,000 um2, so a run of theirs beside the current limits (8,250,000 um2) fails the lock check and nothing else; both outlines meet either goal.
+Main builds release 2.1's work and no earlier release.
+An earlier release is built in a checkout of its own at its release commit, with `make signoff` (at e427443, release 2.0; at 91b9ffb, releases 1.0 and 1.1; at 69974f5, or `make signoff-1.0` at 91b9ffb, release 1.0 alone).
+Those commits carry the limits file of their time: 2.0's lacks the power goal, and 1.0's and 1.1's have a die-area goal of 8,100,000 um2, so a run of theirs beside the current limits fails the lock check and nothing else.
 
-The RTL of release 2.0 is frozen at commit 01ea4e0, which folds release 1.1's RTL patch into the top-only modules and sets the ID in top-only code; `make check-fold` shows that it differs from release 1.1's patched copy in the ID alone and that the partition's sources are release 1.0's byte for byte.
+The RTL of release 2.0 was frozen at commit 01ea4e0; its fold check and its proofs against releases 1.0 and 1.1 stay with it at e427443, and main's test command checks 2.1 instead.
 Any later RTL change needs a reason from a report, a review or a failing test.
-`make check-equiv` proves the tracker cycle-equal to release 1.1's patched tracker, and the template histogram equal to its text at c909448 by k-induction on a miter (base case by ABC's bmc3 and induction step by smtbmc, 26 minutes); `make check-equiv-bad` requires each broken tracker copy to leave an unproven equivalence cell, and each broken template copy a counterexample. For release 2.0 the tracker's proof and its two broken copies were run (1,314 equivalence cells proven; 2 and 68 left unproven in the broken copies); the template's proof, whose module is unchanged, was last run for release 1.0.
 
-## Targets and results
+## Targets and results (release 2.0)
 
 The figures are those of release 2.0 at the slow corner unless noted: the clean checkout's `make signoff` of `runs/release_2.rst` (commit e427443), its sign-off runs and the own checks on its layouts and the sign-off runs' extraction (`make check-gatesim check-sta`).
 Release 1.1's figures are in `runs/release_1_1.rst` and release 1.0's in `runs/release_1.rst`.
@@ -63,13 +72,13 @@ Release 1.1's figures are in `runs/release_1_1.rst` and release 1.0's in `runs/r
 
 ## Tools
 
-The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts with the IHP SG13G2 platform (`$FLOW_HOME`, `$PDK_ROOT`), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, git with the project's history (the fold check and the tracker proof read commits 69974f5 and 91b9ffb), pytest (installed by `.ci/run`) and, for `make pictures` only, ImageMagick.
+The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts with the IHP SG13G2 platform (`$FLOW_HOME`, `$PDK_ROOT`), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, git with the project's history (the proofs read release 2.0's commit e427443), pytest (installed by `.ci/run`) and, for `make pictures` only, ImageMagick.
 
 ## Test command
 
     make test
 
-This runs `scripts/run_tests.sh`: the model's self-checks; the fold check and its deliberately broken copy, which must fail; `signoff run --only lock,design,bench,coverage,mutants` on both levels; the partition flow through global placement with its gate (unconstrained endpoints, unmatched constraints, macro legality, supply connections) and the floorplan and scan check; `signoff run --early` on the placed partition and on the synthesized top; and the floorplan check on a deliberately bad floorplan, which must fail.
+This runs `scripts/run_tests.sh`: the model's self-checks; the proofs of the histogram and the delay line against release 2.0 and their four deliberately broken copies, which must fail; `signoff run --only lock,design,bench,coverage,mutants` on both levels; the partition flow through global placement with its gate (unconstrained endpoints, unmatched constraints, macro legality, supply connections) and the floorplan and scan check; `signoff run --early` on the placed partition and on the synthesized top; and the floorplan check on a deliberately bad floorplan, which must fail.
 It ends with a line `N passed, N failed`.
 
 ## Building and signing off
@@ -80,13 +89,14 @@ It ends with a line `N passed, N failed`.
 | `make final-top` | top GDS under `build/flow/lamoille_bc`, with the four partitions from their views |
 | `make check-cts-clocks` | skew, insertion and port-register arrivals through the hierarchy on the top's clock-tree database, with the flow's placement estimate of the top's wires and the partition's sign-off extraction |
 | `make eco-top` | (keyed on the content of its inputs) the sign-off extraction of the routed top, the partitions' own clock insertion on the flat timing of that layout (`scripts/sta/partition_insertion.py`), then one scripted round against that extraction (`flow/scripts/eco.tcl`) as the flow variant `eco`, which the top's sign-off configuration names. Ahead of the resizer, `flow/scripts/eco_edits.tcl` re-taps the partitions' clock root from the measured insertion, delays the configuration's capture gate by up to 0.3 ns below its launch slack for the setup repair to win back, splits nets over the fanout limit (cloning buffers), and buffers partition outputs whose slew nears the limit |
-| `make signoff` | release 2.0 from a clean checkout, as one graph of stages that runs up to four at a time (see below) |
+| `make signoff` | release 2.1 from a clean checkout, as one graph of stages that runs up to four at a time (see below) |
 | `make check-gatesim` | scan shift through all 20 chains, the four-state reset simulation and the mode-switch simulation on the final netlists, then each on a deliberately broken netlist |
 | `make check-sta` | flat timing of both levels in every mode and corner, clk_core skew and insertion through the hierarchy, port-register arrivals and utilization |
-| `make check-fold`, `make check-fold-bad` | the folded RTL against release 1.1's patched copy (from git), and a copy with one other changed line, which must fail |
-| `make check-equiv`, `make check-equiv-bad` | the tracker against release 1.1's patched tracker and the template histogram against its text at c909448, and the same proofs on deliberately broken copies, which must fail |
+| `make check-equiv-2-1`, `make check-equiv-2-1-bad` | the histogram and the delay line against their text at release 2.0 (e427443, from git), each gated register modelled as a register with its gate's enable and scan_en low, and four deliberately broken copies, which must each leave unproven equivalence cells |
 | `make check-utilization-bad UTILIZATION_BAD_FLOW=DIR` | the utilization check on another build's flow folder, which must fail (release 1.0's top floorplan, 56.3%) |
-| `make check-drc-extra` | the kit's extra DRC rules on the top, which the sign-off configuration and `--release` leave out at this size, from a copy of the configuration |
+| `make check-drc-extra`, `make check-drc-extra-channel` | the kit's extra DRC rules on the top and on the partition, which the sign-off configurations and `--release` leave out at this size, each from a copy of its configuration |
+| `scripts/power/power_table.py RUN` | power of one sign-off run by group, unit and register bank, with each bank's share of the clock tree (`runs/power_2_0.rst`) |
+| `scripts/power/run_power.sh BUILD OUT` | the whole block's power in the tracking run and each partition's in the workload, from the sign-off netlists and extraction, beside the sign-off figure |
 | `make check-template-review` | the template histogram beside its text at c909448 in simulation, strict with the fold phase as the top counts it, and with every free-mode difference classified |
 | `make views` | the hand-off views of both levels under `build/views/` (see below) |
 | `make pictures` | the layout pictures in `runs/` |
@@ -108,6 +118,6 @@ On the 15-core machine of the release build (`runs/release_2.rst`) the partition
 | `model/` | bit-exact reference model and its self-checks |
 | `constraints/` | SDC per level and mode, the flow SDCs and the partition's view SDC |
 | `flow/`, `Makefile` | flow settings and hooks for both levels, and the top's post-route round (`flow/eco.mk`) |
-| `scripts/` | the test command, the floorplan check, the fold check and the proofs (`equiv/`), the gate-level checks (`gatesim/`), the timing checks through the hierarchy (`sta/`), the view scripts (`views/`), the content keys, and two probes: `fingerprints.py` (SHA-256 of the built netlists and databases, to compare a build with a committed list) and `sta/path_compare.py` (one register's worst setup path in two layouts) |
+| `scripts/` | the test command, the floorplan check, the proofs against release 2.0 (`equiv/`), the power tables and reports (`power/`), the gate-level checks (`gatesim/`), the timing checks through the hierarchy (`sta/`), the view scripts (`views/`), the content keys, and two probes: `fingerprints.py` (SHA-256 of the built netlists and databases, to compare a build with a committed list) and `sta/path_compare.py` (one register's worst setup path in two layouts) |
 | `signoff/` | sign-off configurations, locked limits and the open items |
 | `runs/` | run table, run records, `signoff.csv` and the layout pictures |
