@@ -96,6 +96,46 @@ The flow's final report had +0.23 ns there, so sign-off read the path 0.32 ns sl
 The hold miss is a scan shift path from the correlation bank, which its own gate leaves early, into a bin that the skew made late.
 The partition's power fell by 12.69 mW, which at four partitions would take the figure from 306.3 mW to about 255.5 mW if the top stays at 64.5 mW.
 
+Its power, by ``scripts/power/power_table.py`` on that sign-off run beside release 2.0's (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 2.0
+     - Pass 686439c
+     - Estimate in :doc:`power_2_0`
+   * - histogram bins (registers and clock share)
+     - 13.91
+     - 5.36
+     - saving 11.3
+   * - delay line (unit, registers, clock share and logic)
+     - 9.20
+     - 5.16
+     - saving 4.9
+   * - clock network
+     - 17.80
+     - 13.83
+     -
+   * - sequential
+     - 23.44
+     - 15.07
+     -
+   * - combinational
+     - 9.68
+     - 9.34
+     -
+   * - macros (SRAMs)
+     - 9.51
+     - 9.51
+     - none
+   * - partition
+     - 60.44
+     - 47.75
+     - 44.2
+
+The bins saved 8.6 mW against the 11.3 estimated, because each gate, its padding and the subtree behind it switch in every cycle that the gate is open and the gate's own clock pin in every cycle; the history saved 4.0 mW against 4.9.
+
 The tree builder puts every clock gate on its macro tree with the SRAMs and balances the register tree against the gates' own subtrees, so the register tree got seven delay buffers ahead of it where release 2.0 had two, and the partition's slow view gives an insertion of 1.832 ns against 1.272 ns.
 The top's clock stage, built on those views, put the partition pins at 2.214 ns and every clk_core sink later than in release 2.0 (``make check-cts-clocks`` on the clock-tree database)::
 
@@ -138,3 +178,31 @@ But on that RTL five of the partition's survivors and two of the top's lie in th
 The top's run fails its bar there (survivors ``gen_bin[18].low_sum[12]`` and ``gen_bin[21].low_sum[12]`` stuck at 0 in ``low_sum[12] && high_full``), and a new survivor cannot get a better test in this release, so the split adder was withdrawn and the histogram is again the text of commit e8376dc.
 That pass was stopped in detailed routing.
 The bin adder's setup is now to be met in the flow, and two partition passes from that RTL run side by side in work folders of their own: the bins 0.45 ns late with the rebuffer move off, and the bins 0.15 ns late with the rebuffer move on.
+
+Two passes side by side (292c717)
+---------------------------------
+
+Both started from the histogram of e8376dc with a hold margin of 0.08 ns, each in a work folder of its own at seven threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Bins after the tree (ns)
+     - Setup repair after the tree
+     - Global route
+     - Sign-off (``--only parasitics,slack,clocks,power``)
+   * - A: bins 0.45 ns late, rebuffer move off
+     - mean 2.866, 2.807 to 2.948 (233 buffers ahead of bin gates)
+     - +0.040 ns with the 0.45 ns margin
+     - +0.332 ns, on a bin's own feedback
+     - slack and clocks PASS: setup +0.103 ns, hold +0.027 ns; power 48.19 mW
+   * - B: bins 0.15 ns late, rebuffer move on
+     -
+     - 162 buffers, +0.369 ns with the margin
+     - -0.870 ns, the same adder carry as in 7a40376
+     - stopped
+
+Pass A's settings are now the partition's (``CTS_BALANCE_GATES`` with ``:0.45``).
+Its slow view gives the partition an insertion of 1.463 to 1.507 ns against 1.103 to 1.111 ns in release 2.0, and its bins are the latest clk_core sinks inside it, so the top's skew through the hierarchy is the open risk of this setting.
+The other checks were not run on pass A; on pass 686439c, from the same RTL and flow but for the bins' skew and the hold margin, all but slack and record passed.

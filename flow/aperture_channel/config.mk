@@ -75,10 +75,10 @@ export CTS_CLUSTER_DIAMETER = 60
 # The registers behind the histogram's bin gates and the delay line's history gates are
 # balanced after the tree (cts_post.tcl): a gate whose registers come out early gets a chain of
 # small buffers ahead of it, and one whose registers come out late moves up the tree. The bins
-# are set 0.15 ns after the ungated registers' mean, because their adder path from the
+# are set 0.45 ns after the ungated registers' mean, because their adder path from the
 # increment registers takes nearly the whole cycle and sign-off extracts it slower than the
-# flow (runs/channel_2_1_tree.rst). More would make them the block's latest clk_core sinks.
-export CTS_BALANCE_GATES = u_histogram.gen_bin*.u_gate.u_cell:0.15 u_delay_line.gen_history*.u_gate.u_cell
+# flow; at 0.3 ns the partition missed setup by 0.094 ns (runs/channel_2_1_tree.rst).
+export CTS_BALANCE_GATES = u_histogram.gen_bin*.u_gate.u_cell:0.45 u_delay_line.gen_history*.u_gate.u_cell
 export CTS_BALANCE_BUFFER = sg13g2_buf_2
 # Port budgets count from the built tree, so timing is repaired after the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
