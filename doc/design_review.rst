@@ -435,8 +435,8 @@ The plan was reviewed against the requirements, the locked limits, the sign-off 
    * - P4
      - New gates move their registers in the clock tree, and padding costs power and setup; the histogram's hit logic is on the partition's worst path of 2.0 (+0.031 ns).
      - serious
-     - The tree builder puts every gate on its macro tree and delays the register tree to balance the gates' subtrees, which left the gated registers up to 0.37 ns late, not early. The tree stage moves a gate 0.15 ns or more late one level up (up to three rounds), pads an early one with sg13g2_buf_2, and sets the bins 0.15 ns late for their adder path (``CTS_BALANCE_GATES`` in the partition's settings). The hit logic now drives the gate's enable, whose clock comes through the same padding. The capture gate's delay stays in the top's post-route round.
-     - :doc:`runs/channel_2_1_tree`: with the bins 0.3 ns late the partition signed off at -0.094 ns on the bin adder and its views took the top's clock stage to 0.984 ns of skew (insertion 4.553 ns, port arrivals -0.312 ns); the next pass splits the adder and sets the bins 0.15 ns late
+     - The tree builder puts every gate on its macro tree and delays the register tree to balance the gates' subtrees, which left the gated registers up to 0.37 ns late, not early. The tree stage moves a gate 0.15 ns or more late one level up (up to three rounds), pads an early one with sg13g2_buf_2, and sets the bins 0.45 ns late for their adder path (``CTS_BALANCE_GATES`` in the partition's settings). The hit logic now drives the gate's enable, whose clock comes through the same padding. The capture gate's delay stays in the top's post-route round.
+     - :doc:`runs/channel_2_1_tree`: with the bins 0.3 ns late the partition signed off at -0.094 ns on the bin adder and its views took the top's clock stage to 0.984 ns of skew (insertion 4.553 ns, port arrivals -0.312 ns); with the bins 0.45 ns late it signs off at +0.103 ns setup and +0.027 ns hold (slack and clocks checked); a split adder that met timing was withdrawn for its mutant survivors. but a top built on it to its clock tree reads 1.083 ns of skew, 4.836 ns of insertion and +0.364 ns of port arrival, so this finding is open (``signoff/pending``)
    * - P5
      - The fold check and the proofs tie rtl/ to release 1.1's text and cannot see through a latch-based gate, so any 2.1 change fails them for that reason alone.
      - serious

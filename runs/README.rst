@@ -327,7 +327,7 @@ Release 2.1 changes the partition's histogram and delay line for power (:doc:`po
    * - :doc:`channel_2_1_tree`
      - e8376dc
      - partition
-     - five passes of the tree and repair with the gated bins and history; the pass at 686439c signed off with setup -0.094 ns on the bin adder and hold -0.0002 ns, 47.75 mW (2.0: 60.44 mW), and its views gave the top's clock stage 0.984 ns of skew; a split adder (5ffb24e, global route +0.419 ns) withdrawn for its mutant survivors
+     - five passes of the tree and repair with the gated bins and history; the pass at 686439c signed off with setup -0.094 ns on the bin adder and hold -0.0002 ns, 47.75 mW (2.0: 60.44 mW), and its views gave the top's clock stage 0.984 ns of skew; a split adder (5ffb24e, global route +0.419 ns) withdrawn for its mutant survivors; with the bins 0.45 ns late (ca049f4) setup +0.103 ns and hold +0.027 ns, 48.19 mW, but a top built on it to its clock tree reads 1.083 ns of skew, 4.836 ns of insertion and +0.364 ns of port arrival
      - -0.094 (pass 686439c)
      - -0.573
      - -0.0002 (fast)

@@ -206,3 +206,22 @@ Both started from the histogram of e8376dc with a hold margin of 0.08 ns, each i
 Pass A's settings are now the partition's (``CTS_BALANCE_GATES`` with ``:0.45``).
 Its slow view gives the partition an insertion of 1.463 to 1.507 ns against 1.103 to 1.111 ns in release 2.0, and its bins are the latest clk_core sinks inside it, so the top's skew through the hierarchy is the open risk of this setting.
 The other checks were not run on pass A; on pass 686439c, from the same RTL and flow but for the bins' skew and the hold margin, all but slack and record passed.
+
+Top clock stage on pass A's views
+---------------------------------
+
+A top built on pass A's views up to its clock tree (the committed flow of ca049f4, in a work folder of its own, views written from pass A's sign-off extraction) and measured as ``make check-cts-clocks`` does::
+
+    [INFO FLW-0938] Partition insertion 2.104 ns (view 1.914 ns).
+    [INFO FLW-0936] Partition clock root taps delaynet_58_clk_core, pins at 2.304 ns, top registers at 4.427 ns.
+    FAIL clock_skew: func_a slow 1.083 ns, func_b slow 1.083 ns (limit 0.7 ns)
+    FAIL clock_insertion: func_a slow 4.836 ns, func_b slow 4.849 ns (limit 4.6 ns)
+    FAIL port_arrivals: lamoille_bc func_a +0.364 ns, lamoille_bc func_b +0.364 ns, lamoille_bc shift +0.364 ns (window 0.3 ns)
+
+The partition's sinks run from 3.98 to 4.84 ns and the top's from 4.06 to 4.64 ns, against 3.572 ns of insertion in release 2.0.
+Two causes add up.
+The tree builder delays each partition's register tree to balance the new gates' subtrees, which raised the partition's own insertion by about 0.4 ns and with it every top register, since the top's tree is balanced to the partition's view.
+The bins, set 0.45 ns late for their setup, are then the latest sinks of the block (``gen_bin[30].count[2]`` at 4.836 ns) and the port registers furthest from the median (``gen_bin[48].count[1]`` on ``scan_out[7]``, +0.364 ns).
+The post-route round, which delays the configuration's capture gate, moves the early end but not these.
+So neither setting closes both the partition's setup and the top's clock targets: at 0.3 ns the partition misses setup, and at 0.45 ns the top misses skew, insertion and port arrivals.
+The next passes must take the gates off the balancing of the register tree, or shorten the bin adder's path in the layout so that the bins need no skew, for example by letting the setup repair buffer again with its carry chains taken out after each repair.
