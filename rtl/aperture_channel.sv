@@ -18,6 +18,7 @@ module aperture_channel
   output logic [127:0]                   soft_tdata,
   output logic                           soft_tvalid,
   output logic                           soft_tuser,
+  output logic                           soft_tuser_early,
 
   input  logic [7:0]                     fold_phase,
   input  logic                           fold_end,
@@ -167,6 +168,16 @@ module aperture_channel
     .window_valid  (window_valid),
     .window_user   (window_user)
   );
+
+  // edge 4, the marker ahead of the stream: soft_tuser_early carries the TUSER of the word that soft_tuser carries
+  // three cycles later, so that the top can restart its fold phase on the word that carries the marker.
+  always_ff @(posedge clk_core or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      soft_tuser_early <= 1'b0;
+    end else begin
+      soft_tuser_early <= read_user;
+    end
+  end
 
   // edges 5 and 6
   interpolator u_interpolator (

@@ -2,16 +2,20 @@
 // AW and W are held independently, and a write is done once both are held and B is free. A read takes its data on the
 // edge that accepts AR, so it returns the value from before a write done on the same edge.
 // aresetn blocks MODE writes through two synchronizing flops and one cycle later resets the slave and the register
-// file. These three flops have no reset, so that rst_n alone leaves the register file as it is.
+// file. These three flops have no reset, so that rst_n alone leaves the register file as it is. BVALID, RVALID and the
+// READYs are gated by aresetn as well, so that they are low from its assertion on.
+// rst_n reaches the aclk halves of the handshakes through two synchronizing flops of its own, so that the READYs,
+// which follow the clk_core side's ready flag, change only on aclk edges after an rst_n assertion.
 module axil_regs
   import lamoille_pkg::*;
 (
   input  logic                       aclk,
   input  logic                       rst_aclk_n,
   input  logic                       aresetn,
+  input  logic                       rst_n,
   input  logic                       test_mode,
   input  logic                       core_active,
-  output logic                       slave_reset_n,
+  output logic                       handshake_reset_n,
 
   input  logic [7:0]                 s_axil_awaddr,
   input  logic                       s_axil_awvalid,
@@ -62,7 +66,7 @@ module axil_regs
   localparam logic [5:0] ADDRESS_STATUS = 6'h07;
   localparam logic [5:0] ADDRESS_SEARCH = 6'h10;
 
-  // identifier of release 2.0
+  // identifier, as in release 2.0
   localparam logic [31:0] RELEASE_ID = 32'h4C42_0200;
 
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
@@ -71,6 +75,11 @@ module axil_regs
   logic [1:0] guard;
   logic mode_write_allowed;
   logic slave_reset_q;
+  logic slave_reset_n;
+  logic [1:0] link_guard;
+  logic awready;
+  logic wready;
+  logic arready;
 
   logic mode;
   logic mode_applied;
@@ -108,27 +117,34 @@ module axil_regs
   logic [31:0] r_data;
   logic unused_byte_address;
 
-  // aresetn guard and slave reset
+  // aresetn guard and slave reset, and the guard of rst_n for the handshakes
   always_ff @(posedge aclk) begin
     guard <= {guard[0], aresetn};
     slave_reset_q <= guard[1];
+    link_guard <= {link_guard[0], rst_n};
   end
 
   assign mode_write_allowed = guard[1];
   assign slave_reset_n = slave_reset_q | test_mode;
+  assign handshake_reset_n = (slave_reset_q && link_guard[1]) | test_mode;
 
   // handshakes
-  assign s_axil_awready = core_active && !aw_held;
-  assign s_axil_wready = core_active && !w_held;
-  assign s_axil_arready = core_active && !r_valid;
-  assign s_axil_bvalid = b_valid;
+  // The slave's own state follows the ungated READYs, so an aresetn assertion changes nothing inside before the
+  // guard has blocked MODE writes; the master is in reset with aresetn and counts no transfer.
+  assign awready = core_active && !aw_held;
+  assign wready = core_active && !w_held;
+  assign arready = core_active && !r_valid;
+  assign s_axil_awready = awready && aresetn;
+  assign s_axil_wready = wready && aresetn;
+  assign s_axil_arready = arready && aresetn;
+  assign s_axil_bvalid = b_valid && aresetn;
   assign s_axil_bresp = b_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
-  assign s_axil_rvalid = r_valid;
+  assign s_axil_rvalid = r_valid && aresetn;
   assign s_axil_rresp = r_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
   assign s_axil_rdata = r_data;
 
   assign write_done = aw_held && w_held && !b_valid;
-  assign read_accept = s_axil_arvalid && s_axil_arready;
+  assign read_accept = s_axil_arvalid && arready;
   assign read_address = s_axil_araddr[7:2];
 
   // The byte lane bits of the address are ignored.
@@ -143,13 +159,13 @@ module axil_regs
       r_valid <= 1'b0;
       r_error <= 1'b0;
     end else begin
-      if (s_axil_awvalid && s_axil_awready) begin
+      if (s_axil_awvalid && awready) begin
         aw_held <= 1'b1;
       end else if (write_done) begin
         aw_held <= 1'b0;
       end
 
-      if (s_axil_wvalid && s_axil_wready) begin
+      if (s_axil_wvalid && wready) begin
         w_held <= 1'b1;
       end else if (write_done) begin
         w_held <= 1'b0;
@@ -173,10 +189,10 @@ module axil_regs
 
   // held address and data
   always_ff @(posedge aclk) begin
-    if (s_axil_awvalid && s_axil_awready) begin
+    if (s_axil_awvalid && awready) begin
       write_address <= s_axil_awaddr[7:2];
     end
-    if (s_axil_wvalid && s_axil_wready) begin
+    if (s_axil_wvalid && wready) begin
       write_data <= s_axil_wdata;
       write_strobe <= s_axil_wstrb;
     end

@@ -13,6 +13,7 @@ module channel_input (
 );
 
   // The data register has a reset as well, so a word captured while rst_n is asserted never enters the delay line.
+  // TUSER is carried only by a transfer: a word without TVALID enters as zero counts with TUSER low.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word <= '0;
@@ -21,7 +22,7 @@ module channel_input (
     end else begin
       word <= ap_tvalid ? ap_tdata : '0;
       word_valid <= ap_tvalid;
-      word_user <= ap_tuser;
+      word_user <= ap_tvalid && ap_tuser;
     end
   end
 

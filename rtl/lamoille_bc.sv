@@ -61,7 +61,6 @@ module lamoille_bc
   logic core_reset_n;
   logic control_reset_n;
   logic rst_aclk_n;
-  logic slave_reset_n;
   logic handshake_reset_n;
   logic core_active;
 
@@ -105,7 +104,7 @@ module lamoille_bc
 
   logic [511:0] soft_tdata;
   logic [3:0] soft_tvalid;
-  logic [3:0] soft_tuser;
+  logic [3:0] soft_tuser_early;
   logic [127:0] reference_word;
   logic marker;
 
@@ -193,9 +192,10 @@ module lamoille_bc
     .aclk           (aclk_clock),
     .rst_aclk_n     (rst_aclk_n),
     .aresetn        (aresetn),
+    .rst_n          (rst_n),
     .test_mode      (test_mode),
     .core_active    (core_active),
-    .slave_reset_n  (slave_reset_n),
+    .handshake_reset_n(handshake_reset_n),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
@@ -252,7 +252,6 @@ module lamoille_bc
     .offset_load    (offset_load)
   );
 
-  assign handshake_reset_n = rst_aclk_n && slave_reset_n;
 
   assign {track_enable, reference, ki_shift, kp_shift, gain, disc_shift, corr_shift, template_shift, hist_shift,
           fold_length, period_code} = settings;
@@ -283,7 +282,7 @@ module lamoille_bc
     .reference       (reference),
     .soft_tdata      (soft_tdata),
     .soft_tvalid     (soft_tvalid),
-    .soft_tuser      (soft_tuser),
+    .soft_tuser_early(soft_tuser_early),
     .out_tdata       (out_tdata),
     .out_tvalid      (out_tvalid),
     .out_tuser       (out_tuser),
@@ -373,7 +372,8 @@ module lamoille_bc
     .ap_tuser         (ap0_tuser),
     .soft_tdata       (soft_tdata[127:0]),
     .soft_tvalid      (soft_tvalid[0]),
-    .soft_tuser       (soft_tuser[0]),
+    .soft_tuser       (),
+    .soft_tuser_early (soft_tuser_early[0]),
     .fold_phase       (fold_phase),
     .fold_end         (fold_end),
     .fold_copy        (fold_copy),
@@ -409,7 +409,8 @@ module lamoille_bc
     .ap_tuser         (ap1_tuser),
     .soft_tdata       (soft_tdata[255:128]),
     .soft_tvalid      (soft_tvalid[1]),
-    .soft_tuser       (soft_tuser[1]),
+    .soft_tuser       (),
+    .soft_tuser_early (soft_tuser_early[1]),
     .fold_phase       (fold_phase),
     .fold_end         (fold_end),
     .fold_copy        (fold_copy),
@@ -445,7 +446,8 @@ module lamoille_bc
     .ap_tuser         (ap2_tuser),
     .soft_tdata       (soft_tdata[383:256]),
     .soft_tvalid      (soft_tvalid[2]),
-    .soft_tuser       (soft_tuser[2]),
+    .soft_tuser       (),
+    .soft_tuser_early (soft_tuser_early[2]),
     .fold_phase       (fold_phase),
     .fold_end         (fold_end),
     .fold_copy        (fold_copy),
@@ -481,7 +483,8 @@ module lamoille_bc
     .ap_tuser         (ap3_tuser),
     .soft_tdata       (soft_tdata[511:384]),
     .soft_tvalid      (soft_tvalid[3]),
-    .soft_tuser       (soft_tuser[3]),
+    .soft_tuser       (),
+    .soft_tuser_early (soft_tuser_early[3]),
     .fold_phase       (fold_phase),
     .fold_end         (fold_end),
     .fold_copy        (fold_copy),

@@ -1,6 +1,7 @@
 // Fold phase, integrations, coarse search and the fine tracking loop.
 // The fold phase is counted for the word four cycles ahead of the output register and restarts from the reference
-// aperture's symbol marker, so every channel and the template fold on one phase. An acquisition restarts the
+// aperture's symbol marker five cycles ahead of it, so that the word that carries out_tuser has phase 0 and every
+// channel and the template fold on one phase. An acquisition restarts the
 // integration, runs the coarse passes on the next copied one and moves each channel by its peak lag. While tracking, a
 // fine pass follows every copied integration and each channel's discriminator less the reference's drives a PI loop.
 module tracker
@@ -148,7 +149,7 @@ module tracker
 
   // fold phase and integrations
   assign phase_mask = 8'((32'd4 << period_code) - 32'd1);
-  assign phase_next = marker ? (8'd4 & phase_mask) : ((fold_phase + 8'd1) & phase_mask);
+  assign phase_next = marker ? 8'd0 : ((fold_phase + 8'd1) & phase_mask);
   assign symbol_last = phase_next == phase_mask;
   assign integration_limit = 12'((32'd1 << fold_length) - 32'd1);
   assign end_next = symbol_last && (symbols == integration_limit || restart_pending);
@@ -536,8 +537,9 @@ module tracker
   end
 
   // status
-  assign status_busy = state inside {ACQUIRE_RESTART, ACQUIRE_COPY, COARSE_WAIT, COARSE_RUN, COARSE_RESULTS,
-                                     COARSE_APPLY};
+  // An ACQUIRE that waits for a running fine pass counts as an acquisition already.
+  assign status_busy = acquire_waiting || state inside {ACQUIRE_RESTART, ACQUIRE_COPY, COARSE_WAIT, COARSE_RUN,
+                                                        COARSE_RESULTS, COARSE_APPLY};
   assign status_tracking = template_source_combined;
   assign status_sticky = sticky;
   assign status_updates = updates;
