@@ -24,7 +24,8 @@ foreach launch $families {
 }
 
 # rst_n and aresetn are asserted asynchronously and reach only reset
-# synchronizers, and the flops that block the mode register's write enable.
-# Their release is bounded like a crossing, to one clk_a period, with no hold.
+# synchronizers and the synchronizing flops ahead of the mode register's
+# write enable and the handshakes; aresetn also gates the AXI4-Lite READYs and
+# responses. Both are bounded like a crossing, to one clk_a period, with no hold.
 set_max_delay 7.2727 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]

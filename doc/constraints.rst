@@ -283,7 +283,7 @@ Pins fed from top-level ports carry the top's port budget on top of the wire, so
      - func_a
      - func_b
      - shift
-   * - ``soft_tdata``, ``soft_tvalid``, ``soft_tuser``
+   * - ``soft_tdata``, ``soft_tvalid``, ``soft_tuser``, ``soft_tuser_early``
      - 100 um, register setup
      - 0.41
      - 0.55
@@ -353,7 +353,7 @@ The exceptions between clock families need none, since the families are asynchro
      - between families
    * - ``set_max_delay 7.2727 -ignore_clock_latency -from`` rst_n and aresetn
      - top, every mode
-     - both are asserted asynchronously and reach only reset synchronizers and the flops that block the mode register's writes, so we bound their arrival like a crossing
+     - both are asserted asynchronously and reach only reset synchronizers, the flops that block the mode register's writes and the handshakes (aresetn and rst_n each through two flops of its own), and aresetn also gates the AXI4-Lite responses and READYs, so we bound their arrival like a crossing
      - the ``resets`` bench run and the four-state reset simulation
    * - ``set_false_path -hold -from`` rst_n and aresetn
      - top, every mode

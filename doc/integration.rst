@@ -106,8 +106,9 @@ They need no synchronizer at the chip level, but they must be free of glitches.
      - The register file returns to its reset values, except the mode register, and is resent to clk_core. clk_core keeps running.
 
 The full behaviour of each reset alone is given in :doc:`specification` (Clock mux and resets).
-No AXI4-Lite transfer is accepted while either side is in reset or while the settings are being resent.
-The first access after a reset therefore waits on AWREADY or ARREADY, and the fabric must not time it out.
+No AXI4-Lite transfer is accepted while either side is in reset: from the assertion of aresetn, whose BVALID and RVALID fall with the READYs, and from the fourth aclk edge after an assertion of rst_n alone, after which the AXI4-Lite outputs change only on aclk edges.
+A transfer accepted on the first three aclk edges after rst_n is asserted completes normally.
+The first access after a reset waits on AWREADY or ARREADY, and the fabric must not time it out.
 While test_mode is high both resets are held inactive inside the block.
 
 Note that the mode register returns to func_a on rst_n.
@@ -316,4 +317,3 @@ Still listed as weaknesses, though no check fails on them:
 - The clock stage alone misses skew, 0.816 ns against 0.7 ns on the clock-tree database, on the registers behind the configuration's capture gate, which arrive 0.4 ns before the top's mean. The post-route round delays that gate by four tree buffers from the routed layout's own timing and wins the setup back, and the routed block has 0.557 ns (``runs/top_2_0_clock_stage.rst``, ``runs/release_2.rst``).
 - The top's hold margin at the fast corner is 0.030 ns (release 1.1: 0.045 ns), and its least setup margin in func_a 0.099 ns, on a path that the capture gate's registers launch (``u_config.settings_core[2]`` to ``u_template.lane[154]``).
 - Four of the top's mutants survive, each in logic whose change the specification leaves undefined or which its reset sequence hides (``runs/mutants_2.rst``).
-- When the reference aperture's symbol marker comes earlier than the fold phase expects, the template's fold phase catches up four words late. The ``template_switch`` case keeps its stream drops where nothing is copied, so this is seen in simulation but not checked against the model.

@@ -193,7 +193,7 @@ Register map
 
 Registers are 32 bits wide at word-aligned byte addresses, and address bits 1:0 are ignored.
 Byte strobes are honoured, so a write with some strobes low keeps the other bytes of the register (an OFFSETN write with both low strobes off loads nothing).
-WREADY, like AWREADY and ARREADY, is low while either side is in reset.
+AWREADY, WREADY and ARREADY are low while either side is in reset: from the assertion of aresetn, and from the fourth aclk edge after an assertion of rst_n alone (the specification, Clock mux and resets). BVALID and RVALID are low from the assertion of aresetn.
 Fields not listed read as zero and ignore writes.
 A write to an unmapped address or to a read-only register has no effect and is answered with SLVERR.
 A read of an unmapped address returns zero with SLVERR.
@@ -230,7 +230,7 @@ A read of an unmapped address returns zero with SLVERR.
      - RW
      - 2:0
      - 0
-     - period code k, 0 to 6 (7 acts as 6)
+     - period code k, 0 to 6 (7 acts as 6 and reads back as 7)
    * -
      -
      -
@@ -307,32 +307,32 @@ A read of an unmapped address returns zero with SLVERR.
      - STATUS
      - RO
      - 0
-     - 0
-     - an acquisition is in progress
+     - 0, either reset
+     - an acquisition is in progress, or an ACQUIRE waits for a running fine pass
    * -
      -
      -
      - 1
-     - 0
+     - 0, either reset
      - tracking
    * -
      -
      -
      - 7:4
-     - 0
+     - 0, either reset
      - sticky offset saturation of aperture N in bit 4 + N
    * -
      -
      -
      - 31:16
-     - 0
-     - number of fine updates applied, wrapping
+     - 0, either reset
+     - number of fine passes completed, wrapping
    * - 0x20 + 4N
      - OFFSETN
      - RW
      - 14:0
      - 0
-     - offset of aperture N, 12.3 fixed point; a write loads the offset, a read returns the offset in use
+     - offset of aperture N, 12.3 fixed point; a write loads the offset, a read returns the offset in use. A write with some strobes low keeps the other bytes of the offset last written, not of the offset in use.
    * - 0x30 + 4N
      - LAGN
      - RO
@@ -343,7 +343,7 @@ A read of an unmapped address returns zero with SLVERR.
      - SEARCH
      - RO
      - 15:0
-     - 0
+     - 0, either reset
      - cycles of clk_core from the first to the last accumulate of the last coarse search, plus one
    * - 0x50 + 4N
      - PEAKN
@@ -357,7 +357,7 @@ Ordering and collisions
 -----------------------
 
 The AXI4-Lite slave and the register file run on aclk, and the settings reach clk_core through toggle handshakes.
-Status, offsets, lags, peaks and the search count return the same way, so a read shows clk_core state that is a few clk_core cycles old.
+Status, offsets, lags, peaks and the search count return the same way, so a read returns clk_core state from no more than 16 aclk cycles before its AR handshake, while clk_core runs.
 All of them cross in one status word, so the values that one handshake brings are from the same clk_core cycle.
 The table gives the outcome wherever two requests can meet on one register or one resource.
 
@@ -370,25 +370,29 @@ The table gives the outcome wherever two requests can meet on one register or on
    * - Write address and write data arrive in either order (AW before W, W before AW) or in the same cycle
      - All three are accepted. The write takes effect once both are held and the B channel is free.
    * - A second write or read while one is outstanding
-     - At most one write and one read are outstanding at a time. The second request waits until the first one's response has been accepted.
+     - A second write's address and data can be accepted while the first write's response waits. The second write takes effect, and is answered, only after that response has been accepted. A second read is accepted only after the first read's data has been accepted.
    * - A write and a read of one register in the same aclk cycle
      - The read returns the value from before the write.
    * - Register writes seen in clk_core
-     - A write is seen in clk_core a few cycles after its B response. Writes reach clk_core in the order in which they completed on the B channel, and several writes completed between two handshakes may arrive in the same clk_core cycle. For example, FOLD written before ACQUIRE is always in force when the acquisition starts.
+     - A write is in force in clk_core no later than 16 aclk cycles after its B response, while clk_core runs. Writes reach clk_core in the order in which they completed on the B channel, and several writes completed between two handshakes may arrive in the same clk_core cycle. For example, FOLD written before ACQUIRE is always in force when the acquisition starts.
    * - An OFFSETN write and a tracker update of the same channel in the same clk_core cycle
-     - The software write wins and the tracker's update of that channel is dropped. The offset accumulator is loaded with the written offset and its guard bits are cleared. Updates of the other channels in that cycle are applied.
+     - The software write wins and the tracker's update of that channel's offset is dropped, while its integrator still takes the step. The offset accumulator is loaded with the written offset and its guard bits are cleared. Updates of the other channels in that cycle are applied.
    * - ACQUIRE written while an acquisition runs
      - The write is ignored. STATUS bit 0 stays set and the acquisition in progress continues.
    * - ACQUIRE written while tracking
-     - Tracking stops and a new acquisition starts, as from idle. A fine pass that is running completes first, and only the proportional part of its update reaches the offsets, because the loop integrators clear in the cycle in which the acquisition starts.
+     - Tracking stops and a new acquisition starts, as from idle. A pass that still waits for its start phase is dropped. A fine pass that is running completes first, and only the proportional part of its update reaches the offsets, because the loop integrators clear in the cycle in which the acquisition starts. STATUS bit 0 reads 1 while the ACQUIRE waits for the pass.
    * - TRACK cleared while a fine pass runs
      - The pass completes and its update is applied, and then the tracker returns to idle.
+   * - ACQUIRE or TRACK cleared near the start of a fine pass
+     - An ACQUIRE or a TRACK clear that arrives before the cycle in which a fine pass starts drops the pass. One that arrives in that cycle or later lets it complete.
    * - CLEAR written in the clk_core cycle in which a channel's offset saturates
      - The saturation bit of that channel stays set.
    * - MODE written while a clock switch is in progress
      - The write is taken up when the switch in progress ends, and the mux ends on the value written last.
    * - An access in the first aclk cycle after rst_n or aresetn is released
      - AWREADY and ARREADY stay low while either the aclk or the clk_core side is in reset. The access then completes normally, and its write reaches clk_core with or after the resent settings.
+   * - An access when rst_n alone is asserted
+     - The READYs fall on the second aclk edge after the assertion, or on the third at worst, so a transfer can still be accepted on the first three edges and none from the fourth. A transfer accepted then completes normally, and its write reaches clk_core with the settings resent after the reset.
    * - LAGN and PEAKN read during an acquisition
      - Until the first coarse result of the search reaches the top, both read the previous acquisition's values. While the results arrive they read the largest result so far and its lag, and the two can come from different status words when read in two transfers. STATUS bit 0 reads 1 no later than 32 aclk cycles after the ACQUIRE write response, and bit 0 can still read 0 before that. Once bit 0 has read 1 and then 0, both hold the pair of the acquisition that just ended.
    * - LAGN and PEAKN read while tracking, or across a mode change

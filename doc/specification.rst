@@ -56,7 +56,8 @@ Data formats
 
 A word carries 16 slots. Slot s of a word sits in bits 4s+3:4s of ``apN_tdata``, in bits 8s+7:8s of ``soft_tdata`` and in bits 10s+9:10s of ``out_tdata``.
 Slot 0 is the earliest in time.
-TUSER marks the word whose slot 0 starts a symbol.
+TUSER marks the word whose slot 0 starts a symbol, and like the counts it is carried only by a word with TVALID high.
+TUSER must mark every Pw-th word of the reference stream. With markers closer than that, integrations may never end, and an acquisition then runs until a reset.
 There is no TREADY, and every cycle of clk_core is one word of stream time whether TVALID is high or not.
 
 The symbol period is P = 64 x 2^k slots, with the period code k from 0 to 6, so a symbol is Pw = 4 x 2^k words and a histogram bin is 2^k slots wide.
@@ -89,7 +90,7 @@ Pipeline
      - Work
    * - 1
      - ``channel_input``
-     - registers ``ap_tdata``, ``ap_tvalid`` and ``ap_tuser``, and takes a word without TVALID as zero counts
+     - registers ``ap_tdata``, ``ap_tvalid`` and ``ap_tuser``, and takes a word without TVALID as zero counts with TUSER low
    * - 2
      - ``delay_line``
      - port A writes word t at address t mod 256, and on the same edge port B reads word t - W at (t - W) mod 256. W, S and f are sampled together here.
@@ -98,7 +99,7 @@ Pipeline
      - the word read, with no logic between the SRAM outputs and the register
    * - 4
      - ``funnel_shifter``
-     - joins the word read with the word before it and picks the 17 slots x(n - D) and x(n - D - 1) of the output word, using S
+     - joins the word read with the word before it and picks the 17 slots x(n - D) and x(n - D - 1) of the output word, using S, and registers the word's TUSER a second time as ``soft_tuser_early``
    * - 5, 6
      - ``interpolator``
      - the weighted sum with f, the gain, the shift and the saturation
@@ -134,6 +135,7 @@ TVALID and TUSER
 The channel keeps a 256-entry history of TVALID and TUSER in flops, written at t mod 256 and read at (t - W) mod 256 with the SRAMs.
 The history is kept in 32 groups of eight words, and each group is clocked through a clock gate of its own only in the eight cycles in which the write address lies in it.
 ``soft_tvalid`` and ``soft_tuser`` are the TVALID and TUSER of the word t - W, the newer of the two words that form the output word.
+``soft_tuser_early`` is the same TUSER three cycles ahead, taken at edge 4, so that the top can restart its fold phase on the word that carries the marker.
 An input symbol start therefore appears in the output word marked by ``soft_tuser``, at slot S of that word, delayed by a further f/8 slot.
 
 Histogram
@@ -196,6 +198,9 @@ In the table, cycle c is the cycle in which the top drives the pin from its own 
    * - ``soft_tdata``, ``soft_tvalid``, ``soft_tuser``
      - east
      - the partition output register (edge 7)
+   * - ``soft_tuser_early``
+     - east
+     - in cycle c, the ``soft_tuser`` of cycle c + 3 (edge 4)
    * - ``fold_phase``, ``fold_end``, ``fold_copy``
      - east
      - in cycle c, the fold phase of the word that the partition output register holds in cycle c + 1, whether that word ends an integration, and whether the integration is copied (``fold_end`` without ``fold_copy`` discards it)
@@ -230,7 +235,7 @@ On a change of the mode register the running source's gate is closed in its own 
 No clk_core pulse is then shorter than half a clk_a period.
 
 rst_n is released into the clk_a, clk_b, clk_core and aclk domains, and aresetn into aclk and clk_core.
-Assertion is asynchronous and release synchronous, with two exceptions given below for aresetn.
+Assertion is asynchronous and release synchronous, with the exceptions given below for aresetn and for rst_n in the aclk handshakes.
 While rst_n is asserted neither source is enabled.
 After its release the mux enables the selected source, and only once clk_core runs is the clk_core reset released.
 The mode register is reset by rst_n only, so a reset of the control domain alone never moves clk_core.
@@ -243,9 +248,14 @@ Assertion still passes through asynchronously, and under test_mode the reset reg
 aresetn first blocks the mode register's write enable through two synchronizing flops that aresetn itself does not reset, and only one aclk cycle later resets the AXI4-Lite slave.
 This keeps an asynchronous assertion of aresetn, which clears the slave's write enable and data flops at slightly different times, from writing a wrong value into the mode register.
 
+BVALID, RVALID, AWREADY, WREADY and ARREADY are also gated by aresetn itself, so they are low from its assertion on, and the fabric is in reset with them.
+
 Both halves of every handshake between aclk and clk_core are reset when either reset is asserted.
-Once both sides are out of reset the aclk side resends every held register, so the settings in clk_core always equal the register file.
-AWREADY and ARREADY stay low while either side is in reset.
+rst_n reaches the aclk halves through two synchronizing flops of their own, as aresetn does, so every AXI4-Lite output changes only on an aclk edge after an rst_n assertion.
+AWREADY, WREADY and ARREADY fall on the second aclk edge after the assertion, or on the third when it meets the first edge's setup window, so a transfer can still be accepted on the first three edges and none from the fourth.
+Such a transfer completes normally, because rst_n alone keeps the register file, and its write reaches clk_core with the settings resent after the reset.
+The READYs then stay low until both sides are out of reset.
+Once they are, the aclk side resends every held register, so the settings in clk_core always equal the register file.
 
 .. list-table:: Reset lengths
    :header-rows: 1
@@ -262,8 +272,10 @@ AWREADY and ARREADY stay low while either side is in reset.
 
 A reset of one domain alone does this:
 
-- rst_n alone: clk_core stops, every clk_core register with a reset returns to its reset value, the delay line's fill counter and histories clear, the mode register returns to func_a, and the aclk halves of the handshakes clear and resend. The register file keeps its other values, so once clk_core runs again the channels take the offsets last written by software, and the tracker is idle. No transfer is accepted until clk_core runs again.
+- rst_n alone: clk_core stops, every clk_core register with a reset returns to its reset value, the delay line's fill counter and histories clear, the mode register returns to func_a, and the aclk halves of the handshakes clear and resend. ``out_tvalid`` and ``out_tuser`` are low while rst_n is asserted. The register file keeps its other values, so once clk_core runs again the channels take the offsets last written by software, and the tracker is idle. No transfer is accepted from the fourth aclk edge after the assertion until clk_core runs again (see above).
 - aresetn alone: the register file, except the mode register, returns to its reset values and is resent to clk_core, offsets included, and the tracker stops. clk_core keeps running, and the datapath keeps its settings until the resent values arrive.
+
+Either reset also clears STATUS and SEARCH.
 
 Mode changes
 ~~~~~~~~~~~~
@@ -280,16 +292,19 @@ Combiner
 The combiner registers each channel's soft stream next to its partition (edge 8), sums the four with a two-level adder tree into 10-bit slots (edge 9) and registers the output at the east edge (edge 10).
 ``out_tvalid`` is high when any channel's soft word is valid.
 The four soft words are added as they are, whatever their TVALID, because a word without TVALID was stored as zero counts and adds nothing of its own (an output word without TVALID can still carry slots of the valid word before it when S is not 0).
-``out_tuser`` is the reference aperture's ``soft_tuser``.
+``out_tuser`` is the reference aperture's ``soft_tuser_early``, registered next to the partitions and delayed to the output register, which gives the reference's ``soft_tuser``.
+The reference is selected once, five cycles before the output register, and the tracker's fold phase restarts from the same selected marker, so a new reference setting moves ``out_tuser`` and the fold phase together.
 Since the tracker never moves the reference aperture's offset, out_tuser and the reference's latency stay where software set them, and a symbol of the output starts at slot S of the reference offset in the marked word.
 
 Fold phase and integrations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top counts the fold phase from 0 to Pw - 1 for the word in its output register, restarting at 0 on every word that carries ``out_tuser``.
-It sends each channel the phase that the channel's output word will have when it reaches the output register, so that the channels, the template and the output agree word for word.
+The count runs four words ahead of the output register and restarts from the reference's marker five cycles ahead of it, so a marker that moves, earlier or later, restarts the phase on exactly the word that carries it.
+The top sends each channel the phase that the channel's output word will have when it reaches the output register, so that the channels, the template and the output agree word for word.
 An integration ends on the last word of every 2^n-th symbol (fold phase Pw - 1).
-A restart (on an acquisition and after the coarse corrections) discards the integration in progress at the next symbol end.
+The tracker decides each end five cycles before the symbol's last word reaches the output register.
+A restart (on an acquisition and after the coarse corrections) discards the integration in progress at the first symbol end that the tracker decides after the restart.
 
 Template histogram
 ~~~~~~~~~~~~~~~~~~
@@ -311,9 +326,9 @@ Tracker
 
 An acquisition starts with a write of ACQUIRE and runs:
 
-1. The template source becomes the reference aperture, the loop integrators clear, and the integration in progress is discarded at the next symbol end.
+1. The template source becomes the reference aperture, the loop integrators clear, and the integration in progress is discarded at the first symbol end that the tracker decides after the ACQUIRE. The tracker decides each end five cycles before the symbol's last word reaches the output register, so an ACQUIRE in those cycles discards the next integration instead.
 2. The next integration is copied in all channels and the template.
-3. The coarse search runs 64/L passes back to back with bases 0, L, 2L and so on, exactly 4,096/L cycles (1,024 at L = 4). The top keeps the largest result of each channel and its lag. Results arrive in lag order 0 to 63, and a tie goes to the lag reported first, which is the lowest.
+3. The coarse search starts 13 cycles after the last word of the copied integration reaches the output register. It runs 64/L passes back to back with bases 0, L, 2L and so on, exactly 4,096/L cycles (1,024 at L = 4). The top keeps the largest result of each channel and its lag. Results arrive in lag order 0 to 63, and a tie goes to the lag reported first, which is the lowest.
 4. The peak lag l (0 to 63) is read as a signed lag of -32 to +31 bins, and every channel other than the reference adds l x 2^k slots to its offset accumulator, keeping its guard bits, with the clamp and sticky bit of the loop filter. The integration in progress is discarded at the next symbol end.
 5. If TRACK is set, tracking follows; otherwise the tracker returns to idle.
 
@@ -333,7 +348,9 @@ ACQUIRE during an acquisition is ignored.
 ACQUIRE while tracking stops the tracking and starts a new acquisition.
 TRACK set while the tracker is idle has no effect until the next acquisition, since tracking always follows an acquisition.
 TRACK cleared during a fine pass lets the pass complete and its update be applied, and the tracker then goes idle.
-A pass that is still waiting for its start phase when TRACK is cleared is dropped.
+The tracker reads TRACK when a pass completes, so TRACK cleared and set again during a pass keeps it tracking.
+A pass that is still waiting for its start phase when TRACK is cleared or ACQUIRE is written is dropped.
+An ACQUIRE that arrives while a fine pass runs waits for the pass and its update, and STATUS bit 0 counts it as an acquisition from then on.
 The template folds the reference aperture while the tracker is idle or acquires, and the combined stream while it tracks.
 When tracking starts, the integration in progress is discarded at the next symbol end, so the first fine pass uses a template folded wholly on the combined stream.
 
@@ -347,15 +364,16 @@ With rshift(x, s) = (x + 2^(s-1)) >>> s for s > 0 and rshift(x, 0) = x:
 - offset accumulator: A = clamp(A + rshift(e, kp_shift) + I, 0, 4095.875 x 2^11), with I already updated
 - channel offset: round to nearest, (A + 128) >> 8
 
-A clamp sets the channel's sticky saturation bit, and a clamp in the same cycle as a CLEAR leaves the bit set.
+A clamp, which sets the channel's sticky saturation bit, is a sum below 0 or above 4095.875 x 2^11, and a sum at a limit is none.
+A clamp in the same cycle as a CLEAR leaves the bit set.
 The integration in progress is not restarted after a fine update.
 
 The tracker's own timing, counted in clk_core cycles, is fixed as follows, and the testbench checks it word by word against the model:
 
-- a fine pass starts at the first start phase of the table above that lies at least 13 cycles after the last word of the copied integration
+- a fine pass starts at the first start phase of the table above that lies at least 13 cycles after the last word of the copied integration, and an integration that ends while a fine pass waits for its start phase is discarded
 - the channel offset registers change 71 cycles after the pass starts, and the output shows the new offset from cycle 81
 - an integration end that arrives within 74 cycles of a pass start is not copied
-- after a coarse search the restart of the integration applies 1,040 cycles after the search starts, and the new offsets reach the output at 1,047
+- after a coarse search the restart of the integration applies 1,040 cycles after the search starts, the offset registers change 1,037 cycles after the search starts, and the output shows the new offsets from cycle 1,047
 A software write of an offset loads A with that offset and clears its guard bits, and it wins over a tracker update in the same cycle.
 
 Tracking loop latency

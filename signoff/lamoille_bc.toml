@@ -100,10 +100,24 @@ to = ["u_regs.guard*"]
 reason = "aresetn blocks the mode register's write enable through two flops that only rst_n resets"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_regs.link_guard*"]
+reason = "rst_n reaches the aclk halves of the handshakes through two flops that no reset clears, so the AXI4-Lite outputs change only on aclk edges"
+
+[[crossing]]
 scheme = "reset"
-from = ["rst_n", "aresetn"]
+from = ["rst_n"]
+to = ["u_clock_mux.u_reset_a.stages*", "u_clock_mux.u_reset_b.stages*", "u_reset_core.stages*", "u_reset_control.stages*", "u_reset_aclk.stages*"]
 modes = ["func_a", "func_b"]
-reason = "asserted asynchronously and released through a reset synchronizer in each domain"
+reason = "asserted asynchronously at the clear pins of the reset synchronizers of clk_a, clk_b, clk_core (datapath and control) and aclk, and released through them"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+to = ["u_reset_control.stages*"]
+modes = ["func_a", "func_b"]
+reason = "asserted asynchronously at the clear pins of the control reset synchronizer in clk_core, and released through it"
 
 [[crossing]]
 scheme = "other"

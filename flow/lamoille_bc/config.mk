@@ -76,7 +76,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 export SCAN_CHAINS = 4
 export SCAN_FIRST_PORT = 16
 export SCAN_EXCLUDE = u_clock_mux*
-export SCAN_AVOID_LAST = *meta* *stages?0?*
+export SCAN_AVOID_LAST = *meta* *stages?0?* *guard?0?*
 export SCAN_OWN_CHAIN_CLOCK = aclk
 
 # The stage reports never finish at the top: report_checks from a register stalls where the
