@@ -11,8 +11,8 @@
 #   stream.hex  one line per clk_core cycle, 66 digits, {ap3_tuser, ap3_tvalid,
 #               ap3_tdata[63:0], ap2_..., ap1_..., ap0_tuser, ap0_tvalid, ap0_tdata[63:0]}.
 #               Before line 0 and after the last line the testbench drives zeros with
-#               TVALID and TUSER low. TUSER is never set on a word without TVALID, and
-#               the data of such a word is random, because the channel must take it as zero.
+#               TVALID and TUSER low. A word without TVALID has random data, and in idle_tuser
+#               TUSER high as well, because the channel must take it as zero counts with no marker.
 #   expect.hex  one line per stream line, 41 digits, {out_tuser, out_tvalid,
 #               out_tdata[159:0]}: line i is on the output ports 10 cycles after stream
 #               line i was on the input ports. Only in cases whose offsets stay put or move on
@@ -721,6 +721,62 @@ def heavy_case():
     print("  words of 8192 and more in lanes {}".format(sorted(lanes)))
 
 
+def idle_tuser_case():
+    # Words with TVALID low and TUSER high on every aperture, which must enter as zero counts with no marker. Every
+    # symbol has one on each aperture at its own word phase, and on the reference (aperture 0) every other one
+    # carries TUSER, so a channel that took it would give out_tuser there and restart the fold phase. Before the
+    # acquisition the reference has more of them at other phases, with TUSER high or low, one on the first word of
+    # a symbol. The output is compared word for word, and the stream ends before the coarse corrections reach it.
+    period_code = 2
+    words = model.symbol_words(period_code)
+    rng = np.random.default_rng(600)
+    delays = (0, -20, 28, 44)
+    patterns = [np.minimum(pulse(d, 120, 4, period_code) + rng.integers(0, 3, size=model.BINS << period_code), 15)
+                for d in delays]
+    lines = 420
+    stream = model.periodic_stream(lines, patterns, period_code)
+    line = np.arange(lines)
+    for n, phase in enumerate((6, 0, 12, 15)):
+        stream.valid[n, line % words == phase] = False
+        stream.user[n, line % words == phase] = n != 0
+    stream.user[0, line % (2 * words) == 6] = True
+    early = ((83, True), (99, False), (112, True), (138, True), (175, True), (190, False), (207, True))
+    for t, user in early:
+        stream.valid[0, t] = False
+        stream.user[0, t] = user
+    idle = ~stream.valid
+    stream.counts[idle] = rng.integers(0, 16, size=(int(idle.sum()), model.SLOTS))
+
+    setup = settings_writes(fold=period_code, corr=0x0004, gains=(16, 20, 24, 12),
+                            offsets=(400, 412, 360, 392))
+    events = [(300, model.TRACK, 1)]
+    wait = 1150
+    tops = run_variants(stream, setup, events, wait)
+    copied_inside(tops, lines)
+    check_peaks(tops, 0.05)
+    top = tops[0]
+    assert all(other.peaks == top.peaks for other in tops)
+    # the early words stay out of every copied integration, and the reference's markers alone set the phase
+    delay_words = 400 // 16
+    assert all(early[-1][0] + delay_words < copy[0] for other in tops for copy in other.copies)
+    assert list(top.phases[delay_words:]) == [(word - delay_words) % words for word in range(delay_words, top.words)]
+
+    settings = model.Settings()
+    for address, data in setup:
+        settings.write(address, data)
+    output = model.static_output(stream, settings)
+    shown = np.flatnonzero(idle[0] & stream.user[0]) + delay_words
+    assert len(shown) > 10 and not output[2][shown[shown < lines]].any()
+
+    peaks = [model.PEAK + 4 * n for n in range(4)]
+    addresses = [model.OFFSET + 4 * n for n in range(4)] + [model.LAG + 4 * n for n in range(4)] + peaks
+    reads = agreed_reads(tops, addresses + [model.STATUS, model.SEARCH])
+    loads = [(1, n, lag, value) for n, results in enumerate(top.peaks) for lag, value in model.running_peaks(results)]
+    final = [exact(address, reads[address]) for address in addresses + [model.STATUS, model.SEARCH]]
+    print("  lags {}".format([model.coarse_peak(results) for results in top.peaks]))
+    write_case("idle_tuser", stream, setup, events=events, final=final, wait=wait, output=output, loads=loads)
+
+
 def case_writers():
     rng = np.random.default_rng(14)
     offset_valid = offset_steps_valid(rng, 1600)
@@ -756,6 +812,7 @@ def case_writers():
         "integrator_limit": lambda: integrator_case("integrator_limit"),
         "acquire_peaks": peaks_case,
         "template_switch": template_switch_case,
+        "idle_tuser": idle_tuser_case,
     }
 
 

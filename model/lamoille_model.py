@@ -179,10 +179,12 @@ class Stream:
         return self.counts[aperture, safe] * keep[..., None]
 
     def flags(self, aperture, index):
+        """TVALID and TUSER of input words by index; TUSER counts only with TVALID, as AXI4-Stream has it."""
         index = np.asarray(index)
         inside = (index >= 0) & (index < self.lines)
         safe = np.where(inside, index, 0)
-        return self.valid[aperture, safe] & inside, self.user[aperture, safe] & inside
+        valid = self.valid[aperture, safe] & inside
+        return valid, self.user[aperture, safe] & valid
 
 
 def interpolate(newer, older, fraction, gain):

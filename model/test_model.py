@@ -279,3 +279,28 @@ def test_template_switch_within_discarded_integration():
     (kind, _, first, last), = faults[2][0]
     assert kind == "coarse" and last - first + 1 == 64
     assert faults[2][1] == {"combined", "reference"}
+
+
+def marker_stream(lines=400, period_code=2):
+    base = np.ones(model.BINS << period_code, dtype=np.int64)
+    base[40:44] = (6, 15, 12, 4)
+    return model.periodic_stream(lines, [base, np.roll(base, 9), base, np.roll(base, -20)], period_code)
+
+
+def test_tuser_needs_tvalid():
+    # TUSER on a word without TVALID is no marker: not in out_tuser, and the fold phase runs on through it. Line 160
+    # starts a symbol, but without TVALID, so the count alone wraps there.
+    stream = marker_stream()
+    for n in range(model.APERTURES):
+        stream.valid[n, 100 + 3 * n] = False
+        stream.user[n, 100 + 3 * n] = True
+    stream.valid[0, 160] = False
+    settings = model.Settings()
+    for address, data in [(model.FOLD, 2), (model.OFFSET, model.offset_code(37))]:
+        settings.write(address, data)
+    _, tvalid, tuser = model.channel_output(stream, 0, np.full(400, settings.offsets[0]), 16)
+    assert not tvalid[102] and not tuser[102] and not tvalid[162] and not tuser[162]
+    _, _, tuser = model.static_output(stream, settings)
+    assert list(np.flatnonzero(tuser[:200])) == [word for word in range(2, 200, 16) if word != 162]
+    top = model.Top(stream, [(model.FOLD, 2)]).run()
+    assert list(top.phases[96:208]) == [(word - 96) % 16 for word in range(96, 208)]
