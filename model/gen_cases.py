@@ -25,12 +25,14 @@
 #               final.hex, line 3 the first expect line to compare; 8 digits each.
 #   events.hex  register writes started while the stream runs, 16 digits,
 #               {stream_line[23:0], addr[7:0], data[31:0]}; the write is started when
-#               that line is driven, in order. The list ends with stream_line FFFFFF.
+#               that line is driven, in order. The list ends with stream_line FFFFFF. Two writes
+#               on one line go one after the other.
 #   peaks.hex   the values that LAGN and PEAKN take during the case, 14 digits,
 #               {search[7:0], aperture[7:0], lag[7:0], result[31:0]}: for each coarse search
 #               (numbered from 1) and each aperture, the first result and every later one
 #               that is larger, in lag order. The list ends with search FF. Only in cases
-#               whose searches copy the same integration for every write arrival.
+#               whose searches copy the same integration for every write arrival, or in
+#               marker_moves for every arrival within PLACED_SHIFTS of the bench's own.
 
 import pathlib
 import sys
@@ -721,6 +723,145 @@ def heavy_case():
     print("  words of 8192 and more in lanes {}".format(sorted(lanes)))
 
 
+# writes placed on the bench's own timing
+
+# Cycles from the stream line that queues a write to its arrival in clk_core, on the bench in func_a, for the first
+# and the second write queued on one line. They are 8 or 9 and 16 or 17, with the phase of aclk against the line.
+# The bench's aclk runs 2 ps a cycle slower than twice clk_a, because the half periods round to whole picoseconds,
+# so that phase slips slowly over a run.
+QUEUED_ARRIVAL = (9, 17)
+
+# A placed write may come up to two cycles early or late, and the second of a line a further cycle either way.
+PLACED_SHIFTS = [(shift, spread) for shift in range(-2, 3) for spread in (-1, 0, 1)]
+
+
+def acts_on(address):
+    """Words from a write's arrival in clk_core to the first output word that it acts on."""
+    if model.OFFSET <= address < model.OFFSET + 4 * model.APERTURES:
+        # the offset register loads a cycle later and the output shows it 10 cycles after that
+        return 1
+    # The tracker decides the end of word w in cycle w - 5 and takes its marker then, and the restart is pending
+    # from the cycle after ACQUIRE arrives.
+    return -4 if address == model.TRACK else -5
+
+
+def placed_events(events, shift=0, spread=0):
+    """The events as the model takes them, at write_delay 0."""
+    placed = []
+    queued = {}
+    for line, address, data in events:
+        position = queued.get(line, 0)
+        queued[line] = position + 1
+        word = line + QUEUED_ARRIVAL[position] + acts_on(address) + shift + (spread if position else 0)
+        placed.append((word, address, data))
+    return placed
+
+
+def run_placed(stream, setup, events, wait):
+    return [model.Top(stream, setup, placed_events(events, shift, spread), wait=wait, write_delay=0).run()
+            for shift, spread in PLACED_SHIFTS]
+
+
+def head(stream, lines):
+    """The first lines of a stream."""
+    part = model.Stream(lines)
+    part.counts[:] = stream.counts[:, :lines]
+    part.valid[:] = stream.valid[:, :lines]
+    part.user[:] = stream.user[:, :lines]
+    return part
+
+
+def late_phase_exposed(top, moved, acquired):
+    """Whether a fold phase that took the moved marker four words late would change the acquisition's integration.
+
+    moved and acquired are the words from which the move and ACQUIRE act. The late phase keeps counting from the
+    marker before for the marked word m and the three after it. If that count ends a symbol there, the restart would
+    discard at that end instead, and otherwise the copied integration must hold the four words.
+    """
+    words = model.symbol_words(top.settings.period_code)
+    marked = next(word for word in range(moved, top.words)
+                  if top.phases[word] == 0 and top.phases[word - 1] != words - 1)
+    late = [(top.phases[marked - 1] + 1 + j) % words for j in range(4)]
+    first, last, _ = next(copy for copy in top.copies if copy[0] > acquired)
+    if words - 1 in late:
+        return acquired <= marked + late.index(words - 1) < first
+    return first <= marked and marked + 3 <= last
+
+
+def exposed(stream, setup, events, shifts):
+    """Whether the last two events, a move and an ACQUIRE, expose a late phase at every shift."""
+    for shift, spread in shifts:
+        placed = placed_events(events, shift, spread)
+        top = model.Top(stream, setup, placed, write_delay=0).run()
+        acts = {address: word for word, address, _ in placed[-2:]}
+        acquired = acts.pop(model.TRACK)
+        if not late_phase_exposed(top, acts.popitem()[1], acquired):
+            return False
+    return True
+
+
+def marker_moves_case():
+    # Three acquisitions at k = 2, each with a move of out_tuser while its restart is pending: OFFSET0 from 20 to
+    # 19 words, back to 20 words, and LOOP selecting aperture 1 as the reference, whose markers reach the output a
+    # word ahead of aperture 0's by then. The word that carries the moved out_tuser has fold phase 0, so the
+    # restart discards the symbol that it starts. A phase that followed the marker four words late would end a
+    # symbol on that word after the first and the third move, and fold three words of the copied integration 16
+    # slots off after the second. Between the acquisitions some apertures move, so that every search finds lags.
+    #
+    # The two writes of each acquisition must act within one symbol of each other, which is tighter than the
+    # WRITE_DELAYS sweep, so they are placed on the bench's own write timing, queued on one line.
+    period_code = 2
+    rng = np.random.default_rng(500)
+    delays = (0, 12, -36, 52)
+    patterns = [np.minimum(pulse(d, 100, 4, period_code) + rng.integers(0, 3, size=model.BINS << period_code), 15)
+                for d in delays]
+    setup = settings_writes(fold=period_code, corr=0x0004, gains=(16, 24, 20, 12), offsets=(320,) * 4)
+    moves = [[(model.OFFSET, model.offset_code(304)), (model.TRACK, 1)],
+             [(model.OFFSET, model.offset_code(320)), (model.TRACK, 1)],
+             [(model.TRACK, 1), (model.LOOP, 8 | (12 << 8) | (1 << 16))]]
+    starts = (400, 1700, 3000)
+    wait = 1150
+    rolls = [(0, (0, 0, 0, 0)), (1500, (0, 0, 8, -20)), (2800, (12, 0, -8, 28))]
+    stream = moving_stream(starts[-1] + 160, patterns, period_code, rolls, [])
+
+    # Each line is the middle one of the longest run of lines whose writes expose a late phase at every shift, found
+    # from the lines that do without one. The run of the whole case below checks every shift again.
+    events = []
+    reach = max(shift for shift, _ in PLACED_SHIFTS)
+    for start, writes in zip(starts, moves):
+        part = head(stream, start + 160)
+        lines = range(start - reach, start + 2 * model.symbol_words(period_code) + reach)
+        plain = {(line, spread): exposed(part, setup, events + [(line, address, data) for address, data in writes],
+                                         [(0, spread)])
+                 for line in lines for spread in (-1, 0, 1)}
+        good = [line for line in lines[reach:-reach]
+                if all(plain[(line + shift, spread)] for shift, spread in PLACED_SHIFTS)]
+        runs = [[line for line in good if line >= first and all(other in good for other in range(first, line))]
+                for first in good]
+        run = max(runs, key=len)
+        line = run[len(run) // 2]
+        events += [(line, address, data) for address, data in writes]
+        print("  writes at line {}, of lines {} to {}".format(line, run[0], run[-1]))
+
+    tops = run_placed(stream, setup, events, wait)
+    assert all(exposed(stream, setup, events[:i + 2], PLACED_SHIFTS) for i in range(0, len(events), 2))
+    copied_inside(tops, stream.lines)
+    check_peaks(tops, 0.05)
+    top = tops[0]
+    assert all(other.peaks == top.peaks for other in tops) and len(top.peaks) == 12
+    peaks = [model.PEAK + 4 * n for n in range(4)]
+    addresses = [model.OFFSET + 4 * n for n in range(4)] + [model.LAG + 4 * n for n in range(4)] + peaks
+    reads = agreed_reads(tops, addresses + [model.STATUS, model.SEARCH])
+    loads = [(1 + i // 4, i % 4, lag, value) for i, results in enumerate(top.peaks)
+             for lag, value in model.running_peaks(results)]
+    lags = [[model.coarse_peak(results) for results in top.peaks[4 * i:4 * i + 4]] for i in range(3)]
+    final = [exact(model.ID, model.ID_VALUE)]
+    final += [exact(address, reads[address]) for address in addresses + [model.STATUS, model.SEARCH]]
+    print("  lags {}".format(lags))
+    print("  offsets {}".format([reads[model.OFFSET + 4 * n] / 8 for n in range(4)]))
+    write_case("marker_moves", stream, setup, events=events, final=final, wait=wait, loads=loads)
+
+
 def idle_tuser_case():
     # Words with TVALID low and TUSER high on every aperture, which must enter as zero counts with no marker. Every
     # symbol has one on each aperture at its own word phase, and on the reference (aperture 0) every other one
@@ -812,6 +953,7 @@ def case_writers():
         "integrator_limit": lambda: integrator_case("integrator_limit"),
         "acquire_peaks": peaks_case,
         "template_switch": template_switch_case,
+        "marker_moves": marker_moves_case,
         "idle_tuser": idle_tuser_case,
     }
 

@@ -304,3 +304,39 @@ def test_tuser_needs_tvalid():
     assert list(np.flatnonzero(tuser[:200])) == [word for word in range(2, 200, 16) if word != 162]
     top = model.Top(stream, [(model.FOLD, 2)]).run()
     assert list(top.phases[96:208]) == [(word - 96) % 16 for word in range(96, 208)]
+
+
+def moved_marker(events, lines=300):
+    stream = marker_stream(lines)
+    setup = [(model.FOLD, 2)] + [(model.OFFSET + 4 * n, model.offset_code(320)) for n in range(4)]
+    top = model.Top(stream, setup, events, wait=50, write_delay=0).run()
+    markers = [word for word in range(100, len(top.phases)) if top.phases[word] == 0 and top.phases[word - 1] != 15]
+    return top, markers
+
+
+def test_phase_restarts_on_moved_marker():
+    # ACQUIRE at word 200, then OFFSET0 from 20 to 19 words at 206: out_tuser moves to word 211, which has phase 0.
+    # The count from the marker before would have ended a symbol there, but the restart discards at 226 and copies
+    # the whole symbol from 227.
+    top, markers = moved_marker([(200, model.TRACK, 1), (206, model.OFFSET, model.offset_code(304))])
+    assert markers == [211]
+    assert top.phases[210] == 14 and top.phases[211] == 0 and 211 not in top.ends
+    assert not top.ends[226] and top.copies[0][:2] == (227, 242)
+
+    # OFFSET0 from 20 to 21 words: the marker comes a word late, at 213, after a symbol that ends at 211
+    top, markers = moved_marker([(200, model.TRACK, 1), (206, model.OFFSET, model.offset_code(336))])
+    assert markers == [213]
+    assert not top.ends[211] and list(top.phases[212:216]) == [0, 0, 1, 2]
+    assert top.copies[0][:2] == (212, 228)
+
+
+def test_phase_restarts_on_new_reference():
+    # Aperture 1 at 18 words gives its markers two words ahead of aperture 0's, and LOOP selects it at word 204. Its
+    # marker at 210 restarts the phase from 13, so the symbol that the count from 196 would end at 211 runs on, and
+    # the restart discards at 225.
+    stream = marker_stream()
+    setup = [(model.FOLD, 2), (model.OFFSET, model.offset_code(320)), (model.OFFSET + 4, model.offset_code(288))]
+    events = [(200, model.TRACK, 1), (204, model.LOOP, 0x10C08)]
+    top = model.Top(stream, setup, events, wait=50, write_delay=0).run()
+    assert top.phases[196] == 0 and top.phases[209] == 13 and top.phases[210] == 0
+    assert 211 not in top.ends and not top.ends[225] and top.copies[0][:2] == (226, 241)
