@@ -33,11 +33,12 @@ set_false_path -setup -from [get_ports scan_en]
 # where the shift SDC times it. Its hold paths stay timed.
 set_false_path -setup -from [get_ports scan_in*]
 
-# aresetn is also the data input of the mode register's guard synchronizer.
-# OpenSTA leaves an endpoint whose only startpoint is an unclocked port
-# unconstrained, so the flow gives aresetn a clocked startpoint at aclk; the
-# set_max_delay of the crossing file still sets its bound.
-set_input_delay 0.0 -clock aclk [get_ports aresetn]
+# aresetn and rst_n are also the data inputs of the guard synchronizers ahead of
+# the mode register's write enable and the handshakes. OpenSTA leaves an
+# endpoint whose only startpoint is an unclocked port unconstrained, so the flow
+# gives both a clocked startpoint at aclk; the set_max_delay of the crossing
+# file still sets their bound.
+set_input_delay 0.0 -clock aclk [get_ports {aresetn rst_n}]
 
 # Sign-off allows 300 fF on any pin. The configuration registers drive all four
 # partitions across the die, and the flow's estimates read those nets below the
