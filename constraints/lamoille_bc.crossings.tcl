@@ -25,7 +25,15 @@ foreach launch $families {
 
 # rst_n and aresetn are asserted asynchronously and reach only reset
 # synchronizers and the synchronizing flops ahead of the mode register's
-# write enable and the handshakes; aresetn also gates the AXI4-Lite READYs and
-# responses. Both are bounded like a crossing, to one clk_a period, with no hold.
+# write enable and the handshakes. Their release is bounded like a crossing, to
+# one clk_a period, with no hold.
 set_max_delay 7.2727 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]
+
+# aresetn also gates BVALID, RVALID and the READYs, which fall with it while the
+# fabric is in reset with them and never rise with its release, because the
+# slave's own reset has cleared them by then. The crossing bound above would
+# leave that path nothing past the output budget, so it gets the same clk_a
+# period inside the block instead.
+set_max_delay [expr {7.2727 + $axil_out * $axil_period}] -ignore_clock_latency \
+    -from [get_ports aresetn] -to $axil_outputs

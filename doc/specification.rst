@@ -292,8 +292,8 @@ Combiner
 The combiner registers each channel's soft stream next to its partition (edge 8), sums the four with a two-level adder tree into 10-bit slots (edge 9) and registers the output at the east edge (edge 10).
 ``out_tvalid`` is high when any channel's soft word is valid.
 The four soft words are added as they are, whatever their TVALID, because a word without TVALID was stored as zero counts and adds nothing of its own (an output word without TVALID can still carry slots of the valid word before it when S is not 0).
-``out_tuser`` is the reference aperture's ``soft_tuser_early``, registered next to the partitions and delayed to the output register, which gives the reference's ``soft_tuser``.
-The reference is selected once, five cycles before the output register, and the tracker's fold phase restarts from the same selected marker, so a new reference setting moves ``out_tuser`` and the fold phase together.
+``out_tuser`` is the reference aperture's ``soft_tuser``, selected with the reference setting of the cycle five cycles before the word reaches the output register.
+In that cycle the combiner also registers every channel's ``soft_tuser_early`` and gives the tracker the reference's marker, from which the fold phase restarts, so a new reference setting moves ``out_tuser`` and the fold phase together.
 Since the tracker never moves the reference aperture's offset, out_tuser and the reference's latency stay where software set them, and a symbol of the output starts at slot S of the reference offset in the marked word.
 
 Fold phase and integrations
@@ -319,7 +319,7 @@ Each bin is kept as a low and a high half of 11 bits.
 The lanes add the word to the low halves of its group in the cycle in which it reaches them, and add the carries and the word's top three bits to the high halves one cycle later.
 A group hit in consecutive cycles therefore always adds to halves that are already written, and no bypass is needed.
 The conversion fetches group g g cycles after the last word reaches the lanes and forms its differences from the mean a cycle later, so the bank loads as it did with a one-cycle conversion. The last word of an integration (fold phase Pw - 1) always falls in group 3, and the next integration reaches group g no earlier than g cycles after the end, so every half that a fetch reads is written and still belongs to the integration.
-The period code, the reference aperture and the template source must be held through an integration that is copied, and an integration during which one of them changes gives an undefined template. A new reference aperture reaches the template's words one word after it reaches ``out_tuser``.
+The period code, the reference aperture and the template source must be held through an integration that is copied, and an integration during which one of them changes gives an undefined template. A new reference aperture reaches the template's words two words before it reaches ``out_tuser``.
 
 Tracker
 ~~~~~~~

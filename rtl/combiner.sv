@@ -8,6 +8,7 @@ module combiner
 
   input  logic [511:0]   soft_tdata,
   input  logic [3:0]     soft_tvalid,
+  input  logic [3:0]     soft_tuser,
   input  logic [3:0]     soft_tuser_early,
 
   output logic [159:0]   out_tdata,
@@ -21,8 +22,9 @@ module combiner
   logic [3:0][127:0] input_data;
   logic [127:0] reference_data;
   logic [3:0] input_valid;
+  logic [3:0] input_user;
   logic [3:0] early_user;
-  logic [2:0] marker_delay;
+  logic [2:0][1:0] reference_delay;
   logic [SLOTS-1:0][8:0] sum_low;
   logic [SLOTS-1:0][8:0] sum_high;
   logic tree_valid;
@@ -33,22 +35,24 @@ module combiner
     if (!core_reset_n) begin
       input_data <= '0;
       input_valid <= '0;
+      input_user <= '0;
     end else begin
       input_data <= soft_tdata;
       input_valid <= soft_tvalid;
+      input_user <= soft_tuser;
     end
   end
 
-  // The reference aperture's marker, five cycles ahead of the output register. The tracker restarts its fold phase
-  // from it, and out_tuser is the same selected marker delayed, so the word that carries out_tuser always has fold
-  // phase 0, also across a change of the reference setting.
+  // The reference aperture's marker five cycles ahead of the output register, for the tracker's fold phase.
+  // out_tuser selects soft_tuser with the reference setting of that same cycle, delayed, so the word that carries
+  // out_tuser has fold phase 0 also across a change of the reference setting.
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
       early_user <= '0;
-      marker_delay <= '0;
+      reference_delay <= '0;
     end else begin
       early_user <= soft_tuser_early;
-      marker_delay <= {marker_delay[1:0], early_user[reference]};
+      reference_delay <= {reference_delay[1:0], reference};
     end
   end
 
@@ -78,7 +82,7 @@ module combiner
         sum_high[s] <= 9'(input_data[2][8*s +: 8]) + 9'(input_data[3][8*s +: 8]);
       end
       tree_valid <= |input_valid;
-      tree_user <= marker_delay[2];
+      tree_user <= input_user[reference_delay[2]];
     end
   end
 

@@ -104,6 +104,7 @@ module lamoille_bc
 
   logic [511:0] soft_tdata;
   logic [3:0] soft_tvalid;
+  logic [3:0] soft_tuser;
   logic [3:0] soft_tuser_early;
   logic [127:0] reference_word;
   logic marker;
@@ -282,6 +283,7 @@ module lamoille_bc
     .reference       (reference),
     .soft_tdata      (soft_tdata),
     .soft_tvalid     (soft_tvalid),
+    .soft_tuser      (soft_tuser),
     .soft_tuser_early(soft_tuser_early),
     .out_tdata       (out_tdata),
     .out_tvalid      (out_tvalid),
@@ -372,7 +374,7 @@ module lamoille_bc
     .ap_tuser         (ap0_tuser),
     .soft_tdata       (soft_tdata[127:0]),
     .soft_tvalid      (soft_tvalid[0]),
-    .soft_tuser       (),
+    .soft_tuser       (soft_tuser[0]),
     .soft_tuser_early (soft_tuser_early[0]),
     .fold_phase       (fold_phase),
     .fold_end         (fold_end),
@@ -409,7 +411,7 @@ module lamoille_bc
     .ap_tuser         (ap1_tuser),
     .soft_tdata       (soft_tdata[255:128]),
     .soft_tvalid      (soft_tvalid[1]),
-    .soft_tuser       (),
+    .soft_tuser       (soft_tuser[1]),
     .soft_tuser_early (soft_tuser_early[1]),
     .fold_phase       (fold_phase),
     .fold_end         (fold_end),
@@ -446,7 +448,7 @@ module lamoille_bc
     .ap_tuser         (ap2_tuser),
     .soft_tdata       (soft_tdata[383:256]),
     .soft_tvalid      (soft_tvalid[2]),
-    .soft_tuser       (),
+    .soft_tuser       (soft_tuser[2]),
     .soft_tuser_early (soft_tuser_early[2]),
     .fold_phase       (fold_phase),
     .fold_end         (fold_end),
@@ -483,7 +485,7 @@ module lamoille_bc
     .ap_tuser         (ap3_tuser),
     .soft_tdata       (soft_tdata[511:384]),
     .soft_tvalid      (soft_tvalid[3]),
-    .soft_tuser       (),
+    .soft_tuser       (soft_tuser[3]),
     .soft_tuser_early (soft_tuser_early[3]),
     .fold_phase       (fold_phase),
     .fold_end         (fold_end),
