@@ -1,0 +1,87 @@
+Port defects mended in 2.1
+==========================
+
+Five defects at the ports were mended in the RTL of commit 99e6bdf, each with a test in the project's testbench that fails on the RTL of commit 2489b99 and passes on the mended one.
+Both levels were then laid out again from that RTL and signed off (below).
+
+Causes and mends
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Defect
+     - Cause
+     - Mend
+   * - Fold phase after ``out_tuser`` moves
+     - The tracker counts the phase four words ahead of the output register, but restarted it from the combiner's ``tree_user``, one cycle ahead. After a move of the marker the three words in between kept the old count, and a move of one to four words earlier also ended a symbol.
+     - Each partition gives out its marker three cycles ahead of ``soft_tuser`` (``soft_tuser_early``). The combiner registers it five cycles ahead of the output register, and the tracker restarts the phase from the reference's marker there. ``out_tuser`` selects ``soft_tuser`` with the reference setting of that same cycle, so a new reference moves both together.
+   * - STATUS bit 0 during a deferred ACQUIRE
+     - ``status_busy`` was decoded from the acquisition states alone, without the request that waits for a running fine pass.
+     - ``acquire_waiting`` is part of ``status_busy``.
+   * - TUSER without TVALID
+     - ``channel_input`` registered TUSER whatever TVALID was.
+     - TUSER is taken only with TVALID.
+   * - AXI4-Lite outputs into aresetn
+     - The slave is reset three aclk edges after aresetn falls (the MODE write guard), and the READYs followed the ready flag, which cleared only with that reset.
+     - BVALID, RVALID and the three READYs are gated by aresetn at the ports. The slave's own state and the guard are unchanged.
+   * - READYs at an rst_n assertion
+     - rst_n cleared the aclk reset synchronizer and, through it, the ready flag's synchronizer at once, so the READYs fell between aclk edges.
+     - rst_n reaches the aclk halves of the handshakes through two flops of its own (``u_regs.link_guard``), and the clk_core ready flag crosses by its synchronizer. The READYs fall on the second aclk edge after the assertion (the third at worst).
+
+Tests
+-----
+
+Bench runs of the tests on their own branches (commits 20da75e and 609b37d, with ``signoff run --only bench``), on the old RTL in a scratch copy and on the mended RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Test
+     - RTL of 2489b99
+     - RTL of 99e6bdf
+   * - ``marker_moves`` (run ``acquire``): k = 2, n = 0, W = 20, three acquisitions with a move during the pending restart (OFFSET0 to 19 words, back to 20, reference to aperture 1), every peak load and the final registers against the model
+     - ``PEAK2 reads 0x0000278d, which is no load from #0`` in the first search, ``LAG3 reads 0x00000036 ... expected 0x00000034`` at the end, every PEAKN wrong
+     - three searches followed, pass
+   * - ``idle_tuser`` (run ``acquire``): words with TVALID low and TUSER high on every aperture, the output word for word, then an acquisition
+     - ``out_tuser`` high on expect lines 31, 63, 95, 108 and on, ``PEAK0 reads 0x0001c15a ... expected 0x00005814``
+     - 420 words, no mismatch, pass
+   * - STATUS bit 0 (end of run ``tracking``): func_a, k = 4, ACQUIRE aimed about 4 cycles into a fine pass, STATUS read every 4 aclk cycles from the response
+     - ``STATUS bit 0 read 0 at 32 36 40 aclk cycles after the response, 1 from 44``
+     - 1 from 12 to 604 aclk cycles, pass
+   * - aresetn with B and R waiting (run ``resets``), and the monitor of all five outputs from the first edge of aresetn
+     - ``AWREADY WREADY ARREADY BVALID RVALID 11011 while aresetn is low``, 99 errors in the run with the two below
+     - ``00000`` from the first edge, pass
+   * - Edge monitor (run ``resets``): the five outputs change only on a rising aclk edge or at an aresetn assertion, and rst_n asserted between the READYs and the edge of a write
+     - ``went from 11100 to 00000 8.065 ns after a rising aclk edge`` at every rst_n assertion, and ``no write response within 16 aclk cycles``
+     - the write answered OKAY and its offset in use after the restart, pass
+
+The model takes a marker only with TVALID, and three self-checks in ``model/test_model.py`` cover a marker without TVALID and markers that move by an offset or by a new reference; each fails on a model with the old behaviour.
+The rule that the READYs are low from the second aclk edge after an rst_n assertion cannot fail on the old RTL, whose READYs fall earlier; it gave 18 errors on a scratch copy of the mended RTL with the READYs one edge late.
+
+The sign-off crossing check was run with the narrowed reset waiver of rst_n, which names the five reset synchronizers it covers, on the top's floorplan netlist of each RTL (``signoff run --only crossings``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Result
+   * - RTL of 2489b99, narrowed waiver
+     - PASS, 16 of 16
+   * - RTL of 99e6bdf, narrowed waiver and ``rst_n`` to ``u_regs.link_guard`` as a synchroniser
+     - PASS, 17 of 17
+   * - RTL of 99e6bdf without that synchroniser entry
+     - FAIL, ``rst_n (asynchronous) to u_regs.link_guard[0] (aclk)`` unlisted in func_a and func_b
+
+The check takes a reset synchronizer's output as synchronous to its clock and leaves reset-domain crossings out, so it does not see the old RTL's fault, the asynchronous clear of the ready flag's synchronizer through ``u_reset_aclk``.
+The bench's edge monitor is the check that fails before the mend.
+
+Weaknesses of the tests
+-----------------------
+
+- ``marker_moves`` places its writes on this bench's own write timing (a write queued on a line reaches clk_core 8 or 9 cycles later, the second 16 or 17), with windows of 8, 6 and 4 lines. If the bench's master or the crossings' latency moved by more than about two cycles, the case would still pass on the mended RTL but could stop catching the old fault, and nothing at the ports would tell.
+- The STATUS case relies on two simulated latencies (11 and 12 cycles). If they change, its own checks (exactly one fine update during the acquisition, later than 32 cycles after the response) fail the case rather than let it pass silently.
+- The monitor holds the READYs to the second aclk edge after an rst_n assertion, which holds in simulation only. The third edge, the worst case in silicon, is not simulated.
+- TUSER without TVALID on an aperture other than the reference is checked only as having no effect at the ports.
