@@ -381,6 +381,7 @@ TOP_ROUTE_TOML = $(BUILD_DIR)/lamoille_bc.route.toml
 # The round is keyed on the content of its inputs (the routed flow database, the sign-off
 # configuration, the ECO's rules and scripts, the flow SDC and the partition's views), so that
 # a make on a built tree does not extract and repair the top again when nothing changed.
+ECO1_TOP_RESULT = $(BUILD_DIR)/lamoille_bc/results/ihp-sg13g2/lamoille_bc/eco1/6_final.odb
 ECO_TOP_RESULT = $(BUILD_DIR)/lamoille_bc/results/ihp-sg13g2/lamoille_bc/eco/6_final.odb
 ECO_TOP_KEY = $(BUILD_DIR)/lamoille_bc/eco_top.key
 
@@ -397,18 +398,34 @@ $(ECO_TOP_KEY): FORCE
 PARTITION_INSERTION = $(BUILD_DIR)/lamoille_bc/partition_insertion.txt
 TOP_RC = build/signoff/lamoille_bc
 
-$(ECO_TOP_RESULT): $(ECO_TOP_KEY)
-	sed -e 's#/lamoille_bc/eco2*/6_final#/lamoille_bc/base/6_final#' -e '/^\[frozen\]/,/^keep/d' \
+$(ECO1_TOP_RESULT): $(ECO_TOP_KEY)
+	sed -e 's#/lamoille_bc/eco/6_final#/lamoille_bc/base/6_final#' -e '/^\[frozen\]/,/^keep/d' \
 	  signoff/lamoille_bc.toml > $(TOP_ROUTE_TOML)
-	! grep -q "eco2*/6_final\|^\[frozen\]" $(TOP_ROUTE_TOML)
+	! grep -q "eco/6_final\|^\[frozen\]" $(TOP_ROUTE_TOML)
 	signoff run $(TOP_ROUTE_TOML) --only parasitics -j $(NUM_CORES) --out $(TOP_RC)
 	rm -f $(PARTITION_INSERTION)
 	python3 scripts/sta/partition_insertion.py --top-netlist $(TOP_RC)/layout/final.v \
 	  --top-spef $(TOP_RC)/parasitics/slow_1p08V_125C.spef --channel-netlist $(CHANNEL_RC)/layout/final.v \
 	  --channel-spef $(CHANNEL_RC)/parasitics/slow_1p08V_125C.spef --out build/checks/partition_insertion \
 	  --result $(PARTITION_INSERTION)
-	$(MAKE) eco ECO_LEVEL=lamoille_bc ECO_VARIANT=eco ECO_EDITS_TCL=$(CURDIR)/flow/scripts/eco_edits.tcl \
+	$(MAKE) eco ECO_LEVEL=lamoille_bc ECO_VARIANT=eco1 ECO_EDITS_TCL=$(CURDIR)/flow/scripts/eco_edits.tcl \
 	  ECO_PARTITION_INSERTION=$$(cat $(PARTITION_INSERTION))
+
+# A second round reads the extraction of the first round's layout, in which the nets that the
+# first round made or rerouted have their wire, and sizes cells only. The first round of the
+# 2.1 top repaired to +0.111 ns on its own estimate and read -0.116 ns at sign-off, on the
+# buffer chain of the template's high select, whose rerouted nets had grown.
+TOP_ECO1_TOML = $(BUILD_DIR)/lamoille_bc.eco1.toml
+TOP_ECO1_RC = build/signoff/lamoille_bc_eco1
+
+$(ECO_TOP_RESULT): $(ECO1_TOP_RESULT)
+	sed -e 's#/lamoille_bc/eco/6_final#/lamoille_bc/eco1/6_final#' -e '/^\[frozen\]/,/^keep/d' \
+	  signoff/lamoille_bc.toml > $(TOP_ECO1_TOML)
+	grep -q "eco1/6_final.odb" $(TOP_ECO1_TOML)
+	! grep -q "^\[frozen\]" $(TOP_ECO1_TOML)
+	signoff run $(TOP_ECO1_TOML) --only parasitics -j $(NUM_CORES) --out $(TOP_ECO1_RC)
+	$(MAKE) eco ECO_LEVEL=lamoille_bc ECO_BASE=eco1 ECO_VARIANT=eco ECO_SIGNOFF=$(CURDIR)/$(TOP_ECO1_RC) \
+	  ECO_SETUP_SEQUENCE=sizeup
 
 # Everything from a clean checkout: both levels to GDS, the top's post-route round, the
 # sign-off command on each level, then the own checks.

@@ -260,10 +260,18 @@ Releases
 --------
 
 Release 2.0 (commit e427443) is the latest released block, and the figures in these notes are its own.
-Release 2.1, in progress in this repository, keeps 2.0's function and register map and reads the same ID, 0x4C42_0200, so software sees no difference between them.
+Release 2.1, in progress in this repository, keeps 2.0's register map and reads the same ID, 0x4C42_0200.
+It mends five defects at the ports, which software and the fabric can see:
+
+- The fold phase restarts on the word that carries ``out_tuser`` also after the marker moves (a write of the reference aperture's OFFSETN, or a new reference aperture), so LAGN and PEAKN of an acquisition during which the marker moved come from a whole integration.
+- STATUS bit 0 reads 1 while an ACQUIRE waits for a running fine pass, so it reads 1 no later than 32 aclk cycles after the write response in every case.
+- TUSER on a word without TVALID is ignored.
+- BVALID, RVALID, AWREADY, WREADY and ARREADY are low from the assertion of aresetn.
+- After an assertion of rst_n alone the READYs fall on an aclk edge, the second after the assertion or the third at worst, and no transfer is accepted from the fourth. A transfer accepted before completes normally.
+
 For the chip it is a new footprint: its clock gates in the partition remove 17,450 um2 of partition cells, so the partition narrows to 2,831.52 x 559.44 um and the die by as much, to 3,420.96 x 2,320.92 um (7,939,774 um2), with the top region's width kept.
 The west aperture pins stay where they are, while the east edge and the north and south rows move 92.64 um west with the die's east edge and the top region, and the clock tree, its insertion and the clk_core median are new.
-Its pin table and clock figures will be given here when a 2.1 layout of both levels is signed off.
+The partition has one pin more, ``soft_tuser_early``, which stays inside the block.
 
 It carries release 1.1's function, the aperture peak read-back (PEAK0 to PEAK3 at 0x50 + 4N beside LAG0 to LAG3, :doc:`interface`), written into the RTL, and its ID register reads 0x4C42_0200.
 Control software reads the peaks after an acquisition to find a faded or blocked aperture and lower its gain.

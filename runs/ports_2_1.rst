@@ -78,6 +78,24 @@ The sign-off crossing check was run with the narrowed reset waiver of rst_n, whi
 The check takes a reset synchronizer's output as synchronous to its clock and leaves reset-domain crossings out, so it does not see the old RTL's fault, the asynchronous clear of the ready flag's synchronizer through ``u_reset_aclk``.
 The bench's edge monitor is the check that fails before the mend.
 
+Mutants
+-------
+
+The draw on the top at commit 0cd0889 (``signoff run --only bench,coverage,mutants``) caught 27 of 30 mutants and 18 of 20 in control logic.
+One survivor was new with release 2.1's history groups: ``u_channel1.u_delay_line.gen_history[1].user_words[6]`` stuck at 0, the TUSER history bit of write address 14 in channel 1.
+The bench's traffic marked TUSER only in cycles that are multiples of 8, and the delay line's write pointer runs freely from reset, so each channel's markers fell on one history address in eight, and no word-for-word case used channel 1 as the reference.
+The ``mode_switch`` run now makes each aperture the reference in turn and marks every fifth word for 1,280 words, so every one of the 256 history entries of that channel carries a marker once and no marker four times, with every output word compared exactly.
+On a copy of the RTL with that bit stuck at 0 in channel 1 alone it fails::
+
+   ERROR at 25361.500 ns: mode_switch: output at cycle 3367 is 142150260b0521583808044120660d01e0c8280c8, expected 342150260b0521583808044120660d01e0c8280c8 (exact)
+
+The next draw (commit d4918bb) caught 28 of 30 and 18 of 20. Its survivors are those of :doc:`mutants_2` (the correlator's ``pass_done`` in two channels, the template's pair sums at period code 4, the tracker's coarse operand).
+
+The partition's draws in its sign-off runs at 6bd0d8d and d4918bb caught 29 of 30 and 18 of 20.
+Its new survivor is ``soft_tuser_early`` without its reset.
+The flop loads ``read_user`` on every clk_core edge, and after every release of rst_n clk_core runs at least two edges while the partition is still in reset, with ``read_user`` held at 0, so the flop is 0 when the partition leaves reset with or without its own reset, as :doc:`mutants_2` found for ``pass_done``.
+No sequence within the specification shows it at a port, and it stays a survivor.
+
 Weaknesses of the tests
 -----------------------
 
@@ -85,3 +103,5 @@ Weaknesses of the tests
 - The STATUS case relies on two simulated latencies (11 and 12 cycles). If they change, its own checks (exactly one fine update during the acquisition, later than 32 cycles after the response) fail the case rather than let it pass silently.
 - The monitor holds the READYs to the second aclk edge after an rst_n assertion, which holds in simulation only. The third edge, the worst case in silicon, is not simulated.
 - TUSER without TVALID on an aperture other than the reference is checked only as having no effect at the ports.
+- The TVALID history is covered less well: ``out_tvalid`` is the OR of the four channels' TVALID, and the traffic has TVALID high on every channel, so a TVALID history bit stuck at 0 in one channel shows only where the other three are idle (the ``offset_steps`` case alone has one aperture valid on its own).
+- The marker window of ``mode_switch`` marks every fifth word at k = 0, where a symbol is four words. The tracker is idle there, so no integration depends on it, but it is outside the rule that TUSER marks every Pw-th word.

@@ -91,7 +91,7 @@ It ends with a line `N passed, N failed`.
 | `make final-channel`, `make views-channel` | partition GDS under `build/flow/aperture_channel`, and its LEF and one Liberty view a corner, each written in an openroad session of its own |
 | `make final-top` | top GDS under `build/flow/lamoille_bc`, with the four partitions from their views |
 | `make check-cts-clocks` | skew, insertion and port-register arrivals through the hierarchy on the top's clock-tree database, with the flow's placement estimate of the top's wires and the partition's sign-off extraction |
-| `make eco-top` | (keyed on the content of its inputs) the sign-off extraction of the routed top, the partitions' own clock insertion on the flat timing of that layout (`scripts/sta/partition_insertion.py`), then one scripted round against that extraction (`flow/scripts/eco.tcl`) as the flow variant `eco`, which the top's sign-off configuration names. Ahead of the resizer, `flow/scripts/eco_edits.tcl` re-taps the partitions' clock root from the measured insertion, delays the configuration's capture gate by up to 0.3 ns below its launch slack for the setup repair to win back, splits nets over the fanout limit (cloning buffers), and buffers partition outputs whose slew nears the limit |
+| `make eco-top` | (keyed on the content of its inputs) the sign-off extraction of the routed top, the partitions' own clock insertion on the flat timing of that layout (`scripts/sta/partition_insertion.py`), then one scripted round against that extraction (`flow/scripts/eco.tcl`) as the flow variant `eco1`, and a second round, which sizes cells only, against the extraction of `eco1` as the variant `eco`, which the top's sign-off configuration names. Ahead of the first round's resizer, `flow/scripts/eco_edits.tcl` re-taps the partitions' clock root from the measured insertion, delays the configuration's capture gate by up to 0.3 ns below its launch slack for the setup repair to win back, splits nets over the fanout limit (cloning buffers), and buffers partition outputs whose slew nears the limit |
 | `make signoff` | release 2.1 from a clean checkout, as one graph of stages that runs up to four at a time (see below); with `SIGNOFF_FLAGS=--record` both sign-off runs write their figures to `runs/signoff.csv` for the record check of later runs |
 | `make check-gatesim` | scan shift through all 20 chains, the four-state reset simulation and the mode-switch simulation on the final netlists, then each on a deliberately broken netlist |
 | `make check-sta` | flat timing of both levels in every mode and corner, clk_core skew and insertion through the hierarchy, port-register arrivals and utilization |
