@@ -78,6 +78,88 @@ The sign-off crossing check was run with the narrowed reset waiver of rst_n, whi
 The check takes a reset synchronizer's output as synchronous to its clock and leaves reset-domain crossings out, so it does not see the old RTL's fault, the asynchronous clear of the ready flag's synchronizer through ``u_reset_aclk``.
 The bench's edge monitor is the check that fails before the mend.
 
+Layout
+------
+
+Both levels were built in one build folder that started empty: the partition's flow and views at commit 99e6bdf (its RTL unchanged since), the top's flow at 0cd0889 and its post-route rounds at 56b1355, with no flow input changed after those commits.
+The top's flow was started twice before. The placement gate stopped the first at an unconstrained endpoint, ``u_regs.link_guard[0]/D``, whose only startpoint is the unclocked rst_n port, and the flow SDC now gives rst_n the clocked startpoint at aclk that aresetn already had.
+The second was stopped in global routing when the partitions' ``soft_tuser`` turned out to be left unconnected at the top, which the own timing checks read as extraction names missing from the netlist; ``out_tuser`` now takes ``soft_tuser`` again (commit 0cd0889). That global routing also read -0.588 ns at ``s_axil_wready``, on the new path from aresetn through the output gates, which the crossing bound left without budget, so that path got its own bound (below).
+
+The first post-route round estimated +0.111 ns and the top's sign-off run then read -0.116 ns in func_a at the slow corner (4 endpoints, 0.381 ns in all)::
+
+   fail setup/func_a/slow_1p08V_125C: -0.11551 ns (at least 0), u_template.high_select[3]$_DFF_PN0_/Q to u_template.bin_count[417]$_DFF_P_/D
+
+The launch register drives the template's group selects through a chain of ten buffers of fanout 7 or 8, 3.85 ns in all, and the nets that the round had rerouted on it had grown.
+A second round against the sign-off extraction of the first round's layout read exactly -0.116 ns before it began, resized three cells and rerouted seven nets, and the sign-off run then read +0.104 ns.
+
+.. list-table:: Sign-off runs of the 2.1 layout
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+     - Release 2.0, top
+   * - Verdict
+     - SIGNOFF PASS, 29 passed (commit d4918bb)
+     - @@TOPVERDICT@@
+     - SIGNOFF PASS
+   * - Setup, func_a, slow
+     - +0.268 ns
+     - +0.104 ns
+     - +0.099 ns
+   * - Setup, func_b and shift, slow
+     - +2.255 ns, +17.855 ns
+     - +1.225 ns, +4.880 ns
+     - +1.826 ns, +5.476 ns
+   * - Hold, fast
+     - +0.050 ns
+     - +0.054 ns
+     - +0.030 ns
+   * - Static IR drop, worst rail
+     - 0.112%
+     - 0.203%
+     - 0.224%
+   * - Worst slew, capacitance and fanout
+     - within limits
+     - 2.175 ns, 287.6 fF, 8
+     - 2.188 ns, 248.7 fF, 8
+   * - Placed cells, cell area
+     - 47,660, 772,853 um2
+     - 46,760, 856,869 um2
+     - 46,528, 852,661 um2
+   * - Power, func_a workload, typical
+     - 47.56 mW
+     - @@POWER@@
+     - 306.3 mW
+
+Own checks on the 2.1 layout (``make check-gatesim check-sta``, on the netlists and extraction of the sign-off runs above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift
+     - pass: 20 chains of the top, 618 to 1,980 flops, 27,548 in all; the partition's 4 chains of 1,312
+   * - Four-state reset
+     - pass: 11 control output bits known in every clk_a cycle from the release
+   * - Mode switch
+     - pass: 4 switches, shortest clk_core pulse 3.636 ns high and low, latency 10 cycles in both modes
+   * - Broken netlists
+     - pass: 3 of 3 caught (the write response flop without its reset is now ``u_regs.b_valid``, since ``s_axil_bvalid`` is gated)
+   * - Utilization
+     - pass: partition 52.2% at the floorplan and 62.0% final, top region 54.0% and 67.5%
+   * - clk_core skew through the hierarchy
+     - pass: 0.693 ns in func_a and func_b (limit 0.7 ns; release 2.0: 0.557 ns), between a histogram bin of ``u_channel3`` (late) and a correlator register of ``u_channel1`` (early)
+   * - clk_core insertion
+     - pass: 4.013 ns in func_a, 3.973 ns in func_b (limit 4.6 ns)
+   * - Port-register arrivals
+     - pass: top +0.192 ns, partition +0.155 ns (window 0.3 ns)
+   * - Flat timing
+     - fail: setup -0.010 ns in func_a at the slow corner, ``u_tracker.template_first`` to ``u_channel0/u_correlator.read_bin[1]`` (channel 1: +0.042 ns); hold +0.050 ns
+
+The flat miss lies on a path that each level's sign-off meets on its own side, against the partition's input budget of 1.55 ns for ``template_*``. It is listed in ``signoff/pending`` with its figure.
+
 Mutants
 -------
 

@@ -2,34 +2,34 @@ name,figure,value
 aperture_channel,bench_cycles,4000
 aperture_channel,bench_latency_cycles,10
 aperture_channel,bench_slots_per_cycle,16
-aperture_channel,cell_area_um2,778194
+aperture_channel,cell_area_um2,772853
 aperture_channel,core_area_um2,1.50954e+06
 aperture_channel,die_area_um2,1.58407e+06
 aperture_channel,excepted_endpoints,0
 aperture_channel,exceptions,6
-aperture_channel,hold_slack_ns,0.013877
+aperture_channel,hold_slack_ns,0.049811
 aperture_channel,period_ns,7.2727
-aperture_channel,power_mw,47.6511
-aperture_channel,setup_slack_ns,0.129612
-aperture_channel,synth_cells,44111
-aperture_channel,timed_endpoints,35121
-aperture_channel,wire_length_um,2.14939e+06
+aperture_channel,power_mw,47.557
+aperture_channel,setup_slack_ns,0.268042
+aperture_channel,synth_cells,43869
+aperture_channel,timed_endpoints,35124
+aperture_channel,wire_length_um,2.16254e+06
 lamoille_bc,bench_cycles,4000
 lamoille_bc,bench_latency_cycles,10
 lamoille_bc,bench_slots_per_cycle,16
-lamoille_bc,cell_area_um2,852661
-lamoille_bc,core_area_um2,8.03097e+06
-lamoille_bc,die_area_um2,8.15478e+06
-lamoille_bc,excepted_endpoints,2466
-lamoille_bc,exceptions,10
-lamoille_bc,hold_slack_ns,0.030215
-lamoille_bc,max_delays_ns,7.2727
+lamoille_bc,cell_area_um2,856869
+lamoille_bc,core_area_um2,7.81806e+06
+lamoille_bc,die_area_um2,7.93977e+06
+lamoille_bc,excepted_endpoints,2517
+lamoille_bc,exceptions,11
+lamoille_bc,hold_slack_ns,0.053656
+lamoille_bc,max_delays_ns,47.0908
 lamoille_bc,period_ns,7.2727
-lamoille_bc,power_mw,306.258
-lamoille_bc,setup_slack_ns,0.098807
-lamoille_bc,synth_cells,41919
-lamoille_bc,timed_endpoints,46709
-lamoille_bc,wire_length_um,3.32502e+06
+lamoille_bc,power_mw,64.8645
+lamoille_bc,setup_slack_ns,0.104029
+lamoille_bc,synth_cells,41822
+lamoille_bc,timed_endpoints,46801
+lamoille_bc,wire_length_um,3.31538e+06
 lamoille_bc_1_1,bench_cycles,4000
 lamoille_bc_1_1,bench_latency_cycles,10
 lamoille_bc_1_1,bench_slots_per_cycle,16

@@ -35,7 +35,7 @@ $gatesim/break_netlist.tcl "$work/partition.v" "$work/chain_cut.v" SCD "1'b0" 'u
 expect_fail "chain link cut" "chains wrong" env SCAN_LONGEST=1400 $gatesim/scan_shift.sh "$work/chain_cut.v"
 
 # The write response valid flop without its reset
-$gatesim/break_netlist.tcl "$work/top.v" "$work/no_reset.v" RESET_B "1'b1" 'u_regs.s_axil_bvalid$_DFFE_PN0P_' \
+$gatesim/break_netlist.tcl "$work/top.v" "$work/no_reset.v" RESET_B "1'b1" 'u_regs.b_valid$_DFFE_PN0P_' \
   || fail "reset not removed"
 expect_fail "flop without reset" "unknown control output" $gatesim/reset_four_state.sh "$work/no_reset.v" \
   "$work/partition.v"

@@ -5,22 +5,35 @@ Each of four aperture channels delays its telescope's 4-bit photon-count stream 
 The top sums the four aligned streams into a 160-bit output stream and runs the tracker that acquires and tracks every channel's offset.
 The block is built in IHP SG13G2 at 137.5 MHz (mode A, clk_a) and 100 MHz (mode B, clk_b), with the channel hardened once as the partition `aperture_channel` and placed four times in the top `lamoille_bc`.
 
-![Routed top of release 2.0: the four partitions in a column along the west edge and the top region east of them, with the top region's cells and clock tree on the right](runs/lamoille_bc_2_0_routed.png)
+![Routed top of the 2.1 layout: the four partitions in a column along the west edge and the top region east of them, with the top region's cells and clock tree on the right](runs/lamoille_bc_2_1_routed.png)
 
 ## Release 2.1, in progress
 
-Release 2.1 is the same function, register map and ID (0x4C42_0200) as release 2.0, implemented again for at least 10% less power in the func_a workload: the top's sign-off power at most 275.0 mW, a goal in `signoff/lamoille_bc.limits.toml`, against release 2.0's 306.3 mW.
-It is not released. Main carries its RTL, proofs and flow, and no 2.1 layout of both levels has been signed off yet; `signoff/pending` lists what is open.
+Release 2.1 is release 2.0's register map with five defects at the ports mended, implemented again with clock gates in the partition for power.
+The ID stays 0x4C42_0200.
+It is not released and not signed off: `signoff/pending` lists what is open.
+Both levels were laid out again from the mended RTL (`runs/ports_2_1.rst`).
+The partition gives SIGNOFF PASS. The top's sign-off run passes every check but three items of its SDC limits, the bound of aresetn to the AXI4-Lite outputs (below), which are listed as pending, so it says @@TOPVERDICT@@. Every own check passes but flat timing through the hierarchy, which misses setup by 0.010 ns on one path from the top's tracker into a partition's correlator (also pending).
 
-- Where the power goes (`runs/power_2_0.rst`): the partition's 1,280 histogram bins, hit or cleared in 11.3% of the cycles, drew 13.9 mW with their share of the clock tree, and its 512 TVALID and TUSER history flops, each written once in 256 cycles, 5.4 mW; a partition counts four times in the figure.
-- RTL (`rtl/histogram.sv`, `rtl/delay_line.sv`, frozen at the text of commit e8376dc, the last change; a split bin adder tried at 5ffb24e was withdrawn at 292c717, since the locked testbench cannot reach its new saturation terms and the top's mutant score fell to 25 of 30): each bin is clocked through its own gate when it is hit or cleared, and the history in 32 groups of eight words, each clocked only while the write pointer is in it. `make check-equiv-2-1` proves both modules equal to their 2.0 text with each gated register modelled as a register with its gate's enable and scan_en low, and `make check-equiv-2-1-bad` requires each of four broken copies to leave unproven equivalence cells. The latch timing, glitches on the gated clocks and scan mode are not proven; timing sign-off and the scan shift simulation cover them.
-- The partition's cells at the floorplan fell from 665,663 to 648,213 um2, so the partition narrows to 2,831.52 x 559.44 um at 52.0% with its height and west pins kept, and the die narrows by as much to 3,420.96 x 2,320.92 um with the top region's width kept: a new footprint for the chip (`doc/floorplan.rst`).
-- Partition flow (`runs/channel_2_1_tree.rst`): the new gates are balanced after the clock tree in rounds, the bins 0.1 ns after the other registers and inside their spread; setup repair after the tree and after global routing may buffer, and the buffer chains it strings on the bin adder's carry are taken out again (`flow/scripts/setup_repair.tcl`); the hold margin is 0.12 ns. The partition of that flow, built by `make stage-views-channel` in a clean checkout at d00cc63 (the flow unchanged since), gives SIGNOFF PASS (29 passed; `make signoff`'s own run at f98480e): setup +0.130 ns (func_a, slow), hold +0.014 ns (fast), 47.65 mW against release 2.0's 60.44 mW, which with 2.0's top logic (64.5 mW) would put the figure near 255.1 mW. Its figures are recorded in `runs/signoff.csv`; its pin table is `doc/pins_aperture_channel.rst`.
-- A top built to its clock tree on the views of the same partition flow read skew 0.854 ns (limit 0.7 ns; release 2.0's clock stage read 0.816 ns and its post-route round took it to 0.557 ns), insertion 4.337 ns and port arrivals +0.196 ns. The top of the clean checkout was in detailed routing, in its third antenna round, when this was written; it is not signed off, so the power goal and the clock checks through the hierarchy stand open in `signoff/pending`.
-- `scripts/power/run_power.sh` reports the whole block in the tracking run and each channel in the workload beside the sign-off figure; on release 2.0 the tracking run draws 336.83 mW and `u_channel3` (D = 2000.75) 70.14 mW in the workload, against `u_channel0`'s 60.70 mW.
-- Mutants on the 2.1 RTL: top 27 of 30 and 18 of 20, partition 29 of 30 and 19 of 20 (bars 26 and 14), with one survivor in the new history groups; the locked testbench cannot answer a new survivor in this release.
+Defects mended at the ports (`runs/ports_2_1.rst`), each with a test in the bench that fails on the RTL from before the mend:
 
-The 2.1 figures above come from the runs of `runs/channel_2_1_tree.rst` (commits ad95a59 to f98480e for the partition and the top's clock stage), and the mutant figures from function checks of the RTL of e8376dc; the targets table below is release 2.0's.
+- The fold phase restarts at 0 on the word that carries `out_tuser` also when the marker moves, after a write of the reference aperture's OFFSETN or a new reference aperture. Each partition gives out its marker three cycles ahead of `soft_tuser` on a new pin, `soft_tuser_early`, from which the tracker restarts the phase, and `out_tuser` uses the same reference setting.
+- STATUS bit 0 reads 1 while an ACQUIRE waits for a running fine pass.
+- TUSER counts only on a word with TVALID.
+- BVALID, RVALID, AWREADY, WREADY and ARREADY are low from the assertion of aresetn, through gates on aresetn itself.
+- After an assertion of rst_n alone the READYs change only on aclk edges. They fall on the second aclk edge, or the third at worst, so no transfer is accepted from the fourth. rst_n reaches the aclk halves of the handshakes through two synchronizing flops of its own (`u_regs.link_guard`).
+
+The sign-off crossing check, with the waiver of rst_n narrowed to the five reset synchronizers it covers, passes on the RTL from before the last mend as well, because it takes a reset synchronizer's output as synchronous and leaves reset-domain crossings out. The bench's edge monitor is the check that fails before that mend.
+
+The gates on aresetn leave a timing path from aresetn to the five outputs. The crossing bound of 7.2727 ns left it nothing past the 50% output budget, so the constraints bound it to a clk_a period inside the block plus that budget (`constraints/lamoille_bc.crossings.tcl`): 14.5454 ns in func_a and func_b and 25.2727 ns in shift, over the longest set_max_delay of 7.2727 ns that the top's sign-off configuration allows. That bar stays, so the top is not signed off. Gating the outputs with a reset synchronizer of aresetn in aclk (asserted at once, released on an aclk edge) would remove the path from the timing, but that is a new top layout.
+
+Power, the goal of at most 275.0 mW in `signoff/lamoille_bc.limits.toml` against release 2.0's 306.3 mW: @@POWER@@.
+Each bin of the partition's histogram is clocked through its own gate when it is hit or cleared, and the TVALID and TUSER history in 32 groups of eight words, each clocked only while the write pointer is in it (`rtl/histogram.sv`, `rtl/delay_line.sv`; `runs/power_2_0.rst` has where release 2.0's power went). `make check-equiv-2-1` proves both modules equal to their 2.0 text with each gated register modelled as a register with its gate's enable and scan_en low, and `make check-equiv-2-1-bad` requires each of four broken copies to leave unproven equivalence cells. The latch timing, glitches on the gated clocks and scan mode are not proven; timing sign-off and the scan shift simulation cover them.
+The partition's cells at the floorplan fell from 665,663 to 648,213 um2, so the partition narrows to 2,831.52 x 559.44 um with its height and west pins kept, and the die narrows by as much to 3,420.96 x 2,320.92 um with the top region's width kept: a new footprint for the chip (`doc/floorplan.rst`, `doc/integration.rst`).
+In the partition's flow the new gates are balanced after the clock tree in rounds, setup repair after the tree and after global routing may buffer and takes out the buffer chains it strings on the bin adder's carry (`flow/scripts/setup_repair.tcl`), and the hold margin is 0.12 ns (`runs/channel_2_1_tree.rst`).
+The top's post-route round now runs twice (`make eco-top`): the first round's own estimate read +0.111 ns and sign-off -0.116 ns on the template's high-select buffer chain, whose rerouted nets had grown, and a second round that sizes cells only against the first round's extraction took it to +0.104 ns.
+
+The 2.1 figures here and in `runs/ports_2_1.rst` come from one build from an empty build folder at @@COMMITS@@; the targets table below is release 2.0's.
 
 ## Release 2.0
 
