@@ -436,11 +436,11 @@ The plan was reviewed against the requirements, the locked limits, the sign-off 
      - New gates move their registers in the clock tree, and padding costs power and setup; the histogram's hit logic is on the partition's worst path of 2.0 (+0.031 ns).
      - serious
      - The tree builder puts every gate on its macro tree and delays the register tree to balance the gates' subtrees. The tree stage then balances each gate in rounds (``cts_post.tcl``, ``CTS_BALANCE_GATES`` in the partition's settings): a late gate moves up past a tree or delay buffer or gives up padding, an early one gets sg13g2_buf_2 ahead of it. The bins are set 0.1 ns after the ungated registers' mean, inside their spread; 0.45 ns, which their adder needed without buffering, made them the block's latest sinks. Setup repair after the tree and after global routing may buffer, and every chain of four or more of its buffers is taken out again (``setup_repair.tcl``), which the bin adder's carry needed. The hit logic drives the gate's enable. The capture gate's delay stays in the top's post-route round. Gates taken off the tree and hung on the register tree were tried and dropped (:doc:`runs/channel_2_1_tree`).
-     - :doc:`runs/channel_2_1_tree`: at the tree stage the partition's registers arrive from 2.166 to 2.668 ns with the bins 2.388 to 2.588 ns (pass A: to 2.955 ns), with 15 padding buffers (0.06 mW in the sign-off power) against 234; the partition of ad95a59 signed off setup +0.240 ns; the top's clock stage on it read 0.854 ns of skew, 4.337 ns of insertion and +0.196 ns of port arrival before the post-route round; the partition built again with a hold margin of 0.12 ns signs off (setup +0.130 ns, hold +0.014 ns, 47.65 mW). No routed 2.1 top is signed off yet, so this finding stays open (``signoff/pending``)
+     - :doc:`runs/channel_2_1_tree`: at the tree stage the partition's registers arrive from 2.166 to 2.668 ns with the bins 2.388 to 2.588 ns (pass A: to 2.955 ns), with 15 padding buffers (0.06 mW in the sign-off power) against 234; the partition of ad95a59 signed off setup +0.240 ns; the top's clock stage on it read 0.854 ns of skew, 4.337 ns of insertion and +0.196 ns of port arrival before the post-route round; the partition built again with a hold margin of 0.12 ns signs off (setup +0.130 ns, hold +0.014 ns, 47.65 mW). On the 2.1 layout with the port defects mended (:doc:`runs/ports_2_1`) the partition signs off at setup +0.268 ns, hold +0.050 ns and 47.56 mW, and the routed top, after its two post-route rounds, reads clk_core skew 0.693 ns through the hierarchy (limit 0.7 ns), insertion 4.013 ns, port arrivals +0.192 ns and 255.09 mW in its sign-off run, so the power goal is met and the clock checks pass; the top itself stays open on three SDC limit items of the aresetn bound that the port mends brought (``signoff/pending``)
    * - P5
      - The fold check and the proofs tie rtl/ to release 1.1's text and cannot see through a latch-based gate, so any 2.1 change fails them for that reason alone.
      - serious
      - Each changed module is proven against its 2.0 text (commit e427443), with every gated register modelled as a register with its gate's enable and scan_en tied low; the fold check and the proofs against 1.0 and 1.1 stay with release 2.0 at its commit.
      - ``make check-equiv-2-1``: histogram 3,224 and delay line 1,622 equivalence cells proven; ``make check-equiv-2-1-bad``: 1,280, 64, 512 and 512 unproven cells in the four broken copies (bin gate without the clear, saturation at 0xFFFFE, history decoded one group late, history reset on the gated clock alone)
 
-Minor: most logic is already at its smallest size, so no downsizing step was added; both levels must be recorded again, since the record check holds power within 2% (the partition's record check fails on the 2.1 layout until then); the locked testbench cannot answer a new survivor, and the top's mutant run on the 2.1 RTL caught 27 of 30 and 18 of 20, one survivor lying in the new history groups (``gen_history[1].user_words[6]`` stuck at 0), against bars of 26 and 14.
+Minor: most logic is already at its smallest size, so no downsizing step was added; both levels must be recorded again, since the record check holds power within 2% (the partition's record check fails on the 2.1 layout until then); the top's mutant run on the 2.1 RTL caught 27 of 30 and 18 of 20, one survivor lying in the new history groups (``gen_history[1].user_words[6]`` stuck at 0), against bars of 26 and 14, and the ``mode_switch`` bench run now marks every history address of each channel in turn, which catches it (28 of 30 and 18 of 20, :doc:`runs/ports_2_1`).

@@ -272,6 +272,7 @@ It mends five defects at the ports, which software and the fabric can see:
 For the chip it is a new footprint: its clock gates in the partition remove 17,450 um2 of partition cells, so the partition narrows to 2,831.52 x 559.44 um and the die by as much, to 3,420.96 x 2,320.92 um (7,939,774 um2), with the top region's width kept.
 The west aperture pins stay where they are, while the east edge and the north and south rows move 92.64 um west with the die's east edge and the top region, and the clock tree, its insertion and the clk_core median are new.
 The partition has one pin more, ``soft_tuser_early``, which stays inside the block.
+The pin tables :doc:`pins_lamoille_bc` and :doc:`pins_aperture_channel` are those of the 2.1 layout, written by ``scripts/views/pin_table.tcl`` from its routed databases; release 2.0's tables are in its release commit.
 
 It carries release 1.1's function, the aperture peak read-back (PEAK0 to PEAK3 at 0x50 + 4N beside LAG0 to LAG3, :doc:`interface`), written into the RTL, and its ID register reads 0x4C42_0200.
 Control software reads the peaks after an acquisition to find a faded or blocked aperture and lower its gain.

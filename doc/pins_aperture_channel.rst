@@ -1,16 +1,17 @@
-.. Written by scripts/views/pin_table.tcl at commit f98480e795f9076e649bf3fb4d6d1f08c3d431d6 from build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/base/6_final.odb
+.. Written by scripts/views/pin_table.tcl at commit fd25e47e0a87bb3dd7f594ee809fd0e8ea3bb23c from build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/base/6_final.odb
 
 Pin order of aperture_channel
 =============================
 
-The die of aperture_channel measures 2831.520 um by 559.440 um and has 387 signal pins (0 north, 321 east, 0 south and 66 west).
+The die of aperture_channel measures 2831.520 um by 559.440 um and has 388 signal pins (0 north, 322 east, 0 south and 66 west).
 The table lists them edge by edge, in order along each edge: west to east on the north and south edges, south to north on the east and west edges.
 A pin's position is the centre of its shape, measured along the edge from the die's south-west corner, and its width is the shape's extent along the edge.
 
 =======================  ====  =============  ======  ==========
 Pin                      Edge  Position (um)  Layer   Width (um)
 =======================  ====  =============  ======  ==========
-``soft_tvalid``          E     96.600         Metal3  0.200
+``soft_tvalid``          E     95.760         Metal3  0.200
+``soft_tuser_early``     E     96.600         Metal3  0.200
 ``soft_tuser``           E     97.440         Metal3  0.200
 ``soft_tdata[127]``      E     98.280         Metal3  0.200
 ``soft_tdata[126]``      E     99.120         Metal3  0.200

@@ -1,115 +1,115 @@
-.. Written by scripts/views/pin_table.tcl at commit 213ee5ab0e4073f798fc663a5e88ea287c1bca67 from build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/base/4_cts.odb
+.. Written by scripts/views/pin_table.tcl at commit fd25e47e0a87bb3dd7f594ee809fd0e8ea3bb23c from build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/eco/6_final.odb
 
 Pin order of lamoille_bc
 ========================
 
-The die of lamoille_bc measures 3513.600 um by 2320.920 um and has 572 signal pins (100 north, 166 east, 42 south and 264 west).
+The die of lamoille_bc measures 3420.960 um by 2320.920 um and has 572 signal pins (100 north, 166 east, 42 south and 264 west).
 The table lists them edge by edge, in order along each edge: west to east on the north and south edges, south to north on the east and west edges.
 A pin's position is the centre of its shape, measured along the edge from the die's south-west corner, and its width is the shape's extent along the edge.
 
 ====================  ====  =============  ======  ==========
 Pin                   Edge  Position (um)  Layer   Width (um)
 ====================  ====  =============  ======  ==========
-``aclk``              N     3185.760       Metal4  0.200
-``aresetn``           N     3186.720       Metal4  0.200
-``s_axil_araddr[0]``  N     3187.680       Metal4  0.200
-``s_axil_araddr[1]``  N     3188.640       Metal4  0.200
-``s_axil_araddr[2]``  N     3189.600       Metal4  0.200
-``s_axil_araddr[3]``  N     3190.560       Metal4  0.200
-``s_axil_araddr[4]``  N     3191.520       Metal4  0.200
-``s_axil_araddr[5]``  N     3192.480       Metal4  0.200
-``s_axil_araddr[6]``  N     3193.440       Metal4  0.200
-``s_axil_araddr[7]``  N     3194.400       Metal4  0.200
-``s_axil_arready``    N     3195.360       Metal4  0.200
-``s_axil_arvalid``    N     3196.320       Metal4  0.200
-``s_axil_awaddr[0]``  N     3197.280       Metal4  0.200
-``s_axil_awaddr[1]``  N     3198.240       Metal4  0.200
-``s_axil_awaddr[2]``  N     3199.200       Metal4  0.200
-``s_axil_awaddr[3]``  N     3200.160       Metal4  0.200
-``s_axil_awaddr[4]``  N     3201.120       Metal4  0.200
-``s_axil_awaddr[5]``  N     3202.080       Metal4  0.200
-``s_axil_awaddr[6]``  N     3203.040       Metal4  0.200
-``s_axil_awaddr[7]``  N     3204.000       Metal4  0.200
-``s_axil_awready``    N     3204.960       Metal4  0.200
-``s_axil_awvalid``    N     3205.920       Metal4  0.200
-``s_axil_bready``     N     3206.880       Metal4  0.200
-``s_axil_bresp[0]``   N     3207.840       Metal4  0.200
-``s_axil_bresp[1]``   N     3208.800       Metal4  0.200
-``s_axil_bvalid``     N     3209.760       Metal4  0.200
-``s_axil_rdata[0]``   N     3210.720       Metal4  0.200
-``s_axil_rdata[1]``   N     3211.680       Metal4  0.200
-``s_axil_rdata[2]``   N     3212.640       Metal4  0.200
-``s_axil_rdata[3]``   N     3213.600       Metal4  0.200
-``s_axil_rdata[4]``   N     3214.560       Metal4  0.200
-``s_axil_rdata[5]``   N     3215.520       Metal4  0.200
-``s_axil_rdata[6]``   N     3216.480       Metal4  0.200
-``s_axil_rdata[7]``   N     3217.440       Metal4  0.200
-``s_axil_rdata[8]``   N     3218.400       Metal4  0.200
-``s_axil_rdata[9]``   N     3219.360       Metal4  0.200
-``s_axil_rdata[10]``  N     3220.320       Metal4  0.200
-``s_axil_rdata[11]``  N     3221.280       Metal4  0.200
-``s_axil_rdata[12]``  N     3222.240       Metal4  0.200
-``s_axil_rdata[13]``  N     3223.200       Metal4  0.200
-``s_axil_rdata[14]``  N     3224.160       Metal4  0.200
-``s_axil_rdata[15]``  N     3225.120       Metal4  0.200
-``s_axil_rdata[16]``  N     3226.080       Metal4  0.200
-``s_axil_rdata[17]``  N     3227.040       Metal4  0.200
-``s_axil_rdata[18]``  N     3228.000       Metal4  0.200
-``s_axil_rdata[19]``  N     3228.960       Metal4  0.200
-``s_axil_rdata[20]``  N     3229.920       Metal4  0.200
-``s_axil_rdata[21]``  N     3230.880       Metal4  0.200
-``s_axil_rdata[22]``  N     3231.840       Metal4  0.200
-``s_axil_rdata[23]``  N     3232.800       Metal4  0.200
-``s_axil_rdata[24]``  N     3233.760       Metal4  0.200
-``s_axil_rdata[25]``  N     3234.720       Metal4  0.200
-``s_axil_rdata[26]``  N     3235.680       Metal4  0.200
-``s_axil_rdata[27]``  N     3236.640       Metal4  0.200
-``s_axil_rdata[28]``  N     3237.600       Metal4  0.200
-``s_axil_rdata[29]``  N     3238.560       Metal4  0.200
-``s_axil_rdata[30]``  N     3239.520       Metal4  0.200
-``s_axil_rdata[31]``  N     3240.480       Metal4  0.200
-``s_axil_rready``     N     3241.440       Metal4  0.200
-``s_axil_rresp[0]``   N     3242.400       Metal4  0.200
-``s_axil_rresp[1]``   N     3243.360       Metal4  0.200
-``s_axil_rvalid``     N     3244.320       Metal4  0.200
-``s_axil_wdata[0]``   N     3245.280       Metal4  0.200
-``s_axil_wdata[1]``   N     3246.240       Metal4  0.200
-``s_axil_wdata[2]``   N     3247.200       Metal4  0.200
-``s_axil_wdata[3]``   N     3248.160       Metal4  0.200
-``s_axil_wdata[4]``   N     3249.120       Metal4  0.200
-``s_axil_wdata[5]``   N     3250.080       Metal4  0.200
-``s_axil_wdata[6]``   N     3251.040       Metal4  0.200
-``s_axil_wdata[7]``   N     3252.000       Metal4  0.200
-``s_axil_wdata[8]``   N     3252.960       Metal4  0.200
-``s_axil_wdata[9]``   N     3253.920       Metal4  0.200
-``s_axil_wdata[10]``  N     3254.880       Metal4  0.200
-``s_axil_wdata[11]``  N     3255.840       Metal4  0.200
-``s_axil_wdata[12]``  N     3256.800       Metal4  0.200
-``s_axil_wdata[13]``  N     3257.760       Metal4  0.200
-``s_axil_wdata[14]``  N     3258.720       Metal4  0.200
-``s_axil_wdata[15]``  N     3259.680       Metal4  0.200
-``s_axil_wdata[16]``  N     3260.640       Metal4  0.200
-``s_axil_wdata[17]``  N     3261.600       Metal4  0.200
-``s_axil_wdata[18]``  N     3262.560       Metal4  0.200
-``s_axil_wdata[19]``  N     3263.520       Metal4  0.200
-``s_axil_wdata[20]``  N     3264.480       Metal4  0.200
-``s_axil_wdata[21]``  N     3265.440       Metal4  0.200
-``s_axil_wdata[22]``  N     3266.400       Metal4  0.200
-``s_axil_wdata[23]``  N     3267.360       Metal4  0.200
-``s_axil_wdata[24]``  N     3268.320       Metal4  0.200
-``s_axil_wdata[25]``  N     3269.280       Metal4  0.200
-``s_axil_wdata[26]``  N     3270.240       Metal4  0.200
-``s_axil_wdata[27]``  N     3271.200       Metal4  0.200
-``s_axil_wdata[28]``  N     3272.160       Metal4  0.200
-``s_axil_wdata[29]``  N     3273.120       Metal4  0.200
-``s_axil_wdata[30]``  N     3274.080       Metal4  0.200
-``s_axil_wdata[31]``  N     3275.040       Metal4  0.200
-``s_axil_wready``     N     3276.000       Metal4  0.200
-``s_axil_wstrb[0]``   N     3276.960       Metal4  0.200
-``s_axil_wstrb[1]``   N     3277.920       Metal4  0.200
-``s_axil_wstrb[2]``   N     3278.880       Metal4  0.200
-``s_axil_wstrb[3]``   N     3279.840       Metal4  0.200
-``s_axil_wvalid``     N     3280.800       Metal4  0.200
+``aclk``              N     3093.120       Metal4  0.200
+``aresetn``           N     3094.080       Metal4  0.200
+``s_axil_araddr[0]``  N     3095.040       Metal4  0.200
+``s_axil_araddr[1]``  N     3096.000       Metal4  0.200
+``s_axil_araddr[2]``  N     3096.960       Metal4  0.200
+``s_axil_araddr[3]``  N     3097.920       Metal4  0.200
+``s_axil_araddr[4]``  N     3098.880       Metal4  0.200
+``s_axil_araddr[5]``  N     3099.840       Metal4  0.200
+``s_axil_araddr[6]``  N     3100.800       Metal4  0.200
+``s_axil_araddr[7]``  N     3101.760       Metal4  0.200
+``s_axil_arready``    N     3102.720       Metal4  0.200
+``s_axil_arvalid``    N     3103.680       Metal4  0.200
+``s_axil_awaddr[0]``  N     3104.640       Metal4  0.200
+``s_axil_awaddr[1]``  N     3105.600       Metal4  0.200
+``s_axil_awaddr[2]``  N     3106.560       Metal4  0.200
+``s_axil_awaddr[3]``  N     3107.520       Metal4  0.200
+``s_axil_awaddr[4]``  N     3108.480       Metal4  0.200
+``s_axil_awaddr[5]``  N     3109.440       Metal4  0.200
+``s_axil_awaddr[6]``  N     3110.400       Metal4  0.200
+``s_axil_awaddr[7]``  N     3111.360       Metal4  0.200
+``s_axil_awready``    N     3112.320       Metal4  0.200
+``s_axil_awvalid``    N     3113.280       Metal4  0.200
+``s_axil_bready``     N     3114.240       Metal4  0.200
+``s_axil_bresp[0]``   N     3115.200       Metal4  0.200
+``s_axil_bresp[1]``   N     3116.160       Metal4  0.200
+``s_axil_bvalid``     N     3117.120       Metal4  0.200
+``s_axil_rdata[0]``   N     3118.080       Metal4  0.200
+``s_axil_rdata[1]``   N     3119.040       Metal4  0.200
+``s_axil_rdata[2]``   N     3120.000       Metal4  0.200
+``s_axil_rdata[3]``   N     3120.960       Metal4  0.200
+``s_axil_rdata[4]``   N     3121.920       Metal4  0.200
+``s_axil_rdata[5]``   N     3122.880       Metal4  0.200
+``s_axil_rdata[6]``   N     3123.840       Metal4  0.200
+``s_axil_rdata[7]``   N     3124.800       Metal4  0.200
+``s_axil_rdata[8]``   N     3125.760       Metal4  0.200
+``s_axil_rdata[9]``   N     3126.720       Metal4  0.200
+``s_axil_rdata[10]``  N     3127.680       Metal4  0.200
+``s_axil_rdata[11]``  N     3128.640       Metal4  0.200
+``s_axil_rdata[12]``  N     3129.600       Metal4  0.200
+``s_axil_rdata[13]``  N     3130.560       Metal4  0.200
+``s_axil_rdata[14]``  N     3131.520       Metal4  0.200
+``s_axil_rdata[15]``  N     3132.480       Metal4  0.200
+``s_axil_rdata[16]``  N     3133.440       Metal4  0.200
+``s_axil_rdata[17]``  N     3134.400       Metal4  0.200
+``s_axil_rdata[18]``  N     3135.360       Metal4  0.200
+``s_axil_rdata[19]``  N     3136.320       Metal4  0.200
+``s_axil_rdata[20]``  N     3137.280       Metal4  0.200
+``s_axil_rdata[21]``  N     3138.240       Metal4  0.200
+``s_axil_rdata[22]``  N     3139.200       Metal4  0.200
+``s_axil_rdata[23]``  N     3140.160       Metal4  0.200
+``s_axil_rdata[24]``  N     3141.120       Metal4  0.200
+``s_axil_rdata[25]``  N     3142.080       Metal4  0.200
+``s_axil_rdata[26]``  N     3143.040       Metal4  0.200
+``s_axil_rdata[27]``  N     3144.000       Metal4  0.200
+``s_axil_rdata[28]``  N     3144.960       Metal4  0.200
+``s_axil_rdata[29]``  N     3145.920       Metal4  0.200
+``s_axil_rdata[30]``  N     3146.880       Metal4  0.200
+``s_axil_rdata[31]``  N     3147.840       Metal4  0.200
+``s_axil_rready``     N     3148.800       Metal4  0.200
+``s_axil_rresp[0]``   N     3149.760       Metal4  0.200
+``s_axil_rresp[1]``   N     3150.720       Metal4  0.200
+``s_axil_rvalid``     N     3151.680       Metal4  0.200
+``s_axil_wdata[0]``   N     3152.640       Metal4  0.200
+``s_axil_wdata[1]``   N     3153.600       Metal4  0.200
+``s_axil_wdata[2]``   N     3154.560       Metal4  0.200
+``s_axil_wdata[3]``   N     3155.520       Metal4  0.200
+``s_axil_wdata[4]``   N     3156.480       Metal4  0.200
+``s_axil_wdata[5]``   N     3157.440       Metal4  0.200
+``s_axil_wdata[6]``   N     3158.400       Metal4  0.200
+``s_axil_wdata[7]``   N     3159.360       Metal4  0.200
+``s_axil_wdata[8]``   N     3160.320       Metal4  0.200
+``s_axil_wdata[9]``   N     3161.280       Metal4  0.200
+``s_axil_wdata[10]``  N     3162.240       Metal4  0.200
+``s_axil_wdata[11]``  N     3163.200       Metal4  0.200
+``s_axil_wdata[12]``  N     3164.160       Metal4  0.200
+``s_axil_wdata[13]``  N     3165.120       Metal4  0.200
+``s_axil_wdata[14]``  N     3166.080       Metal4  0.200
+``s_axil_wdata[15]``  N     3167.040       Metal4  0.200
+``s_axil_wdata[16]``  N     3168.000       Metal4  0.200
+``s_axil_wdata[17]``  N     3168.960       Metal4  0.200
+``s_axil_wdata[18]``  N     3169.920       Metal4  0.200
+``s_axil_wdata[19]``  N     3170.880       Metal4  0.200
+``s_axil_wdata[20]``  N     3171.840       Metal4  0.200
+``s_axil_wdata[21]``  N     3172.800       Metal4  0.200
+``s_axil_wdata[22]``  N     3173.760       Metal4  0.200
+``s_axil_wdata[23]``  N     3174.720       Metal4  0.200
+``s_axil_wdata[24]``  N     3175.680       Metal4  0.200
+``s_axil_wdata[25]``  N     3176.640       Metal4  0.200
+``s_axil_wdata[26]``  N     3177.600       Metal4  0.200
+``s_axil_wdata[27]``  N     3178.560       Metal4  0.200
+``s_axil_wdata[28]``  N     3179.520       Metal4  0.200
+``s_axil_wdata[29]``  N     3180.480       Metal4  0.200
+``s_axil_wdata[30]``  N     3181.440       Metal4  0.200
+``s_axil_wdata[31]``  N     3182.400       Metal4  0.200
+``s_axil_wready``     N     3183.360       Metal4  0.200
+``s_axil_wstrb[0]``   N     3184.320       Metal4  0.200
+``s_axil_wstrb[1]``   N     3185.280       Metal4  0.200
+``s_axil_wstrb[2]``   N     3186.240       Metal4  0.200
+``s_axil_wstrb[3]``   N     3187.200       Metal4  0.200
+``s_axil_wvalid``     N     3188.160       Metal4  0.200
 ``out_tdata[0]``      E     1084.860       Metal3  0.200
 ``out_tdata[1]``      E     1085.700       Metal3  0.200
 ``out_tdata[2]``      E     1086.540       Metal3  0.200
@@ -276,48 +276,48 @@ Pin                   Edge  Position (um)  Layer   Width (um)
 ``out_tdata[159]``    E     1234.380       Metal3  0.200
 ``out_tvalid``        E     1235.220       Metal3  0.200
 ``out_tuser``         E     1236.060       Metal3  0.200
-``test_mode``         S     3213.600       Metal4  0.200
-``scan_en``           S     3214.560       Metal4  0.200
-``scan_in[0]``        S     3215.520       Metal4  0.200
-``scan_in[1]``        S     3216.480       Metal4  0.200
-``scan_in[2]``        S     3217.440       Metal4  0.200
-``scan_in[3]``        S     3218.400       Metal4  0.200
-``scan_in[4]``        S     3219.360       Metal4  0.200
-``scan_in[5]``        S     3220.320       Metal4  0.200
-``scan_in[6]``        S     3221.280       Metal4  0.200
-``scan_in[7]``        S     3222.240       Metal4  0.200
-``scan_in[8]``        S     3223.200       Metal4  0.200
-``scan_in[9]``        S     3224.160       Metal4  0.200
-``scan_in[10]``       S     3225.120       Metal4  0.200
-``scan_in[11]``       S     3226.080       Metal4  0.200
-``scan_in[12]``       S     3227.040       Metal4  0.200
-``scan_in[13]``       S     3228.000       Metal4  0.200
-``scan_in[14]``       S     3228.960       Metal4  0.200
-``scan_in[15]``       S     3229.920       Metal4  0.200
-``scan_in[16]``       S     3230.880       Metal4  0.200
-``scan_in[17]``       S     3231.840       Metal4  0.200
-``scan_in[18]``       S     3232.800       Metal4  0.200
-``scan_in[19]``       S     3233.760       Metal4  0.200
-``scan_out[0]``       S     3234.720       Metal4  0.200
-``scan_out[1]``       S     3235.680       Metal4  0.200
-``scan_out[2]``       S     3236.640       Metal4  0.200
-``scan_out[3]``       S     3237.600       Metal4  0.200
-``scan_out[4]``       S     3238.560       Metal4  0.200
-``scan_out[5]``       S     3239.520       Metal4  0.200
-``scan_out[6]``       S     3240.480       Metal4  0.200
-``scan_out[7]``       S     3241.440       Metal4  0.200
-``scan_out[8]``       S     3242.400       Metal4  0.200
-``scan_out[9]``       S     3243.360       Metal4  0.200
-``scan_out[10]``      S     3244.320       Metal4  0.200
-``scan_out[11]``      S     3245.280       Metal4  0.200
-``scan_out[12]``      S     3246.240       Metal4  0.200
-``scan_out[13]``      S     3247.200       Metal4  0.200
-``scan_out[14]``      S     3248.160       Metal4  0.200
-``scan_out[15]``      S     3249.120       Metal4  0.200
-``scan_out[16]``      S     3250.080       Metal4  0.200
-``scan_out[17]``      S     3251.040       Metal4  0.200
-``scan_out[18]``      S     3252.000       Metal4  0.200
-``scan_out[19]``      S     3252.960       Metal4  0.200
+``test_mode``         S     3120.960       Metal4  0.200
+``scan_en``           S     3121.920       Metal4  0.200
+``scan_in[0]``        S     3122.880       Metal4  0.200
+``scan_in[1]``        S     3123.840       Metal4  0.200
+``scan_in[2]``        S     3124.800       Metal4  0.200
+``scan_in[3]``        S     3125.760       Metal4  0.200
+``scan_in[4]``        S     3126.720       Metal4  0.200
+``scan_in[5]``        S     3127.680       Metal4  0.200
+``scan_in[6]``        S     3128.640       Metal4  0.200
+``scan_in[7]``        S     3129.600       Metal4  0.200
+``scan_in[8]``        S     3130.560       Metal4  0.200
+``scan_in[9]``        S     3131.520       Metal4  0.200
+``scan_in[10]``       S     3132.480       Metal4  0.200
+``scan_in[11]``       S     3133.440       Metal4  0.200
+``scan_in[12]``       S     3134.400       Metal4  0.200
+``scan_in[13]``       S     3135.360       Metal4  0.200
+``scan_in[14]``       S     3136.320       Metal4  0.200
+``scan_in[15]``       S     3137.280       Metal4  0.200
+``scan_in[16]``       S     3138.240       Metal4  0.200
+``scan_in[17]``       S     3139.200       Metal4  0.200
+``scan_in[18]``       S     3140.160       Metal4  0.200
+``scan_in[19]``       S     3141.120       Metal4  0.200
+``scan_out[0]``       S     3142.080       Metal4  0.200
+``scan_out[1]``       S     3143.040       Metal4  0.200
+``scan_out[2]``       S     3144.000       Metal4  0.200
+``scan_out[3]``       S     3144.960       Metal4  0.200
+``scan_out[4]``       S     3145.920       Metal4  0.200
+``scan_out[5]``       S     3146.880       Metal4  0.200
+``scan_out[6]``       S     3147.840       Metal4  0.200
+``scan_out[7]``       S     3148.800       Metal4  0.200
+``scan_out[8]``       S     3149.760       Metal4  0.200
+``scan_out[9]``       S     3150.720       Metal4  0.200
+``scan_out[10]``      S     3151.680       Metal4  0.200
+``scan_out[11]``      S     3152.640       Metal4  0.200
+``scan_out[12]``      S     3153.600       Metal4  0.200
+``scan_out[13]``      S     3154.560       Metal4  0.200
+``scan_out[14]``      S     3155.520       Metal4  0.200
+``scan_out[15]``      S     3156.480       Metal4  0.200
+``scan_out[16]``      S     3157.440       Metal4  0.200
+``scan_out[17]``      S     3158.400       Metal4  0.200
+``scan_out[18]``      S     3159.360       Metal4  0.200
+``scan_out[19]``      S     3160.320       Metal4  0.200
 ``ap0_tdata[0]``      W     262.920        Metal3  0.200
 ``ap0_tdata[1]``      W     263.760        Metal3  0.200
 ``ap0_tdata[2]``      W     264.600        Metal3  0.200

@@ -100,8 +100,8 @@ A second round against the sign-off extraction of the first round's layout read 
      - Top
      - Release 2.0, top
    * - Verdict
-     - SIGNOFF PASS, 29 passed (commit d4918bb)
-     - @@TOPVERDICT@@
+     - SIGNOFF PASS, 29 passed (commits d4918bb and fd25e47)
+     - SIGNOFF OPEN, 30 passed, open: sdc, three limit items listed as pending (commit fd25e47)
      - SIGNOFF PASS
    * - Setup, func_a, slow
      - +0.268 ns
@@ -129,8 +129,20 @@ A second round against the sign-off extraction of the first round's layout read 
      - 46,528, 852,661 um2
    * - Power, func_a workload, typical
      - 47.56 mW
-     - @@POWER@@
+     - 255.09 mW, partitions counted
      - 306.3 mW
+
+The top's first sign-off run on this layout also failed ``levels`` and ``lvs``, because a later make had merged the partition's GDS again after the partition's run (equal content, new dates), and ``goals``, on the pending power row that nothing failed under any longer. The partition was signed off again on the merged GDS and the top's run then passed all three.
+
+The three open items are the SDC limit of the longest set_max_delay::
+
+   fail limits/func_a: set_max_delay: 14.5454 (at most 7.2727)
+   fail limits/func_b: set_max_delay: 14.5454 (at most 7.2727)
+   fail limits/shift: set_max_delay: 25.2727 (at most 7.2727)
+
+BVALID, RVALID and the READYs are gated by aresetn itself, so the flat path from the aresetn port to those five ports exists in timing.
+The crossing bound of aresetn, 7.2727 ns, left that path nothing past the 50% output budget (global routing read -0.588 ns at ``s_axil_wready``), so the constraints bound it to 7.2727 ns plus that budget, which the configuration's limit of 7.2727 ns on any set_max_delay does not allow.
+The limit stays as it is. Gating the five outputs with a reset synchronizer of aresetn in aclk, asserted at once and released on an aclk edge, would take the path out of timing and keep the outputs low from the assertion, but it is a change of the top's RTL and a new top layout, which this build did not include.
 
 Own checks on the 2.1 layout (``make check-gatesim check-sta``, on the netlists and extraction of the sign-off runs above):
 

@@ -25,7 +25,7 @@ lamoille_bc,exceptions,11
 lamoille_bc,hold_slack_ns,0.053656
 lamoille_bc,max_delays_ns,47.0908
 lamoille_bc,period_ns,7.2727
-lamoille_bc,power_mw,64.8645
+lamoille_bc,power_mw,255.093
 lamoille_bc,setup_slack_ns,0.104029
 lamoille_bc,synth_cells,41822
 lamoille_bc,timed_endpoints,46801

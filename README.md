@@ -13,7 +13,7 @@ Release 2.1 is release 2.0's register map with five defects at the ports mended,
 The ID stays 0x4C42_0200.
 It is not released and not signed off: `signoff/pending` lists what is open.
 Both levels were laid out again from the mended RTL (`runs/ports_2_1.rst`).
-The partition gives SIGNOFF PASS. The top's sign-off run passes every check but three items of its SDC limits, the bound of aresetn to the AXI4-Lite outputs (below), which are listed as pending, so it says @@TOPVERDICT@@. Every own check passes but flat timing through the hierarchy, which misses setup by 0.010 ns on one path from the top's tracker into a partition's correlator (also pending).
+The partition gives SIGNOFF PASS. The top's sign-off run passes every check but three items of its SDC limits, the bound of aresetn to the AXI4-Lite outputs (below), which are listed as pending, so it says SIGNOFF OPEN (30 passed, open: sdc). Every own check passes but flat timing through the hierarchy, which misses setup by 0.010 ns on one path from the top's tracker into a partition's correlator (also pending).
 
 Defects mended at the ports (`runs/ports_2_1.rst`), each with a test in the bench that fails on the RTL from before the mend:
 
@@ -27,13 +27,13 @@ The sign-off crossing check, with the waiver of rst_n narrowed to the five reset
 
 The gates on aresetn leave a timing path from aresetn to the five outputs. The crossing bound of 7.2727 ns left it nothing past the 50% output budget, so the constraints bound it to a clk_a period inside the block plus that budget (`constraints/lamoille_bc.crossings.tcl`): 14.5454 ns in func_a and func_b and 25.2727 ns in shift, over the longest set_max_delay of 7.2727 ns that the top's sign-off configuration allows. That bar stays, so the top is not signed off. Gating the outputs with a reset synchronizer of aresetn in aclk (asserted at once, released on an aclk edge) would remove the path from the timing, but that is a new top layout.
 
-Power, the goal of at most 275.0 mW in `signoff/lamoille_bc.limits.toml` against release 2.0's 306.3 mW: @@POWER@@.
+Power, the goal of at most 275.0 mW in `signoff/lamoille_bc.limits.toml` against release 2.0's 306.3 mW, is met: the top's sign-off run gives 255.09 mW, 16.7% less, with its own logic at 64.86 mW and each partition at the 47.56 mW of its own run (release 2.0: 60.44 mW).
 Each bin of the partition's histogram is clocked through its own gate when it is hit or cleared, and the TVALID and TUSER history in 32 groups of eight words, each clocked only while the write pointer is in it (`rtl/histogram.sv`, `rtl/delay_line.sv`; `runs/power_2_0.rst` has where release 2.0's power went). `make check-equiv-2-1` proves both modules equal to their 2.0 text with each gated register modelled as a register with its gate's enable and scan_en low, and `make check-equiv-2-1-bad` requires each of four broken copies to leave unproven equivalence cells. The latch timing, glitches on the gated clocks and scan mode are not proven; timing sign-off and the scan shift simulation cover them.
 The partition's cells at the floorplan fell from 665,663 to 648,213 um2, so the partition narrows to 2,831.52 x 559.44 um with its height and west pins kept, and the die narrows by as much to 3,420.96 x 2,320.92 um with the top region's width kept: a new footprint for the chip (`doc/floorplan.rst`, `doc/integration.rst`).
 In the partition's flow the new gates are balanced after the clock tree in rounds, setup repair after the tree and after global routing may buffer and takes out the buffer chains it strings on the bin adder's carry (`flow/scripts/setup_repair.tcl`), and the hold margin is 0.12 ns (`runs/channel_2_1_tree.rst`).
 The top's post-route round now runs twice (`make eco-top`): the first round's own estimate read +0.111 ns and sign-off -0.116 ns on the template's high-select buffer chain, whose rerouted nets had grown, and a second round that sizes cells only against the first round's extraction took it to +0.104 ns.
 
-The 2.1 figures here and in `runs/ports_2_1.rst` come from one build from an empty build folder at @@COMMITS@@; the targets table below is release 2.0's.
+The 2.1 figures here and in `runs/ports_2_1.rst` come from one build folder that started empty: the partition's flow at commit 99e6bdf, the top's flow at 0cd0889 and its two post-route rounds at 56b1355 (no flow input has changed since), the sign-off runs of both levels at fd25e47, and the own checks at 56b1355 with the broken-netlist check again at fd25e47. The targets table below is release 2.0's.
 
 ## Release 2.0
 
