@@ -33,6 +33,9 @@ The partition's cells at the floorplan fell from 665,663 to 648,213 um2, so the 
 In the partition's flow the new gates are balanced after the clock tree in rounds, setup repair after the tree and after global routing may buffer and takes out the buffer chains it strings on the bin adder's carry (`flow/scripts/setup_repair.tcl`), and the hold margin is 0.12 ns (`runs/channel_2_1_tree.rst`).
 The top's post-route round now runs twice (`make eco-top`): the first round's own estimate read +0.111 ns and sign-off -0.116 ns on the template's high-select buffer chain, whose rerouted nets had grown, and a second round that sizes cells only against the first round's extraction took it to +0.104 ns.
 
+Mutants: the top catches 28 of 30 and 18 of 20, the partition 29 of 30 and 18 of 20 (bars 26 and 14), and every survivor is accounted for in `runs/ports_2_1.rst` and `runs/mutants_2.rst`.
+Not run on the 2.1 layout: `make views` (the hand-off views and their manifest), the kit's extra DRC rules (`make check-drc-extra`, `make check-drc-extra-channel`), `scripts/power/run_power.sh` and `signoff run --release`.
+
 The 2.1 figures here and in `runs/ports_2_1.rst` come from one build folder that started empty: the partition's flow at commit 99e6bdf, the top's flow at 0cd0889 and its two post-route rounds at 56b1355 (no flow input has changed since), the sign-off runs of both levels at fd25e47, and the own checks at 56b1355 with the broken-netlist check again at fd25e47. The targets table below is release 2.0's.
 
 ## Release 2.0
