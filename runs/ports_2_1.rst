@@ -2,7 +2,7 @@ Port defects mended in 2.1
 ==========================
 
 Five defects at the ports were mended in the RTL of commit 99e6bdf, each with a test in the project's testbench that fails on the RTL of commit 2489b99 and passes on the mended one.
-Both levels were then laid out again from that RTL and signed off (below).
+Both levels were then laid out again from that RTL (commit 0cd0889 for the top) and taken to sign-off: the partition passes, and the top is open on three SDC limit items (below).
 
 Causes and mends
 ----------------
