@@ -107,7 +107,7 @@ They need no synchronizer at the chip level, but they must be free of glitches.
 
 The full behaviour of each reset alone is given in :doc:`specification` (Clock mux and resets).
 No AXI4-Lite transfer is accepted while either side is in reset: from the assertion of aresetn, whose BVALID and RVALID fall with the READYs, and from the fourth aclk edge after an assertion of rst_n alone, after which the AXI4-Lite outputs change only on aclk edges.
-A transfer accepted on the first three aclk edges after rst_n is asserted completes normally.
+What a transfer accepted on the first three aclk edges after rst_n is asserted does is given in :doc:`specification` (Clock mux and resets).
 The first access after a reset waits on AWREADY or ARREADY, and the fabric must not time it out.
 While test_mode is high both resets are held inactive inside the block.
 

@@ -392,7 +392,7 @@ The table gives the outcome wherever two requests can meet on one register or on
    * - An access in the first aclk cycle after rst_n or aresetn is released
      - AWREADY and ARREADY stay low while either the aclk or the clk_core side is in reset. The access then completes normally, and its write reaches clk_core with or after the resent settings.
    * - An access when rst_n alone is asserted
-     - The READYs fall on the second aclk edge after the assertion, or on the third at worst, so a transfer can still be accepted on the first three edges and none from the fourth. A transfer accepted then completes normally, and its write reaches clk_core with the settings resent after the reset.
+     - The READYs fall on the second aclk edge after the assertion, or on the third at worst, so a transfer can still be accepted on the first three edges and none from the fourth. What a transfer accepted then does is given in :doc:`specification` (Clock mux and resets).
    * - LAGN and PEAKN read during an acquisition
      - Until the first coarse result of the search reaches the top, both read the previous acquisition's values. While the results arrive they read the largest result so far and its lag, and the two can come from different status words when read in two transfers. STATUS bit 0 reads 1 no later than 32 aclk cycles after the ACQUIRE write response, and bit 0 can still read 0 before that. Once bit 0 has read 1 and then 0, both hold the pair of the acquisition that just ended.
    * - LAGN and PEAKN read while tracking, or across a mode change

@@ -254,7 +254,7 @@ The gate opens on the second aclk edge after the release of aresetn, one edge be
 Both halves of every handshake between aclk and clk_core are reset when either reset is asserted.
 rst_n reaches the aclk halves through two synchronizing flops of their own, as aresetn does, so every AXI4-Lite output changes only on an aclk edge after an rst_n assertion.
 AWREADY, WREADY and ARREADY fall on the second aclk edge after the assertion, or on the third when it meets the first edge's setup window, so a transfer can still be accepted on the first three edges and none from the fourth.
-Such a transfer completes normally, because rst_n alone keeps the register file, and its write reaches clk_core with the settings resent after the reset.
+Such a transfer completes normally, like one completed just before the assertion: a setting or an offset that it writes is kept and resent after the reset, while the reset returns MODE to func_a and discards an ACQUIRE or a CLEAR.
 The READYs then stay low until both sides are out of reset.
 Once they are, the aclk side resends every held register, so the settings in clk_core always equal the register file.
 
@@ -330,7 +330,7 @@ An acquisition starts with a write of ACQUIRE and runs:
 1. The template source becomes the reference aperture, the loop integrators clear, and the integration in progress is discarded at the first symbol end that the tracker decides after the ACQUIRE. The tracker decides each end five cycles before the symbol's last word reaches the output register, so an ACQUIRE in those cycles discards the next integration instead.
 2. The next integration is copied in all channels and the template.
 3. The coarse search starts 13 cycles after the last word of the copied integration reaches the output register. It runs 64/L passes back to back with bases 0, L, 2L and so on, exactly 4,096/L cycles (1,024 at L = 4). The top keeps the largest result of each channel and its lag. Results arrive in lag order 0 to 63, and a tie goes to the lag reported first, which is the lowest.
-4. The peak lag l (0 to 63) is read as a signed lag of -32 to +31 bins, and every channel other than the reference adds l x 2^k slots to its offset accumulator, keeping its guard bits, with the clamp and sticky bit of the loop filter. The integration in progress is discarded at the next symbol end.
+4. The peak lag l (0 to 63) is read as a signed lag of -32 to +31 bins, and every channel other than the reference adds l x 2^k slots to its offset accumulator, keeping its guard bits, with the clamp and sticky bit of the loop filter. The integration in progress is discarded at the symbol end that the tracker's timing below gives for the restart after a coarse search.
 5. If TRACK is set, tracking follows; otherwise the tracker returns to idle.
 
 The top also keeps the peak value of each channel, the signed 32-bit result sat32(C >>> corr_shift) at the peak lag, and software reads it as PEAKN beside LAGN.
@@ -374,7 +374,7 @@ The tracker's own timing, counted in clk_core cycles, is fixed as follows, and t
 - a fine pass starts at the first start phase of the table above that lies at least 13 cycles after the last word of the copied integration, and an integration that ends while a fine pass waits for its start phase is discarded
 - the channel offset registers change 71 cycles after the pass starts, and the output shows the new offset from cycle 81
 - an integration end that arrives within 74 cycles of a pass start is not copied
-- after a coarse search the restart of the integration applies 1,040 cycles after the search starts, the offset registers change 1,037 cycles after the search starts, and the output shows the new offsets from cycle 1,047
+- after a coarse search the restart discards the integration in progress at the first symbol end that reaches the output register 1,040 or more cycles after the search starts, the offset registers change 1,037 cycles after the search starts, and the output shows the new offsets from cycle 1,047
 A software write of an offset loads A with that offset and clears its guard bits, and it wins over a tracker update in the same cycle.
 
 Tracking loop latency
