@@ -12,6 +12,8 @@ PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
 CHANNEL_RESULTS = $(BUILD_DIR)/aperture_channel/results/ihp-sg13g2/aperture_channel/base
+# The partition's layout of record is the routed flow database after its post-route round
+CHANNEL_ECO_RESULTS = $(BUILD_DIR)/aperture_channel/results/ihp-sg13g2/aperture_channel/eco
 TOP_RESULTS = $(BUILD_DIR)/lamoille_bc/results/ihp-sg13g2/lamoille_bc/base
 
 # A new checkout dates every file anew. Inputs whose content is unchanged since the last
@@ -110,14 +112,14 @@ CHANNEL_RC = build/signoff/aperture_channel_rc
 # The views are written into a folder of their own, and a view replaces the one in final/
 # only when its content changed: the top's flow reads them by date, so views written again
 # with the same content would otherwise redo the top from placement.
-views-channel: final-channel
+views-channel: eco-channel
 	mkdir -p $(CHANNEL_VIEWS)
 	signoff run signoff/aperture_channel.toml --only parasitics -j $(NUM_CORES) --out $(CHANNEL_RC)
 	rm -rf $(CHANNEL_VIEWS)/final.new
 	for pair in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
 	  corner=$${pair%%:*}; spef=$(CURDIR)/$(CHANNEL_RC)/parasitics/$${pair#*:}.spef; \
 	  test -s $$spef || { echo "no $$corner extraction in $(CHANNEL_RC)"; exit 1; }; \
-	  VIEW_CORNER=$$corner VIEW_DB=$(CHANNEL_RESULTS)/6_final.odb VIEW_SPEF=$$spef \
+	  VIEW_CORNER=$$corner VIEW_DB=$(CHANNEL_ECO_RESULTS)/6_final.odb VIEW_SPEF=$$spef \
 	    VIEW_DIR=$(CHANNEL_VIEWS)/final.new $(VIEW_RUN) > $(CHANNEL_VIEWS)/final_$$corner.log 2>&1 || exit 1; \
 	done
 	mkdir -p $(CHANNEL_VIEWS)/final
@@ -126,6 +128,30 @@ views-channel: final-channel
 	  else cp $$view $(CHANNEL_VIEWS)/final/ && echo "written: $${view##*/}"; fi; \
 	done
 	rm -rf $(CHANNEL_VIEWS)/final.new
+
+# The partition's post-route round trims its clock tree (flow/scripts/channel_eco_edits.tcl)
+# and repairs timing against the sign-off extraction of the routed flow database. It is keyed
+# on the content of its inputs, as the top's round is.
+CHANNEL_ECO_KEY = $(BUILD_DIR)/aperture_channel/eco_channel.key
+CHANNEL_ROUTE_TOML = $(BUILD_DIR)/aperture_channel.route.toml
+CHANNEL_ROUTE_RC = build/signoff/aperture_channel_route
+
+.PHONY: eco-channel
+eco-channel: final-channel
+	$(MAKE) -j1 $(CHANNEL_ECO_RESULTS)/6_final.odb
+
+$(CHANNEL_ECO_KEY): FORCE
+	python3 scripts/content_key.py $@ $(CHANNEL_RESULTS)/6_final.odb signoff/aperture_channel.toml \
+	  flow/aperture_channel/config.mk flow/eco.mk flow/scripts/eco.tcl flow/scripts/channel_eco_edits.tcl \
+	  flow/scripts/clock_sinks.tcl $(CHANNEL_SDC) $(wildcard constraints/aperture_channel.*)
+
+$(CHANNEL_ECO_RESULTS)/6_final.odb: $(CHANNEL_ECO_KEY)
+	sed -e 's#/aperture_channel/eco/6_final#/aperture_channel/base/6_final#' -e '/^\[frozen\]/,/^keep/d' \
+	  signoff/aperture_channel.toml > $(CHANNEL_ROUTE_TOML)
+	! grep -q "eco/6_final\|^\[frozen\]" $(CHANNEL_ROUTE_TOML)
+	signoff run $(CHANNEL_ROUTE_TOML) --only parasitics -j $(NUM_CORES) --out $(CHANNEL_ROUTE_RC)
+	$(MAKE) eco ECO_LEVEL=aperture_channel ECO_VARIANT=eco ECO_SIGNOFF=$(CURDIR)/$(CHANNEL_ROUTE_RC) \
+	  ECO_EDITS_TCL=$(CURDIR)/flow/scripts/channel_eco_edits.tcl
 
 # Top; its netlist needs no partition views, but linking it into a database does. The early
 # views serve placement and the clock tree, and routing needs the final ones.
@@ -175,7 +201,7 @@ include flow/views.mk
 # picture has the whole die beside the top region's cells and clock tree.
 .PHONY: pictures
 pictures:
-	convert build/flow/aperture_channel/reports/ihp-sg13g2/aperture_channel/base/final_all.webp.png \
+	convert build/flow/aperture_channel/reports/ihp-sg13g2/aperture_channel/eco/final_all.webp.png \
 	  -resize 1200x -colors 64 runs/aperture_channel_2_1_routed.png
 	convert build/flow/lamoille_bc/reports/ihp-sg13g2/lamoille_bc/eco/final_all.webp.png -resize x700 \
 	  \( build/flow/lamoille_bc/reports/ihp-sg13g2/lamoille_bc/eco/final_clocks.webp.png \
@@ -211,7 +237,7 @@ test:
 
 # Own gate-level checks on the final netlists: scan shift through every chain, the
 # four-state reset simulation and the mode-switch simulation, then each on a broken netlist.
-CHANNEL_FINAL = $(CHANNEL_RESULTS)/6_final.odb
+CHANNEL_FINAL = $(CHANNEL_ECO_RESULTS)/6_final.odb
 TOP_FINAL = $(BUILD_DIR)/lamoille_bc/results/ihp-sg13g2/lamoille_bc/eco/6_final.odb
 
 GATE_CHECKS = check-scan-partition check-scan-top check-reset-four-state check-mode-switch check-gate-bad-inputs
@@ -431,7 +457,7 @@ $(ECO_TOP_RESULT): $(ECO1_TOP_RESULT)
 # sign-off command on each level, then the own checks.
 #
 # The stages form one graph, which make signoff runs up to four at a time:
-#   views-channel -> final-top -> eco-top -> top sign-off run -> own checks
+#   eco-channel -> views-channel -> final-top -> eco-top -> top sign-off run -> own checks
 # with the partition's sign-off run beside the top's flow. The top's levels check reads the
 # partition's run. Each flow stage keeps its thread count (NUM_CORES, ECO_THREADS), so the
 # layouts do not depend on what runs beside them.
@@ -488,7 +514,7 @@ stage-eco-top: | stage-final-top
 
 $(MAKE_STAMPS)/channel_run.key: FORCE $(SIGNOFF_VERSION) | stage-views-channel
 	$(RUN_KEY) $@ $(SIGNOFF_VERSION) $(SIGNOFF_SOURCES) $(CHANNEL_RESULTS)/1_2_yosys.v \
-	  $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_RESULTS)/6_final.gds
+	  $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_ECO_RESULTS)/6_final.odb $(CHANNEL_ECO_RESULTS)/6_final.gds
 
 $(CHANNEL_RUN_DONE): $(MAKE_STAMPS)/channel_run.key
 	signoff run signoff/aperture_channel.toml -j $(SIGNOFF_JOBS_BESIDE) $(SIGNOFF_FLAGS)
@@ -496,7 +522,7 @@ $(CHANNEL_RUN_DONE): $(MAKE_STAMPS)/channel_run.key
 
 $(MAKE_STAMPS)/top_run.key: FORCE $(SIGNOFF_VERSION) $(CHANNEL_RUN_DONE) | stage-eco-top
 	$(RUN_KEY) $@ $(SIGNOFF_VERSION) $(SIGNOFF_SOURCES) $(CHANNEL_RUN_DONE) $(TOP_RESULTS)/1_2_yosys.v \
-	  $(TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULT) $(ECO_TOP_RESULT:.odb=.gds) $(CHANNEL_RESULTS)/6_final.gds \
+	  $(TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULT) $(ECO_TOP_RESULT:.odb=.gds) $(CHANNEL_ECO_RESULTS)/6_final.gds \
 	  $(CHANNEL_VIEW_FILES)
 
 $(TOP_RUN_DONE): $(MAKE_STAMPS)/top_run.key

@@ -1,6 +1,6 @@
 # Hand-off views of both levels, from the layouts that sign off
 
-VIEWS_CHANNEL_VARIANT ?= base
+VIEWS_CHANNEL_VARIANT ?= eco
 VIEWS_TOP_VARIANT ?= eco
 VIEWS_DIR ?= build/views
 VIEWS_THREADS ?= 4

@@ -15,11 +15,14 @@ import os
 import sys
 
 CHANNEL = "aperture_channel/results/ihp-sg13g2/aperture_channel/base"
+CHANNEL_ECO = "aperture_channel/results/ihp-sg13g2/aperture_channel/eco"
 TOP = "lamoille_bc/results/ihp-sg13g2/lamoille_bc"
 FILES = [
     f"{CHANNEL}/1_2_yosys.v",
     f"{CHANNEL}/6_final.v",
     f"{CHANNEL}/6_final.odb",
+    f"{CHANNEL_ECO}/6_final.v",
+    f"{CHANNEL_ECO}/6_final.odb",
     "aperture_channel/views/final/aperture_channel.lef",
     "aperture_channel/views/final/aperture_channel_slow.lib",
     "aperture_channel/views/final/aperture_channel_typ.lib",

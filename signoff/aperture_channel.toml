@@ -3,8 +3,15 @@ design = "designs/aperture_channel.json"
 
 [files]
 synth = "build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/base/1_2_yosys.v"
-odb = "build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/base/6_final.odb"
-gds = "build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/base/6_final.gds"
+odb = "build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/eco/6_final.odb"
+gds = "build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/eco/6_final.gds"
+
+# The layout is the routed flow database after one scripted post-route round (make
+# eco-channel), which trims the clock tree and may otherwise only resize cells and add buffers
+# against the sign-off parasitics.
+[frozen]
+start = "build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/base/6_final.odb"
+keep = ["ports", "logic", "pins", "outline"]
 
 # The kit's extra DRC rules run on one core (over an hour on the partition, which passed
 # them in runs/channel_signoff_1.rst); they stay out of the working runs, as at a release.

@@ -24,7 +24,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "aperture_channel"
 lef = "build/flow/aperture_channel/views/final/aperture_channel.lef"
-gds = "build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/base/6_final.gds"
+gds = "build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/eco/6_final.gds"
 lib = { slow = "build/flow/aperture_channel/views/final/aperture_channel_slow.lib", typical = "build/flow/aperture_channel/views/final/aperture_channel_typ.lib", fast = "build/flow/aperture_channel/views/final/aperture_channel_fast.lib" }
 
 [[mode]]

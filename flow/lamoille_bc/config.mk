@@ -20,7 +20,7 @@ export ADDITIONAL_LEFS = $(CHANNEL_VIEW_DIR)/aperture_channel.lef
 export ADDITIONAL_SLOW_LIBS = $(CHANNEL_VIEW_DIR)/aperture_channel_slow.lib
 export ADDITIONAL_FAST_LIBS = $(CHANNEL_VIEW_DIR)/aperture_channel_fast.lib
 export ADDITIONAL_TYP_LIBS = $(CHANNEL_VIEW_DIR)/aperture_channel_typ.lib
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/base/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/eco/6_final.gds
 export CORNERS = slow fast
 
 # Synthesis maps against the slow corner, where sign-off judges setup. The SRAM's view is

@@ -13,7 +13,7 @@ stdcell_lib=$flow_home/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.l
 sram_lib=$pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 channel_netlist=${CHANNEL_NETLIST:-build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/base/1_2_yosys.v}
-channel_db=${CHANNEL_DB:-build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/base/6_final.odb}
+channel_db=${CHANNEL_DB:-build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/eco/6_final.odb}
 top_netlist=${TOP_NETLIST:-build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/base/1_2_yosys.v}
 top_db=${TOP_DB:-build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/eco/6_final.odb}
 

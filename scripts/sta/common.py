@@ -10,6 +10,8 @@ import time
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 CHANNEL_RESULTS = "build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/base"
+# The partition's layout of record, after its post-route round
+CHANNEL_FINAL_RESULTS = "build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/eco"
 TOP_RESULTS = "build/flow/lamoille_bc/results/ihp-sg13g2/lamoille_bc/base"
 SCRATCH = "build/checks/sta"
 
@@ -26,8 +28,8 @@ def arguments(description, modes, corners):
     parser.add_argument("--top-netlist", default=f"{TOP_RESULTS}/6_final.v")
     parser.add_argument("--top-spef", default=f"{TOP_RESULTS}/6_final.spef",
                         help="'none' to time the top without parasitics; {corner} is replaced")
-    parser.add_argument("--channel-netlist", default=f"{CHANNEL_RESULTS}/6_final.v")
-    parser.add_argument("--channel-spef", default=f"{CHANNEL_RESULTS}/6_final.spef",
+    parser.add_argument("--channel-netlist", default=f"{CHANNEL_FINAL_RESULTS}/6_final.v")
+    parser.add_argument("--channel-spef", default=f"{CHANNEL_FINAL_RESULTS}/6_final.spef",
                         help="'none' to time the partition without parasitics; {corner} is replaced")
     parser.add_argument("--sdc-dir", default="constraints")
     parser.add_argument("--modes", nargs="+", default=modes)

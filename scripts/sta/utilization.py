@@ -42,7 +42,7 @@ def measure(database, halo, log, timeout):
 def check():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--channel-floorplan", default=f"{CHANNEL}/2_floorplan.odb")
-    parser.add_argument("--channel-final", default=f"{CHANNEL}/6_final.odb")
+    parser.add_argument("--channel-final", default=f"{common.CHANNEL_FINAL_RESULTS}/6_final.odb")
     parser.add_argument("--top-floorplan", default=f"{TOP}/2_floorplan.odb")
     parser.add_argument("--top-final", default=f"{TOP}/../eco/6_final.odb")
     parser.add_argument("--timeout", type=int, default=600)
