@@ -9,11 +9,10 @@ ECO_SETUP_MARGIN ?= 0.1
 ECO_HOLD_MARGIN ?= 0.05
 
 # Edits by hand ahead of the resizer (flow/scripts/eco_edits.tcl), at the top only.
-# ECO_PARTITION_INSERTION is the partitions' own clock insertion, which the make rule eco-top
-# measures on the flat timing of the layout that the round starts from, with its sign-off
-# extraction (scripts/sta/partition_insertion.py), so the round takes no figure from an
-# earlier layout. The partition's slow view gives 1.272 ns, and the flat timing of the routed
-# release-1.0 top read 1.47 ns.
+# ECO_PARTITION_INSERTION is the partitions' own mid-range clock insertion, halfway between
+# their earliest and latest register, which the make rule eco-top measures on the flat timing
+# of the layout that the round starts from, with its sign-off extraction
+# (scripts/sta/partition_insertion.py), so the round takes no figure from an earlier layout.
 # A clock move keeps 0.15 ns of the setup slack that it spends. The slew threshold leaves
 # 0.3 ns below the slow corner's limit of 2.507 ns for the extraction of the new wires.
 ECO_EDITS_TCL ?=

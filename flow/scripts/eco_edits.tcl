@@ -8,7 +8,11 @@
 #    registers came 0.33 ns earlier than that estimate and the partitions' registers 0.2 ns
 #    later than their view's insertion, so that the partitions ended 0.55 ns after the top and
 #    set the skew. The root moves to the chain net that brings its pins to the top registers'
-#    mean less the partitions' insertion as the flat timing measures it (ECO_PARTITION_INSERTION).
+#    mid-range (halfway between the earliest and the latest) less the partitions' mid-range
+#    insertion as the flat timing measures it (ECO_PARTITION_INSERTION), so that the two
+#    ranges share their middle. The partitions' registers spread further after their mean than
+#    before it (after the partition's post-route round, 0.215 ns and 0.137 ns at the slow
+#    corner), so matching the means put their late end past the top's latest register.
 # 2. Gate delay. Each clock gate in ECO_DELAY_GATES gets tree buffers ahead of its clock input,
 #    as many as bring its registers' mean to the top registers' mean, but never so many that
 #    the paths that its registers launch lose more than their setup slack less ECO_CLOCK_MARGIN
@@ -62,7 +66,17 @@ if {![string is double -strict $::env(ECO_PARTITION_INSERTION)]} {
   utl::error FLW 949 "ECO_PARTITION_INSERTION is not a measured figure: '$::env(ECO_PARTITION_INSERTION)'."
 }
 utl::info FLW 948 "Partition insertion $::env(ECO_PARTITION_INSERTION) ns, measured on this layout."
-set wanted [expr {$top_mean - $::env(ECO_PARTITION_INSERTION)}]
+set top_arrivals {}
+foreach pin $top_registers {
+  # The partitions' clock pins are among the registers that the timer lists.
+  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName] ne $::env(CTS_PARTITION_TREE)} {
+    lappend top_arrivals [::eco_arrival $pin]
+  }
+}
+set top_middle [expr {([tcl::mathfunc::min {*}$top_arrivals] + [tcl::mathfunc::max {*}$top_arrivals]) / 2.0}]
+utl::info FLW 947 "Top registers' arrivals: [llength $top_arrivals] from\
+  [format %.3f [tcl::mathfunc::min {*}$top_arrivals]] to [format %.3f [tcl::mathfunc::max {*}$top_arrivals]] ns."
+set wanted [expr {$top_middle - $::env(ECO_PARTITION_INSERTION)}]
 set tap_now [::eco_arrival $root_input]
 utl::info FLW 952 "Partition pins at [format %.3f $pins_now] ns, wanted at [format %.3f $wanted] ns."
 

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Mean clk_core insertion inside the partitions, from each partition's clock pin to its registers."""
+"""clk_core insertion inside the partitions, from each partition's clock pin to its registers.
+
+The result file receives the mid-range insertion, halfway between the earliest and the latest
+register of all four partitions, which the top's post-route round centres on the top's own
+registers; the mean is printed beside it."""
 
 import statistics
 
@@ -9,7 +13,7 @@ import common
 
 def check():
     parser = common.arguments(__doc__, ["func_a"], ["slow"])
-    parser.add_argument("--result", required=True, help="file that receives the mean insertion in ns")
+    parser.add_argument("--result", required=True, help="file that receives the mid-range insertion in ns")
     args = parser.parse_args()
     if len(args.modes) != 1 or len(args.corners) != 1:
         raise common.Failure("give one mode and one corner")
@@ -38,10 +42,13 @@ def check():
     if not insertion:
         raise common.Failure("no partition register found")
     mean = statistics.mean(insertion)
+    middle = (min(insertion) + max(insertion)) / 2
     if not problems:
         with open(args.result, "w") as out:
-            out.write(f"{mean:.3f}\n")
-    common.finish("partition_insertion", True, f"{mean:.3f} ns over {len(insertion)} registers", problems)
+            out.write(f"{middle:.3f}\n")
+    common.finish("partition_insertion", True,
+                  f"mid-range {middle:.3f} ns ({min(insertion):.3f} to {max(insertion):.3f} ns), "
+                  f"mean {mean:.3f} ns, over {len(insertion)} registers", problems)
 
 
 if __name__ == "__main__":
