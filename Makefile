@@ -148,7 +148,7 @@ $(CHANNEL_ECO_KEY): FORCE
 $(CHANNEL_ECO_RESULTS)/6_final.odb: $(CHANNEL_ECO_KEY)
 	sed -e 's#/aperture_channel/eco/6_final#/aperture_channel/base/6_final#' -e '/^\[frozen\]/,/^keep/d' \
 	  signoff/aperture_channel.toml > $(CHANNEL_ROUTE_TOML)
-	! grep -q "eco/6_final\|^\[frozen\]" $(CHANNEL_ROUTE_TOML)
+	! grep -q "aperture_channel/eco/6_final\|^\[frozen\]" $(CHANNEL_ROUTE_TOML)
 	signoff run $(CHANNEL_ROUTE_TOML) --only parasitics -j $(NUM_CORES) --out $(CHANNEL_ROUTE_RC)
 	$(MAKE) eco ECO_LEVEL=aperture_channel ECO_VARIANT=eco ECO_SIGNOFF=$(CURDIR)/$(CHANNEL_ROUTE_RC) \
 	  ECO_EDITS_TCL=$(CURDIR)/flow/scripts/channel_eco_edits.tcl
@@ -427,7 +427,7 @@ TOP_RC = build/signoff/lamoille_bc
 $(ECO1_TOP_RESULT): $(ECO_TOP_KEY)
 	sed -e 's#/lamoille_bc/eco/6_final#/lamoille_bc/base/6_final#' -e '/^\[frozen\]/,/^keep/d' \
 	  signoff/lamoille_bc.toml > $(TOP_ROUTE_TOML)
-	! grep -q "eco/6_final\|^\[frozen\]" $(TOP_ROUTE_TOML)
+	! grep -q "lamoille_bc/eco/6_final\|^\[frozen\]" $(TOP_ROUTE_TOML)
 	signoff run $(TOP_ROUTE_TOML) --only parasitics -j $(NUM_CORES) --out $(TOP_RC)
 	rm -f $(PARTITION_INSERTION)
 	python3 scripts/sta/partition_insertion.py --top-netlist $(TOP_RC)/layout/final.v \

@@ -2,18 +2,18 @@ name,figure,value
 aperture_channel,bench_cycles,4000
 aperture_channel,bench_latency_cycles,10
 aperture_channel,bench_slots_per_cycle,16
-aperture_channel,cell_area_um2,772853
+aperture_channel,cell_area_um2,773007
 aperture_channel,core_area_um2,1.50954e+06
 aperture_channel,die_area_um2,1.58407e+06
 aperture_channel,excepted_endpoints,0
 aperture_channel,exceptions,6
-aperture_channel,hold_slack_ns,0.049811
+aperture_channel,hold_slack_ns,0.051878
 aperture_channel,period_ns,7.2727
-aperture_channel,power_mw,47.557
-aperture_channel,setup_slack_ns,0.268042
+aperture_channel,power_mw,47.5424
+aperture_channel,setup_slack_ns,0.370147
 aperture_channel,synth_cells,43869
 aperture_channel,timed_endpoints,35124
-aperture_channel,wire_length_um,2.16254e+06
+aperture_channel,wire_length_um,2.16388e+06
 lamoille_bc,bench_cycles,4000
 lamoille_bc,bench_latency_cycles,10
 lamoille_bc,bench_slots_per_cycle,16
