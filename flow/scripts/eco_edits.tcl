@@ -69,7 +69,7 @@ utl::info FLW 948 "Partition insertion $::env(ECO_PARTITION_INSERTION) ns, measu
 set top_arrivals {}
 foreach pin $top_registers {
   # The partitions' clock pins are among the registers that the timer lists.
-  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName] ne $::env(CTS_PARTITION_TREE)} {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName] ne $::env(CTS_PARTITION_TREE)} {
     lappend top_arrivals [::eco_arrival $pin]
   }
 }
