@@ -12,7 +12,8 @@
 #    insertion as the flat timing measures it (ECO_PARTITION_INSERTION), so that the two
 #    ranges share their middle. The partitions' registers spread further after their mean than
 #    before it (after the partition's post-route round, 0.215 ns and 0.137 ns at the slow
-#    corner), so matching the means put their late end past the top's latest register.
+#    corner), so matching the means put their late end past the top's latest register. The
+#    top's range leaves out the registers that edit 2 delays.
 # 2. Gate delay. Each clock gate in ECO_DELAY_GATES gets tree buffers ahead of its clock input,
 #    as many as bring its registers' mean to the top registers' mean, but never so many that
 #    the paths that its registers launch lose more than their setup slack less ECO_CLOCK_MARGIN
@@ -66,10 +67,23 @@ if {![string is double -strict $::env(ECO_PARTITION_INSERTION)]} {
   utl::error FLW 949 "ECO_PARTITION_INSERTION is not a measured figure: '$::env(ECO_PARTITION_INSERTION)'."
 }
 utl::info FLW 948 "Partition insertion $::env(ECO_PARTITION_INSERTION) ns, measured on this layout."
+# The registers behind the gates of edit 2 are left out of the top's range, since that edit
+# moves them towards the top registers' mean: they are the top's early end before it.
+array set delayed {}
+foreach pattern $::env(ECO_DELAY_GATES) {
+  set gate [$block findInst $pattern]
+  if {$gate eq "NULL"} {
+    utl::error FLW 946 "No clock gate $pattern."
+  }
+  foreach pin [::gate_sinks $gate] {
+    set delayed([get_full_name $pin]) 1
+  }
+}
 set top_arrivals {}
 foreach pin $top_registers {
   # The partitions' clock pins are among the registers that the timer lists.
-  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName] ne $::env(CTS_PARTITION_TREE)} {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName] ne $::env(CTS_PARTITION_TREE)
+      && ![info exists delayed([get_full_name $pin])]} {
     lappend top_arrivals [::eco_arrival $pin]
   }
 }
