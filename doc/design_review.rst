@@ -436,7 +436,7 @@ The plan was reviewed against the requirements, the locked limits, the sign-off 
      - New gates move their registers in the clock tree, and padding costs power and setup; the histogram's hit logic is on the partition's worst path of 2.0 (+0.031 ns).
      - serious
      - The tree builder puts every gate on its macro tree and delays the register tree to balance the gates' subtrees. The tree stage then balances each gate in rounds (``cts_post.tcl``, ``CTS_BALANCE_GATES`` in the partition's settings): a late gate moves up past a tree or delay buffer or gives up padding, an early one gets sg13g2_buf_2 ahead of it. The bins are set 0.1 ns after the ungated registers' mean, inside their spread; 0.45 ns, which their adder needed without buffering, made them the block's latest sinks. Setup repair after the tree and after global routing may buffer, and every chain of four or more of its buffers is taken out again (``setup_repair.tcl``), which the bin adder's carry needed. The hit logic drives the gate's enable. The capture gate's delay stays in the top's post-route round. Gates taken off the tree and hung on the register tree were tried and dropped (:doc:`runs/channel_2_1_tree`).
-     - :doc:`runs/channel_2_1_tree`: at the tree stage the partition's registers arrive from 2.166 to 2.668 ns with the bins 2.388 to 2.588 ns (pass A: to 2.955 ns), with 15 padding buffers (0.06 mW in the sign-off power) against 234; the partition of ad95a59 signed off setup +0.240 ns; the top's clock stage on it read 0.854 ns of skew, 4.337 ns of insertion and +0.196 ns of port arrival before the post-route round; the partition built again with a hold margin of 0.12 ns signs off (setup +0.130 ns, hold +0.014 ns, 47.65 mW). On the 2.1 layout of record with the port defects mended (:doc:`runs/ports_2_1`) both levels sign off, the partition at setup +0.268 ns, hold +0.050 ns and 47.56 mW and the top at 254.69 mW, so the power goal is met, with insertion 4.088 ns and port arrivals +0.177 ns; but the clk_core skew through the hierarchy is 0.732 ns against 0.7 ns, with a gated bin of ``u_channel0`` as the latest sink and each partition's own tree giving 0.666 ns of it (open in ``signoff/pending``; the first 2.1 layout read 0.693 ns)
+     - :doc:`runs/channel_2_1_tree`: at the tree stage the partition's registers arrive from 2.166 to 2.668 ns with the bins 2.388 to 2.588 ns (pass A: to 2.955 ns), with 15 padding buffers (0.06 mW in the sign-off power) against 234; the partition of ad95a59 signed off setup +0.240 ns; the top's clock stage on it read 0.854 ns of skew, 4.337 ns of insertion and +0.196 ns of port arrival before the post-route round; the partition built again with a hold margin of 0.12 ns signs off (setup +0.130 ns, hold +0.014 ns, 47.65 mW). On the 2.1 layout with the port defects mended (:doc:`runs/ports_2_1`) the routed partition's gated groups lay up to 0.18 ns from where the tree stage had estimated them, and the clk_core skew through the hierarchy read 0.732 ns against 0.7 ns; a post-route round on the partition (``flow/scripts/channel_eco_edits.tcl``) moves the gated groups and single registers outside a window about the ungated mean by a tree step against the sign-off extraction. On the layout of record both levels sign off, the partition at setup +0.370 ns, hold +0.052 ns and 47.54 mW and the top at 254.61 mW, so the power goal is met, with skew 0.606 ns, insertion 3.993 ns and port arrivals +0.127 ns (top) and +0.151 ns (partition)
    * - P5
      - The fold check and the proofs tie rtl/ to release 1.1's text and cannot see through a latch-based gate, so any 2.1 change fails them for that reason alone.
      - serious

@@ -75,7 +75,7 @@ Clocks
 clk_core is made inside the block by a glitch-free mux of clk_a and clk_b, followed by scan_clk under test_mode.
 It is never an output, and the chip sees it only through the insertion delay of the block.
 The insertion delay from the clock pins through the mux to any sink is at most 4.6 ns at the slow corner.
-On the 2.1 layout (``runs/ports_2_1.rst``, flat through both levels with the sign-off extraction, ``make check-insertion`` and ``make check-port-arrivals``) it is at most 4.088 ns in func_a and 4.048 ns in func_b, and the median clk_core arrival over the block's registers, to which the stream budgets are referenced, is 3.649 ns in func_a and 3.611 ns in func_b. Every stream port register lies within 0.177 ns of it. Release 2.0's layout read 3.572 and 3.552 ns, with medians of 3.243 and 3.224 ns.
+On the 2.1 layout (``runs/ports_2_1.rst``, flat through both levels with the sign-off extraction, ``make check-insertion`` and ``make check-port-arrivals``) it is at most 3.993 ns in func_a and 3.948 ns in func_b, and the median clk_core arrival over the block's registers, to which the stream budgets are referenced, is 3.592 ns in func_a and 3.550 ns in func_b. Every stream port register lies within 0.127 ns of it. Release 2.0's layout read 3.572 and 3.552 ns, with medians of 3.243 and 3.224 ns.
 The time-tagger's and the decoder's clocks must be balanced to that median, because the stream port budgets are referenced to the clock at the block's port registers.
 The hand-off Liberty models carry the same insertion in their arcs, at each corner.
 Release 1.1's figures, which a chip built for it was balanced to, are given under Releases below.
@@ -296,28 +296,28 @@ No port is added or removed, but 2.0 is a new macro for the chip, not a drop-in 
      - Release 1.1, func_a
      - Release 1.1, func_b
    * - Insertion, clock pins to the latest sink
-     - 4.088 ns
-     - 4.048 ns
+     - 3.993 ns
+     - 3.948 ns
      - 3.572 ns
      - 3.552 ns
      - 3.683 ns
      - 3.597 ns
    * - Median over the block's registers (the reference of the stream budgets)
-     - 3.649 ns
-     - 3.611 ns
+     - 3.592 ns
+     - 3.550 ns
      - 3.243 ns
      - 3.224 ns
      - 3.279 ns
      - 3.196 ns
    * - Worst stream port register against that median
-     - +0.177 ns
-     - +0.177 ns
+     - +0.127 ns
+     - +0.127 ns
      - -0.212 ns
      - -0.212 ns
      - -0.196 ns
      - -0.196 ns
 
-The chip must balance the time-tagger's and the decoder's clocks to the median of the layout it uses. The 2.1 layout's lies 0.406 ns later than release 2.0's in func_a and 0.387 ns later in func_b, because the partitions' clock gates add to their insertion and the top balances its registers to them.
+The chip must balance the time-tagger's and the decoder's clocks to the median of the layout it uses. The 2.1 layout's lies 0.349 ns later than release 2.0's in func_a and 0.326 ns later in func_b, because the partitions' clock gates add to their insertion and the top balances its registers to them.
 
 Releases 1.0 (commit 69974f5, ID 0x4C42_0100) and 1.1 (commit 91b9ffb, ID 0x4C42_0101) keep their outline of 3,473.28 x 2,320.92 um and their own pin table and clock figures, which their records give (``runs/release_1.rst``, ``runs/release_1_1.rst``).
 Each builds from its release commit in a checkout of its own.
@@ -326,12 +326,13 @@ Open items
 ----------
 
 ``signoff/pending`` in the repository is the full list.
-On the 2.1 layout it holds one own check: both levels give SIGNOFF PASS, but the clk_core skew through the hierarchy is 0.732 ns against the limit of 0.7 ns, between a histogram bin of ``u_channel0`` (late) and a correlator register of ``u_channel3`` (early). Each partition's own tree gives 0.666 ns of it, and the top's tree after the partition clock root the rest (``runs/ports_2_1.rst``). The skew lies inside the block, and the flat timing check, which times every path through both levels with it, passes (setup +0.149 ns, hold +0.050 ns).
+On the 2.1 layout it holds no row: both levels give SIGNOFF PASS and every own check passes, the clk_core skew through the hierarchy at 0.606 ns against the limit of 0.7 ns (``runs/ports_2_1.rst``). ``signoff run --release`` has not been run on it.
 At release 2.0 (e427443) it held no row: both levels gave SIGNOFF PASS, also with ``--release``, and every own check passed (``runs/release_2.rst``).
 At release 1.0 (commit 69974f5) it held no row either, and at release 1.1 (commit 91b9ffb) it held the size goal of that ECO (nets rerouted), which a respin has no counterpart of.
 
 Still listed as weaknesses, though no check fails on them:
 
-- The 2.1 layout's least hold margins are 0.050 ns in the partition and 0.051 ns in the top, at the fast corner, and its least setup margin in func_a is 0.149 ns, from the configuration registers to the template (``u_config.settings_core[2]`` to ``u_template.lane[203]``).
+- The 2.1 layout's least hold margins are 0.052 ns in the partition and 0.054 ns in the top at the fast corner (0.051 ns flat through both levels), and its least setup margin in func_a is 0.105 ns, from the configuration registers to the template (``u_config.settings_core[0]`` to ``u_template.lane[126]``).
+- The clk_core skew through the hierarchy has 0.094 ns to spare. Its late end is a histogram bin gate of each partition (``gen_bin[7]``) that the partition's post-route round could not move up the tree, since the net above it already drives eight loads (``runs/ports_2_1.rst``).
 - Two of the top's mutants in the correlator's pass flag, one in the template's pair sums and one in the tracker's coarse operand survive, and in the partition the current-zero flag and ``soft_tuser_early`` without their resets and one pass-end condition, each in logic whose change the specification leaves undefined or which the reset sequence hides (``runs/mutants_2.rst``, ``runs/ports_2_1.rst``).
 - The bench's tests of the fold phase after a marker move and of STATUS bit 0 during a deferred acquisition rely on the bench's own write and crossing latencies, and the READY rule after an rst_n assertion is held to the second aclk edge, which holds in simulation only (``runs/ports_2_1.rst``).

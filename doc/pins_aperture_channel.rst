@@ -1,4 +1,4 @@
-.. Written by scripts/views/pin_table.tcl at commit 72d5afa4ed7ad7ab15816ca923e917cae7e1064b from build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/base/6_final.odb
+.. Written by scripts/views/pin_table.tcl at commit 8c45dafdef83e75860590cfe4f3305f97667cd94 from build/flow/aperture_channel/results/ihp-sg13g2/aperture_channel/eco/6_final.odb
 
 Pin order of aperture_channel
 =============================

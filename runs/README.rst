@@ -337,13 +337,13 @@ Release 2.1 changes the partition's histogram and delay line for power (:doc:`po
    * - :doc:`ports_2_1`
      - c892c6d
      - both
-     - both levels laid out again with the port defects mended; a first top (0cd0889) open on three SDC limit items, the bound of aresetn to the AXI4-Lite outputs, which a reset synchronizer of aresetn as their gate removed (c892c6d); both levels then signed off, with every own check passed but the clk_core skew through the hierarchy, 0.732 ns against 0.7 ns; a clock buffer for each partition pin (b603786) made it 0.840 ns and was taken out
-     - +0.149 (top), +0.268 (partition)
+     - both levels laid out again with the port defects mended; a first top (0cd0889) open on three SDC limit items, the bound of aresetn to the AXI4-Lite outputs, which a reset synchronizer of aresetn as their gate removed (c892c6d); both levels then signed off, with every own check passed but the clk_core skew through the hierarchy, 0.732 ns against 0.7 ns; a clock buffer for each partition pin (b603786) made it 0.840 ns and was taken out; a post-route round that trims the partition's clock tree (fa6d76f) and a top laid out again on it, whose post-route round centres the partitions' clock range on the top's (8c45daf), sign off with every own check passed, the skew at 0.606 ns
+     - +0.105 (top), +0.370 (partition)
      - 0
-     - +0.051 (fast)
+     - +0.052 (fast)
      - 0
      - 0
-     - 851,093 (top), 772,853 (partition)
+     - 851,719 (top), 773,007 (partition)
 
 Figures of the routed runs are sign-off's, at the slow corner in func_a, with its own extraction.
 The function checks are recorded in :doc:`mutants_1`, and those of the RTL of commit c909448 in :doc:`top_signoff_3`.

@@ -3,7 +3,7 @@ Port defects mended in 2.1
 
 Five defects at the ports were mended in the RTL of commit 99e6bdf, each with a test in the project's testbench that fails on the RTL of commit 2489b99 and passes on the mended one.
 The first mend of the AXI4-Lite outputs, gates on aresetn itself, left a timing path from aresetn to the outputs whose bound broke the top's SDC limits; commit c892c6d gates them with a reset synchronizer of aresetn in aclk instead.
-The layout of record is the partition laid out from 99e6bdf and the top laid out from c892c6d: both levels give SIGNOFF PASS, and every own check passes but the clk_core skew through the hierarchy, 0.732 ns against the limit of 0.7 ns (below).
+The layout of record is the partition laid out from 99e6bdf with a post-route round that trims its clock tree (commit fa6d76f), and the top laid out again on that partition from c892c6d's RTL: both levels give SIGNOFF PASS and every own check passes, with the clk_core skew through the hierarchy at 0.606 ns against the limit of 0.7 ns (below). The layout before it read 0.732 ns.
 
 Causes and mends
 ----------------
@@ -106,8 +106,8 @@ The constraints had bound the path from aresetn through the gates to the five ou
 That run also failed ``levels`` and ``lvs`` at first, because a later make had merged the partition's GDS again after the partition's run (equal content, new dates), and ``goals``, on the pending power row that nothing failed under any longer; the partition was signed off again on the merged GDS and the top's run then passed all three.
 Its figures: setup +0.104 ns (func_a), +1.225 ns (func_b), +4.880 ns (shift), hold +0.054 ns, 255.09 mW, IR drop 0.203%. The own checks passed but flat timing, -0.010 ns from ``u_tracker.template_first`` to ``u_channel0/u_correlator.read_bin[1]``; the skew read 0.693 ns.
 
-Layout of record
-~~~~~~~~~~~~~~~~
+Second layout
+~~~~~~~~~~~~~
 
 Commit c892c6d gates the five outputs with ``u_regs.u_output_reset``, a reset synchronizer of aresetn, and drops the extra bound; the aresetn reset crossing in the sign-off configuration names the new synchronizer.
 The outputs now fall through the synchronizer's clear pins, an arc that the timer does not propagate, and rise from its second flop in aclk, so no path runs from aresetn to them and every set_max_delay of the top is the crossing bound of 7.2727 ns.
@@ -156,6 +156,35 @@ In each partition the latest sinks are its gated registers: the histogram bins (
 
 One try to shorten the top's part is kept out of the round. Commit b603786 gave each partition pin but the first of a pair a buf_16 of its own beside the branch buffer, to halve each buffer's load. In that layout the root drove four buffers over its two 585 um wires, which then took 0.26 ns instead of 0.10 ns, so every partition came 0.12 ns later: the skew read 0.840 ns, now between u_channel1 and a template register of the top (0.732 ns between partitions, as before), with insertion 4.203 ns and port arrivals -0.255 ns. Commit 72d5afa takes the edit out again, and the layout of record is the round of c892c6d, built again from the same routed flow database. The edit stays in ``scripts/eco/partition_clock_leaves.tcl``, which nothing in the build reads.
 
+The sign-off runs of this layout, at 72d5afa: the partition SIGNOFF PASS (29 passed; setup +0.268 ns, hold +0.050 ns, 47.56 mW, 47,660 cells in 772,853 um2), the top SIGNOFF PASS (31 passed; setup +0.149 ns in func_a, +1.530 ns in func_b, +4.962 ns in shift, hold +0.051 ns, 254.69 mW, IR drop 0.209%). Every own check but the skew passed on it (flat timing setup +0.149 ns and hold +0.050 ns, insertion 4.088 and 4.048 ns, port-register arrivals +0.177 and +0.155 ns), and the kit's extra DRC rules passed on both levels at 9515651.
+
+Layout of record
+~~~~~~~~~~~~~~~~
+
+The partition's tree stage balances each gated group on the placement estimate of the clock wires, and on the routed partition with the sign-off extraction that estimate was off by up to 0.18 ns for some groups: 16 gated groups came 0.14 to 0.18 ns earlier than the tree stage had estimated them and 8 history groups about 0.1 ns later (the tree stage's log of the second layout against the tree that the skew check wrote for it).
+The tree builder had also left nine correlator registers behind branch buffers of the correlator's own gated trees, each clocked alone, 0.19 to 0.26 ns ahead of the ungated registers' mean.
+A tree rebuilt from the placement estimate would repeat the first fault, so the partition gets a post-route round instead, on the routed flow database and against its sign-off extraction (``make eco-channel``: ``flow/eco.mk`` with ``flow/scripts/channel_eco_edits.tcl``, commit fa6d76f).
+It measures every register's clock arrival and moves what lies outside a window around the ungated registers' mean (0.13 ns before it to 0.16 ns after it, 0.15 ns before it for a single register), one tree step of about 0.1 ns at a time.
+Its log (``6_0_eco.log`` of the partition's ``eco`` variant), at the slow corner: ungated mean 1.990 ns, ungated registers from -0.256 to +0.183 ns about it, the latest gated group +0.232 ns (``gen_bin[22]``).
+
+- 13 late gates moved one level up the tree, onto the input net of the tree or delay buffer that drove them; two of those buffers were left without loads and taken out.
+- 2 late gates gave up a padding buffer of the tree stage.
+- 2 late gates stayed, since the net above had 8 loads already: ``gen_history[6]`` (+0.179 ns) and ``gen_bin[7]`` (+0.165 ns).
+- 6 early gates (``gen_history[0]`` and bins 23, 37, 41, 42 and 58, 0.16 to 0.21 ns early on their mean) got two sg13g2_buf_2 each, and the nine single correlator registers one each.
+- repair_design split 4 data nets over the fanout limit (5 buffers); the setup and hold repair found nothing to do (estimate +0.365 ns setup, +0.052 ns hold at the fast corner).
+
+The round added 26 cells, removed 4 and rerouted 348 nets, which the partition's sign-off configuration checks under ``[frozen]`` against the routed flow database (ports, logic, pins and outline unchanged).
+Run again from the same database at 72f170d, it gave the same database, netlist and DEF byte for byte.
+The partition's pins and outline are unchanged.
+
+The top's flow was run again from placement on the new partition views at fa6d76f, and its post-route round (``make eco-top``) now centres the partitions' clock range on the top's (commits 0394963 and 8c45daf): the partition clock root taps the delay chain that puts the middle of the partitions' registers' arrivals, by the flat timing of the routed top with the sign-off extraction, at the middle of the top registers' arrivals, in place of matching the means, and the registers that the round's gate delay moves are left out of the top's range.
+By the flat timing of the routed top (``scripts/sta/partition_insertion.py``) the partitions' registers arrive 1.696 to 2.065 ns after their pins, with a mean of 1.867 ns; matching the means, 3.792 - 1.867 = 1.925 ns, would have kept the tree stage's tap (pins at 1.977 ns).
+On the routed top the round read the top registers from 3.610 to 3.921 ns (5,811 registers, the 127 behind the capture gate left out) and a mid-range partition insertion of 1.881 ns, wanted the pins at 1.885 ns and tapped ``delaynet_37_clk_core`` (pins at 1.862 ns by its estimate), one tap earlier than the tree stage's.
+The top's routed flow database read -0.068 ns in func_a with the sign-off extraction; the first round estimated +0.131 ns, its layout read +0.049 ns extracted, and the second round, sizing one cell, estimated +0.105 ns, which the sign-off run read.
+
+The own skew check then read 0.606 ns in func_a and func_b (0.739 ns without the credit for the shared path), between ``u_channel1/u_histogram.gen_bin[7].count[10]`` (late), the gate that the partition's round could not move, and ``u_template.mean[13]`` (early).
+In func_b, by the check's log, the top's sinks arrive late from 3.566 to 3.874 ns and the partitions' from 3.553 to 3.948 ns, ``u_channel1`` the latest.
+
 .. list-table:: Sign-off runs of the 2.1 layout of record
    :header-rows: 1
 
@@ -164,43 +193,43 @@ One try to shorten the top's part is kept out of the round. Commit b603786 gave 
      - Top
      - Release 2.0, top
    * - Verdict
-     - SIGNOFF PASS, 29 passed (commit 72d5afa)
-     - SIGNOFF PASS, 31 passed (commit 72d5afa)
+     - SIGNOFF PASS, 30 passed (commit 8c45daf)
+     - SIGNOFF PASS, 31 passed (commit 8c45daf)
      - SIGNOFF PASS
    * - Setup, func_a, slow
-     - +0.268 ns
-     - +0.149 ns
+     - +0.370 ns
+     - +0.105 ns
      - +0.099 ns
    * - Setup, func_b and shift, slow
-     - +2.255 ns, +17.855 ns
-     - +1.530 ns, +4.962 ns
+     - +2.349 ns, +17.949 ns
+     - +1.828 ns, +5.092 ns
      - +1.826 ns, +5.476 ns
    * - Hold, fast
-     - +0.050 ns
-     - +0.051 ns
+     - +0.052 ns
+     - +0.054 ns
      - +0.030 ns
    * - Static IR drop, worst rail
      - 0.112%
-     - 0.209%
+     - 0.245%
      - 0.224%
    * - Worst slew, capacitance and fanout
      - within limits
-     - 2.127 ns, 237.6 fF, 8
+     - 2.189 ns, 246 fF, 8
      - 2.188 ns, 248.7 fF, 8
    * - Placed cells, cell area
-     - 47,660, 772,853 um2
-     - 46,421, 851,093 um2
+     - 47,682, 773,007 um2
+     - 46,498, 851,719 um2
      - 46,528, 852,661 um2
    * - Power, func_a workload, typical
-     - 47.56 mW
-     - 254.69 mW, partitions counted (the top's own logic 64.46 mW)
+     - 47.54 mW
+     - 254.61 mW, partitions counted
      - 306.3 mW
    * - Mutants, all and control
      - 29 of 30, 18 of 20
      - 28 of 30, 18 of 20
      -
 
-Own checks on the layout of record (``make check-gatesim check-sta``, on the netlists and extraction of the sign-off runs above):
+Own checks on the layout of record (``make check-gatesim check-sta`` in the same ``make signoff`` at 8c45daf, on the netlists and extraction of the sign-off runs above):
 
 .. list-table::
    :header-rows: 1
@@ -218,15 +247,16 @@ Own checks on the layout of record (``make check-gatesim check-sta``, on the net
    * - Utilization
      - pass: partition 52.2% at the floorplan and 62.0% final, top region 54.1% and 67.1%
    * - clk_core skew through the hierarchy
-     - fail: 0.732 ns in func_a and func_b (limit 0.7 ns), as above
+     - pass: 0.606 ns in func_a and func_b (limit 0.7 ns), as above
    * - clk_core insertion
-     - pass: 4.088 ns in func_a, 4.048 ns in func_b (limit 4.6 ns)
+     - pass: 3.993 ns in func_a, 3.948 ns in func_b (limit 4.6 ns)
    * - Port-register arrivals
-     - pass: top +0.177 ns, partition +0.155 ns (window 0.3 ns)
+     - pass: top +0.127 ns, partition +0.151 ns (window 0.3 ns); median clk_core arrival over the block's registers 3.592 ns in func_a, 3.550 ns in func_b
    * - Flat timing
-     - pass: setup +0.149 ns (func_a, slow), hold +0.050 ns (func_b, fast); ``u_tracker.template_first`` into the partitions, the first layout's miss, has +0.191 ns
+     - pass: setup +0.105 ns (func_a, slow), hold +0.051 ns (func_a and func_b, fast); across the partition boundary at least +0.199 ns of setup (``u_channel0/u_correlator.result_disc[2]`` to ``u_tracker.error_sample[46]``) and +0.264 ns into the partitions (``u_tracker.template_valid`` to ``u_channel0/u_correlator.read_bin[1]``)
 
-``make views`` wrote the 28 hand-off views of this layout with their manifest, and its pin tables equal the committed ones. The kit's extra DRC rules, at 9515651, pass on both levels: ``make check-drc-extra``, 3 of 3 items in 1,586 s with the partition a black box, and ``make check-drc-extra-channel``, 3 of 3 items in 3,854 s with the SRAMs black boxes; density was not checked on either.
+``make views`` at 8c45daf wrote the 28 hand-off views of this layout with their manifest, and its pin tables equal the committed ones but for the line that names the commit. The kit's extra DRC rules pass on the partition: ``make check-drc-extra-channel`` at 0394963, on the GDS of the partition's round, 3 of 3 items in 4,331 s with the SRAMs black boxes; density was not checked.
+On the top they pass too: ``make check-drc-extra`` at 8c45daf, 3 of 3 items in 1,580 s with the partition a black box; density was not checked.
 
 Mutants
 -------
@@ -246,7 +276,14 @@ Its new survivor is ``soft_tuser_early`` without its reset.
 The flop loads ``read_user`` on every clk_core edge, and after every release of rst_n clk_core runs at least two edges while the partition is still in reset, with ``read_user`` held at 0, so the flop is 0 when the partition leaves reset with or without its own reset, as :doc:`mutants_2` found for ``pass_done``.
 No sequence within the specification shows it at a port, and it stays a survivor.
 
-The sign-off runs of the layout of record at 72d5afa drew the same: the top caught 28 of 30 and 18 of 20, the partition 29 of 30 and 18 of 20, with the survivors named above.
+The sign-off runs of the second layout at 72d5afa drew the same: the top caught 28 of 30 and 18 of 20, the partition 29 of 30 and 18 of 20, with the survivors named above.
+
+The runs of the layout of record at 8c45daf drew again. The top caught 28 of 30 and 18 of 20, and its survivors are those of :doc:`mutants_2` (``pass_done`` without its reset in ``u_channel0`` and ``u_channel2``, the template's ``level_one`` at period code 4, the tracker's coarse operand). The partition caught 29 of 30 and 18 of 20, with ``soft_tuser_early`` without its reset (above) and two survivors new to this draw:
+
+- ``u_delay_line.current_zero`` without its reset (all mutants). The flop loads ``current_zero_copy`` on every clk_core edge, and the partition's reset holds that register at 1. After every release of rst_n, clk_core runs at least two edges while the partition is still in reset, so ``current_zero`` is 1 when the partition leaves reset with or without its own reset, as for ``pass_done`` in :doc:`mutants_2`. aresetn alone never reaches the partitions.
+- The enable of ``u_correlator.pass_base`` and ``pass_fine`` stuck at 1 in place of ``pass_end`` (control). The two registers then follow ``base`` and ``fine`` one cycle late instead of holding the values of the pass's last cycle. Both are read only when ``pass_done`` is set, two cycles after that last cycle. ``base`` and ``fine`` change only at the edge after a pass's first cycle, and a pass takes 64 cycles (specification, Correlator), so the earliest new value, from a pass that starts in the cycle after the last one, appears in ``base`` and ``fine`` in the cycle that reads the two registers and reaches the mutant's registers a cycle after that. The mutant therefore holds the same values wherever they are read, and no sequence within the specification shows it.
+
+Neither can fail a test of the bench, and both stay survivors.
 
 Weaknesses of the tests
 -----------------------

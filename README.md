@@ -11,9 +11,9 @@ The block is built in IHP SG13G2 at 137.5 MHz (mode A, clk_a) and 100 MHz (mode 
 
 Release 2.1 is release 2.0's register map with five defects at the ports mended, implemented again with clock gates in the partition for power.
 The ID stays 0x4C42_0200.
-It is not released: `signoff/pending` lists what is open.
+It is not released: `signoff/pending` is empty, and `signoff run --release` has not been run on it.
 Both levels were laid out again from the mended RTL (`runs/ports_2_1.rst`).
-`signoff run` gives SIGNOFF PASS on the partition (29 passed) and on the top (31 passed). Every own check passes but the clk_core skew through the hierarchy, 0.732 ns against the limit of 0.7 ns, between a histogram bin of `u_channel0` (late) and a correlator register of `u_channel3` (early), whose clock paths part at the top's partition clock root: each partition's own tree gives 0.666 ns of it with the derates, its gated bins being its latest sinks, and the 0.47 ns of top tree after the root the rest (listed in `signoff/pending`). A post-route edit that gave each partition pin its own clock buffer made it worse (0.840 ns) and was taken out again; it stays in `scripts/eco/partition_clock_leaves.tcl`, outside the build and CI, and runs as part of `make signoff` at commit b603786.
+`signoff run` gives SIGNOFF PASS on the partition (30 passed) and on the top (31 passed), and every own check passes, the clk_core skew through the hierarchy at 0.606 ns against the limit of 0.7 ns. The layout before this one read 0.732 ns, because the partition's registers spread over 0.49 ns of clock arrival; a post-route round on the partition now trims its clock tree against the sign-off extraction (`make eco-channel`, `flow/scripts/channel_eco_edits.tcl`), and the top's post-route round centres the partitions' clock range on the top's (`runs/ports_2_1.rst`). A post-route edit tried before that, which gave each partition pin its own clock buffer, made the skew worse (0.840 ns) and was taken out again; it stays in `scripts/eco/partition_clock_leaves.tcl`, outside the build and CI, and runs as part of `make signoff` at commit b603786.
 
 Defects mended at the ports (`runs/ports_2_1.rst`), each with a test in the bench that fails on the RTL from before the mend:
 
@@ -27,16 +27,16 @@ The sign-off crossing check, with the waiver of rst_n narrowed to the five reset
 
 Since the outputs' gate is a synchronizer, no timing path runs from aresetn to them: they fall through the synchronizer's clear pins, an arc that the timer does not propagate, and rise from its second flop in aclk, which the output budget times. Every set_max_delay of the top's SDC is the crossing bound of 7.2727 ns, as its sign-off configuration requires.
 
-Power, the goal of at most 275.0 mW in `signoff/lamoille_bc.limits.toml` against release 2.0's 306.3 mW, is met: the top's sign-off run gives 254.69 mW, 16.8% less, with its own logic at 64.46 mW and each partition at the 47.56 mW of its own run (release 2.0: 60.44 mW).
+Power, the goal of at most 275.0 mW in `signoff/lamoille_bc.limits.toml` against release 2.0's 306.3 mW, is met: the top's sign-off run gives 254.61 mW, 16.9% less, with its own logic at 64.44 mW and each partition at the 47.54 mW of its own run (release 2.0: 60.44 mW).
 Each bin of the partition's histogram is clocked through its own gate when it is hit or cleared, and the TVALID and TUSER history in 32 groups of eight words, each clocked only while the write pointer is in it (`rtl/histogram.sv`, `rtl/delay_line.sv`; `runs/power_2_0.rst` has where release 2.0's power went). `make check-equiv-2-1` proves both modules equal to their 2.0 text with each gated register modelled as a register with its gate's enable and scan_en low, and `make check-equiv-2-1-bad` requires each of four broken copies to leave unproven equivalence cells. The latch timing, glitches on the gated clocks and scan mode are not proven; timing sign-off and the scan shift simulation cover them.
 The partition's cells at the floorplan fell from 665,663 to 648,213 um2, so the partition narrows to 2,831.52 x 559.44 um with its height and west pins kept, and the die narrows by as much to 3,420.96 x 2,320.92 um with the top region's width kept: a new footprint for the chip (`doc/floorplan.rst`, `doc/integration.rst`).
-In the partition's flow the new gates are balanced after the clock tree in rounds, setup repair after the tree and after global routing may buffer and takes out the buffer chains it strings on the bin adder's carry (`flow/scripts/setup_repair.tcl`), and the hold margin is 0.12 ns (`runs/channel_2_1_tree.rst`).
-The top's post-route round runs twice (`make eco-top`): on the first 2.1 layout the first round's own estimate read +0.111 ns and sign-off -0.116 ns on the template's high-select buffer chain, whose rerouted nets had grown, so a second round sizes cells only against the first round's extraction. On the layout of record the rounds took setup from -0.026 ns on the routed flow database to +0.149 ns at sign-off.
+In the partition's flow the new gates are balanced after the clock tree in rounds, setup repair after the tree and after global routing may buffer and takes out the buffer chains it strings on the bin adder's carry (`flow/scripts/setup_repair.tcl`), and the hold margin is 0.12 ns (`runs/channel_2_1_tree.rst`). After routing, the partition's post-route round moves the gated groups and single registers that the sign-off extraction shows outside a window about the ungated registers' mean by a tree step each, under the `[frozen]` table of its sign-off configuration.
+The top's post-route round runs twice (`make eco-top`): on the first 2.1 layout the first round's own estimate read +0.111 ns and sign-off -0.116 ns on the template's high-select buffer chain, whose rerouted nets had grown, so a second round sizes cells only against the first round's extraction. The first round taps the partitions' clock root so that the middle of their registers' arrivals meets the middle of the top registers'. On the layout of record the rounds took setup from -0.068 ns on the routed flow database to +0.105 ns at sign-off.
 
 Mutants: the top catches 28 of 30 and 18 of 20, the partition 29 of 30 and 18 of 20 (bars 26 and 14), and every survivor is accounted for in `runs/ports_2_1.rst` and `runs/mutants_2.rst`.
-`make views` wrote all 28 hand-off views of the layout of record with their manifest, and the committed pin tables match its routed databases (the pins did not move from the first 2.1 layout). The kit's extra DRC rules pass on both levels (at 9515651: `make check-drc-extra`, PASS, 3 of 3 items in 1,586 s with the partition a black box; `make check-drc-extra-channel`, PASS, 3 of 3 items in 3,854 s with the SRAMs black boxes; density not checked on either). Not run on it: `scripts/power/run_power.sh` and `signoff run --release`.
+`make views` wrote all 28 hand-off views of the layout of record with their manifest, and the committed pin tables match its routed databases (the pins did not move from the first 2.1 layout). The kit's extra DRC rules pass on both levels (`make check-drc-extra-channel` at 0394963 on the partition's GDS, PASS, 3 of 3 items in 4,331 s with the SRAMs black boxes; `make check-drc-extra` at 8c45daf, PASS, 3 of 3 items in 1,580 s with the partition a black box; density not checked on either). Not run on it: `scripts/power/run_power.sh` and `signoff run --release`.
 
-The 2.1 figures here and in `runs/ports_2_1.rst` come from one build folder: the partition's flow at commit 99e6bdf (its RTL unchanged since), the top's flow at c892c6d, and at 72d5afa the top's two post-route rounds, the sign-off runs of both levels and every own check (one `make signoff SIGNOFF_FLAGS=--record`) and `make views`. The targets table below is release 2.0's.
+The 2.1 figures here and in `runs/ports_2_1.rst` come from one build folder: the partition's flow at commit 99e6bdf (its RTL unchanged since) and its post-route round at fa6d76f (the same database again at 72f170d), the top's flow at fa6d76f, and at 8c45daf the top's two post-route rounds (`make eco-top`), the partition's sign-off run, the top's sign-off run with every own check (`make signoff SIGNOFF_FLAGS=--record`, which found the partition's run done) and `make views`. The targets table below is release 2.0's.
 
 ## Release 2.0
 
@@ -104,10 +104,10 @@ It ends with a line `N passed, N failed`.
 
 | Target | Result |
 | --- | --- |
-| `make final-channel`, `make views-channel` | partition GDS under `build/flow/aperture_channel`, and its LEF and one Liberty view a corner, each written in an openroad session of its own |
+| `make final-channel`, `make eco-channel`, `make views-channel` | partition GDS under `build/flow/aperture_channel`; (keyed on the content of its inputs) the partition's post-route round against the sign-off extraction of its routed flow database as the flow variant `eco`, in which `flow/scripts/channel_eco_edits.tcl` moves the gated groups and single registers outside a window about the ungated registers' mean by a clock tree step; and its LEF and one Liberty view a corner from that round's database, each written in an openroad session of its own |
 | `make final-top` | top GDS under `build/flow/lamoille_bc`, with the four partitions from their views |
 | `make check-cts-clocks` | skew, insertion and port-register arrivals through the hierarchy on the top's clock-tree database, with the flow's placement estimate of the top's wires and the partition's sign-off extraction |
-| `make eco-top` | (keyed on the content of its inputs) the sign-off extraction of the routed top, the partitions' own clock insertion on the flat timing of that layout (`scripts/sta/partition_insertion.py`), then one scripted round against that extraction (`flow/scripts/eco.tcl`) as the flow variant `eco1`, and a second round, which sizes cells only, against the extraction of `eco1` as the variant `eco`, which the top's sign-off configuration names. Ahead of the first round's resizer, `flow/scripts/eco_edits.tcl` re-taps the partitions' clock root from the measured insertion, delays the configuration's capture gate by up to 0.3 ns below its launch slack for the setup repair to win back, splits nets over the fanout limit (cloning buffers), and buffers partition outputs whose slew nears the limit |
+| `make eco-top` | (keyed on the content of its inputs) the sign-off extraction of the routed top, the partitions' own clock insertion on the flat timing of that layout (`scripts/sta/partition_insertion.py`), then one scripted round against that extraction (`flow/scripts/eco.tcl`) as the flow variant `eco1`, and a second round, which sizes cells only, against the extraction of `eco1` as the variant `eco`, which the top's sign-off configuration names. Ahead of the first round's resizer, `flow/scripts/eco_edits.tcl` re-taps the partitions' clock root so that the middle of the partitions' clock range, from their measured mid-range insertion, meets the middle of the top registers' range, delays the configuration's capture gate by up to 0.3 ns below its launch slack for the setup repair to win back, splits nets over the fanout limit (cloning buffers), and buffers partition outputs whose slew nears the limit |
 | `make signoff` | release 2.1 from a clean checkout, as one graph of stages that runs up to four at a time (see below); with `SIGNOFF_FLAGS=--record` both sign-off runs write their figures to `runs/signoff.csv` for the record check of later runs |
 | `make check-gatesim` | scan shift through all 20 chains, the four-state reset simulation and the mode-switch simulation on the final netlists, then each on a deliberately broken netlist |
 | `make check-sta` | flat timing of both levels in every mode and corner, clk_core skew and insertion through the hierarchy, port-register arrivals and utilization |
@@ -120,9 +120,9 @@ It ends with a line `N passed, N failed`.
 | `make views` | the hand-off views of both levels under `build/views/` (see below) |
 | `make pictures` | the layout pictures in `runs/` |
 
-`make views` writes the views of both levels into `build/views/aperture_channel/` and `build/views/lamoille_bc/` from the layouts that sign-off judged (the partition's `base` and the top's `eco` flow variant), and fails if a view is missing or empty or if a pin table no longer matches `doc/pins_lamoille_bc.rst` or `doc/pins_aperture_channel.rst`. It needs the routed flow results and the sign-off runs in `build/signoff/`. Each level gets its GDS with the SRAMs (at the top, with the four partitions), an abstract LEF with outline, signal and supply pins and obstructions, the routed netlist without and with physical-only cells, the sign-off SPEF and a Liberty model of each corner (func_a, propagated clocks, no driving cell, one openroad session a corner), a flat SDC for each of func_a, func_b and shift that reads in any STA tool on its own, and the pin order table. `build/views/manifest.txt` lists every file with its size, commit and the layout's sign-off verdict.
+`make views` writes the views of both levels into `build/views/aperture_channel/` and `build/views/lamoille_bc/` from the layouts that sign-off judged (the `eco` flow variant of each level), and fails if a view is missing or empty or if a pin table no longer matches `doc/pins_lamoille_bc.rst` or `doc/pins_aperture_channel.rst`. It needs the routed flow results and the sign-off runs in `build/signoff/`. Each level gets its GDS with the SRAMs (at the top, with the four partitions), an abstract LEF with outline, signal and supply pins and obstructions, the routed netlist without and with physical-only cells, the sign-off SPEF and a Liberty model of each corner (func_a, propagated clocks, no driving cell, one openroad session a corner), a flat SDC for each of func_a, func_b and shift that reads in any STA tool on its own, and the pin order table. `build/views/manifest.txt` lists every file with its size, commit and the layout's sign-off verdict.
 
-`make signoff` runs its stages as one graph (`Makefile`): the partition's flow and views; then the top's flow, with the partition's sign-off run beside it; the top's post-route round (`make eco-top`) and its sign-off run; and the own checks, four at a time. Each flow stage keeps its pinned thread count (8), so its result does not depend on what runs beside it.
+`make signoff` runs its stages as one graph (`Makefile`): the partition's flow, its post-route round and views; then the top's flow, with the partition's sign-off run beside it; the top's post-route round (`make eco-top`) and its sign-off run; and the own checks, four at a time. Each flow stage keeps its pinned thread count (8), so its result does not depend on what runs beside it.
 A sign-off run and the set of own checks is keyed on the content of what it reads (`scripts/content_key.py`) and runs again only when that changed, so a `make signoff` that stopped goes on where it stopped; a run's stamp lies in its own output folder, which any other sign-off run into that folder empties.
 Inputs whose content is unchanged get their recorded dates back before any flow target (`scripts/fresh_inputs.py`), so a new checkout redoes only the stages whose inputs changed.
 On the 15-core machine of the release build (`runs/release_2.rst`) the partition's flow and views took 46 minutes, the top's flow 66, its post-route round 21, the top's sign-off run 17 and the own checks 20, 2 hours 58 minutes in all from the empty folder.
