@@ -30,7 +30,7 @@ FLOORPLAN_HOOKS = flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl flow/s
 PLACE_HOOKS = flow/scripts/global_place_post.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl
 TOP_HOOKS = flow/scripts/layer_rc.tcl flow/scripts/resize_post.tcl
 CTS_HOOKS = flow/scripts/cts_post.tcl flow/scripts/clock_sinks.tcl flow/scripts/setup_repair.tcl
-GRT_HOOKS = flow/scripts/global_route_post.tcl flow/scripts/setup_repair.tcl
+GRT_HOOKS = flow/scripts/global_route_post.tcl flow/scripts/setup_repair.tcl flow/scripts/antenna_diodes.tcl
 
 $(CHANNEL_RESULTS)/2_1_floorplan.odb: flow/aperture_channel/config.mk $(FLOORPLAN_HOOKS)
 	rm -f $@
@@ -142,7 +142,8 @@ eco-channel: final-channel
 
 $(CHANNEL_ECO_KEY): FORCE
 	python3 scripts/content_key.py $@ $(CHANNEL_RESULTS)/6_final.odb signoff/aperture_channel.toml \
-	  flow/aperture_channel/config.mk flow/eco.mk flow/scripts/eco.tcl flow/scripts/channel_eco_edits.tcl \
+	  flow/aperture_channel/config.mk flow/eco.mk flow/scripts/eco.tcl flow/scripts/antenna_diodes.tcl \
+	  flow/scripts/channel_eco_edits.tcl \
 	  flow/scripts/clock_sinks.tcl $(CHANNEL_SDC) $(wildcard constraints/aperture_channel.*)
 
 $(CHANNEL_ECO_RESULTS)/6_final.odb: $(CHANNEL_ECO_KEY)
@@ -318,6 +319,37 @@ check-drc-extra-channel:
 	grep -q "^extra_rules = true$$" $(DRC_EXTRA_CHANNEL_TOML)
 	signoff run $(DRC_EXTRA_CHANNEL_TOML) --only drc -j 4 --out build/signoff/aperture_channel_drc_extra
 
+# Antennas on each level's GDS, with the SRAMs' and the partitions' own metal and gates, which
+# the sign-off antenna check (check_antennas on the routed database) does not see
+# (scripts/antenna/check_antenna_gds.sh). The partition's check reads its GDS with the SRAMs,
+# the top's the whole die with the four partitions.
+ANTENNA_OUT = build/checks/antenna
+
+.PHONY: check-antenna-gds check-antenna-gds-channel check-antenna-gds-top check-antenna-gds-bad
+check-antenna-gds: check-antenna-gds-channel check-antenna-gds-top
+
+check-antenna-gds-channel:
+	scripts/antenna/check_antenna_gds.sh $(CHANNEL_FINAL:.odb=.gds) aperture_channel \
+	  $(ANTENNA_OUT)/aperture_channel $(CHANNEL_FINAL)
+
+check-antenna-gds-top:
+	scripts/antenna/check_antenna_gds.sh $(TOP_FINAL:.odb=.gds) lamoille_bc $(ANTENNA_OUT)/lamoille_bc $(TOP_FINAL)
+
+# The check must fail on the generated bad layout, on its two gates only (a Metal1 plate with
+# no diode, and a Metal2 plate whose diode only Metal3 joins), and pass the good one.
+ANTENNA_CASES = build/checks/antenna_cases
+
+check-antenna-gds-bad:
+	rm -rf $(ANTENNA_CASES)
+	python3 tests/cases/antenna_gds/generate.py $(ANTENNA_CASES)
+	! scripts/antenna/check_antenna_gds.sh $(ANTENNA_CASES)/antenna_bad.gds antenna_bad \
+	  $(ANTENNA_CASES)/bad > $(ANTENNA_CASES)/bad.log 2>&1
+	cat $(ANTENNA_CASES)/bad.log
+	grep -q "^FAIL antenna-gds antenna_bad: 2 gates over 220, 0 markers of other rules, 0 unread$$" $(ANTENNA_CASES)/bad.log
+	grep -q "^  311.2  Metal1     Metal1      antenna_bad  (1.000, 0.500)  1$$" $(ANTENNA_CASES)/bad.log
+	grep -q "^  311.2  Metal2     Metal2      antenna_bad  (1.000, 20.500)  1$$" $(ANTENNA_CASES)/bad.log
+	scripts/antenna/check_antenna_gds.sh $(ANTENNA_CASES)/antenna_good.gds antenna_good $(ANTENNA_CASES)/good
+
 # Skew, insertion and port-register arrivals on the top's clock-tree database, before routing:
 # the top with the flow's placement estimate of its wires, the partition with its sign-off
 # extraction. The estimate serves every corner, and only the slow one is read.
@@ -416,7 +448,8 @@ eco-top: $(ECO_TOP_RESULT)
 
 $(ECO_TOP_KEY): FORCE
 	python3 scripts/content_key.py $@ $(TOP_RESULTS)/6_final.odb signoff/lamoille_bc.toml flow/eco.mk \
-	  flow/scripts/eco.tcl flow/scripts/eco_edits.tcl scripts/sta/partition_insertion.py \
+	  flow/scripts/eco.tcl flow/scripts/antenna_diodes.tcl flow/scripts/eco_edits.tcl \
+	  scripts/sta/partition_insertion.py \
 	  scripts/sta/clock_tree.py scripts/sta/clock_tree.tcl $(TOP_SDC) $(sort $(wildcard $(TOP_VIEWS)/*))
 
 # The round re-taps the partitions' clock root from their insertion as the flat timing of this
@@ -534,5 +567,5 @@ $(MAKE_STAMPS)/checks.key: FORCE $(CHANNEL_RUN_DONE) $(TOP_RUN_DONE)
 
 $(CHECKS_DONE): $(MAKE_STAMPS)/checks.key
 	rm -f $@
-	$(MAKE) -k -j4 check-gatesim check-sta
+	$(MAKE) -k -j4 check-gatesim check-sta check-antenna-gds
 	cp $< $@

@@ -112,6 +112,11 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap {*}$s
 unset_dont_use sg13g2_dlygate*
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
+# A diode beside each gate that the edits and the repair put on a net across a hardened edge
+# (antenna_diodes.tcl); the diodes of the flow are found by name and kept
+source [file join [file dirname [info script]] antenna_diodes.tcl]
+::insert_edge_diodes $::env(ECO_FANOUT_LIMIT)
+
 # Legalize the new and resized cells only
 set added 0
 set resized 0

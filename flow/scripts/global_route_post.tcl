@@ -1,6 +1,7 @@
 # After global routing: where SETUP_REBUFFER_CHAIN is set, a setup repair that may buffer, with
 # its buffer chains taken out again (setup_repair.tcl), on the global route's parasitics; then
-# antenna repair with a margin, since the router's later passes lengthen some nets.
+# a diode beside each gate and pin at a hardened edge (antenna_diodes.tcl), and antenna repair
+# with a margin, since the router's later passes lengthen some nets.
 #
 # The flow's own repair after global routing does not buffer (SETUP_MOVE_SEQUENCE). At the
 # partition it left the histogram's fan-out paths, from the increment registers into bins up
@@ -18,6 +19,16 @@ if {[info exists ::env(SETUP_REBUFFER_CHAIN)] && $::env(SETUP_REBUFFER_CHAIN) ne
   report_worst_slack -max
   report_worst_slack -min
 }
+
+# Antenna diodes on the nets across a hardened edge, which the antenna check cannot judge
+# (antenna_diodes.tcl), legalized and routed before the repair of the rest
+source [file join [file dirname [info script]] antenna_diodes.tcl]
+global_route -start_incremental
+::insert_edge_diodes
+detailed_placement
+global_connect
+global_route -end_incremental
+check_placement -verbose
 
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose

@@ -97,7 +97,7 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 
     make test
 
-This runs `scripts/run_tests.sh`: the model's self-checks; the proofs of the histogram and the delay line against release 2.0 and their four deliberately broken copies, which must fail; `signoff run --only lock,design,bench,coverage,mutants` on both levels; the partition flow through global placement with its gate (unconstrained endpoints, unmatched constraints, macro legality, supply connections) and the floorplan and scan check; `signoff run --early` on the placed partition and on the synthesized top; and the floorplan check on a deliberately bad floorplan, which must fail.
+This runs `scripts/run_tests.sh`: the model's self-checks; the proofs of the histogram and the delay line against release 2.0 and their four deliberately broken copies, which must fail; `signoff run --only lock,design,bench,coverage,mutants` on both levels; the partition flow through global placement with its gate (unconstrained endpoints, unmatched constraints, macro legality, supply connections) and the floorplan and scan check; `signoff run --early` on the placed partition and on the synthesized top; the floorplan check on a deliberately bad floorplan, which must fail; and the GDS antenna check on a generated layout with two gates over the antenna limit, which must fail on those two, and on one without, which must pass.
 It ends with a line `N passed, N failed`.
 
 ## Building and signing off
@@ -112,6 +112,7 @@ It ends with a line `N passed, N failed`.
 | `make check-gatesim` | scan shift through all 20 chains, the four-state reset simulation and the mode-switch simulation on the final netlists, then each on a deliberately broken netlist |
 | `make check-sta` | flat timing of both levels in every mode and corner, clk_core skew and insertion through the hierarchy, port-register arrivals and utilization |
 | `make check-equiv-2-1`, `make check-equiv-2-1-bad` | the histogram and the delay line against their text at release 2.0 (e427443, from git), each gated register modelled as a register with its gate's enable and scan_en low, and four deliberately broken copies, which must each leave unproven equivalence cells |
+| `make check-antenna-gds`, `make check-antenna-gds-bad` | the kit's antenna rules on each level's final GDS, SRAMs and partitions included, read strictly: a driver or diode counts for a gate only from the metal layer that joins it (`scripts/antenna/check_antenna_gds.sh`); it fails on a gate over a ratio of 220 (the limit is 200, and ratios up to 220 are listed) and on any marker of the other antenna rules. The sign-off antenna check reads the routed database, in which the SRAMs' and the partition's abstracts have no antenna figures, so this check stands in for it at their edges (`signoff/pending`). The second target runs it on the generated layouts of `tests/cases/antenna_gds/` |
 | `make check-utilization-bad UTILIZATION_BAD_FLOW=DIR` | the utilization check on another build's flow folder, which must fail (release 1.0's top floorplan, 56.3%) |
 | `make check-drc-extra`, `make check-drc-extra-channel` | the kit's extra DRC rules on the top and on the partition, which the sign-off configurations and `--release` leave out at this size, each from a copy of its configuration |
 | `scripts/power/power_table.py RUN` | power of one sign-off run by group, unit and register bank, with each bank's share of the clock tree (`runs/power_2_0.rst`) |
