@@ -336,7 +336,8 @@ check-antenna-gds-top:
 	scripts/antenna/check_antenna_gds.sh $(TOP_FINAL:.odb=.gds) lamoille_bc $(ANTENNA_OUT)/lamoille_bc $(TOP_FINAL)
 
 # The check must fail on the generated bad layout, on its two gates only (a Metal1 plate with
-# no diode, and a Metal2 plate whose diode only Metal3 joins), and pass the good one.
+# no diode, and a Metal2 plate whose diode only Metal3 joins), pass the good one, and fail on
+# a layout without gates, which it cannot judge.
 ANTENNA_CASES = build/checks/antenna_cases
 
 check-antenna-gds-bad:
@@ -349,6 +350,10 @@ check-antenna-gds-bad:
 	grep -q "^  311.2  Metal1     Metal1      antenna_bad  (1.000, 0.500)  1$$" $(ANTENNA_CASES)/bad.log
 	grep -q "^  311.2  Metal2     Metal2      antenna_bad  (1.000, 20.500)  1$$" $(ANTENNA_CASES)/bad.log
 	scripts/antenna/check_antenna_gds.sh $(ANTENNA_CASES)/antenna_good.gds antenna_good $(ANTENNA_CASES)/good
+	! scripts/antenna/check_antenna_gds.sh $(ANTENNA_CASES)/antenna_none.gds antenna_none \
+	  $(ANTENNA_CASES)/none > $(ANTENNA_CASES)/none.log 2>&1
+	cat $(ANTENNA_CASES)/none.log
+	grep -q "^FAIL antenna-gds antenna_none: no activ_drw polygon was read from " $(ANTENNA_CASES)/none.log
 
 # Skew, insertion and port-register arrivals on the top's clock-tree database, before routing:
 # the top with the flow's placement estimate of its wires, the partition with its sign-off

@@ -76,6 +76,14 @@ fi
 # The deck logs each rule as it starts; the last one must have run.
 grep -q "Executing rule Ant.i" "$out/klayout.log" || fail "the deck stopped before its last rule"
 [ -s "$out/antenna.lyrdb" ] || fail "no marker database was written"
+# A layout read without its gates or first metal (wrong layer numbers, empty cells) would give
+# no marker: the deck's polygon counts of those layers must be read, and above zero.
+for layer in activ_drw gatpoly_drw cont_drw metal1_drw; do
+  count=$(sed -n "s/.* : $layer has \([0-9]*\) polygons$/\1/p" "$out/klayout.log" | head -n 1)
+  [ -n "$count" ] || fail "the deck's log gives no polygon count of $layer"
+  [ "$count" -gt 0 ] || fail "no $layer polygon was read from $gds"
+  echo "$layer: $count polygons"
+done
 
 args=(--lyrdb "$out/antenna.lyrdb" --topcell "$topcell" --seconds "$seconds" --report "$out/antenna.txt")
 if [ -n "$odb" ]; then

@@ -8,6 +8,8 @@ Writes two GDS files into the folder given, from nothing but the kit's layer num
                               that only Metal3 joins: the kit's own deck counts that diode,
                               the strict reading does not, so it must fail at Metal2
   antenna_good.gds  cell antenna_good, the gate of plate_m1 with a diode on its Metal1 plate
+  antenna_none.gds  cell antenna_none, a Metal1 plate alone: no gate is read, and the check
+                    must fail rather than pass a layout it could not judge
 
 Run: python3 tests/cases/antenna_gds/generate.py OUT_DIR (needs the klayout module).
 """
@@ -86,6 +88,9 @@ def main():
     ])
     write(out / "antenna_good.gds", "antenna_good", [
         lambda c, l: plate_m1(c, l, 0.0, 0.0, with_diode=True),
+    ])
+    write(out / "antenna_none.gds", "antenna_none", [
+        lambda c, l: box(c, l, "Metal1", 0.0, 0.0, 40.0, 1.0),
     ])
 
 

@@ -97,7 +97,7 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 
     make test
 
-This runs `scripts/run_tests.sh`: the model's self-checks; the proofs of the histogram and the delay line against release 2.0 and their four deliberately broken copies, which must fail; `signoff run --only lock,design,bench,coverage,mutants` on both levels; the partition flow through global placement with its gate (unconstrained endpoints, unmatched constraints, macro legality, supply connections) and the floorplan and scan check; `signoff run --early` on the placed partition and on the synthesized top; the floorplan check on a deliberately bad floorplan, which must fail; and the GDS antenna check on a generated layout with two gates over the antenna limit, which must fail on those two, and on one without, which must pass.
+This runs `scripts/run_tests.sh`: the model's self-checks; the proofs of the histogram and the delay line against release 2.0 and their four deliberately broken copies, which must fail; `signoff run --only lock,design,bench,coverage,mutants` on both levels; the partition flow through global placement with its gate (unconstrained endpoints, unmatched constraints, macro legality, supply connections) and the floorplan and scan check; `signoff run --early` on the placed partition and on the synthesized top; the floorplan check on a deliberately bad floorplan, which must fail; and the GDS antenna check on a generated layout with two gates over the antenna limit, which must fail on those two, on one without, which must pass, and on one without gates, which it cannot judge and must fail.
 It ends with a line `N passed, N failed`.
 
 ## Building and signing off
