@@ -482,14 +482,21 @@ $(ECO1_TOP_RESULT): $(ECO_TOP_KEY)
 TOP_ECO1_TOML = $(BUILD_DIR)/lamoille_bc.eco1.toml
 TOP_ECO1_RC = build/signoff/lamoille_bc_eco1
 
-$(ECO_TOP_RESULT): $(ECO1_TOP_RESULT)
+# It also splits the load of a driver near the pin capacitance limit of 300 fF
+# (flow/scripts/eco_cap_edits.tcl), and is keyed on the first round's result and that script.
+ECO2_TOP_KEY = $(BUILD_DIR)/lamoille_bc/eco2_top.key
+
+$(ECO2_TOP_KEY): FORCE
+	python3 scripts/content_key.py $@ $(ECO1_TOP_RESULT) flow/scripts/eco_cap_edits.tcl
+
+$(ECO_TOP_RESULT): $(ECO1_TOP_RESULT) $(ECO2_TOP_KEY)
 	sed -e 's#/lamoille_bc/eco/6_final#/lamoille_bc/eco1/6_final#' -e '/^\[frozen\]/,/^keep/d' \
 	  signoff/lamoille_bc.toml > $(TOP_ECO1_TOML)
 	grep -q "eco1/6_final.odb" $(TOP_ECO1_TOML)
 	! grep -q "^\[frozen\]" $(TOP_ECO1_TOML)
 	signoff run $(TOP_ECO1_TOML) --only parasitics -j $(NUM_CORES) --out $(TOP_ECO1_RC)
 	$(MAKE) eco ECO_LEVEL=lamoille_bc ECO_BASE=eco1 ECO_VARIANT=eco ECO_SIGNOFF=$(CURDIR)/$(TOP_ECO1_RC) \
-	  ECO_SETUP_SEQUENCE=sizeup
+	  ECO_SETUP_SEQUENCE=sizeup ECO_EDITS_TCL=$(CURDIR)/flow/scripts/eco_cap_edits.tcl
 
 # Everything from a clean checkout: both levels to GDS, the top's post-route round, the
 # sign-off command on each level, then the own checks.

@@ -183,6 +183,14 @@ Sign-off measured these drops, with the sources on the TopMetal2 straps at the t
 
 The chip's own drop up to those straps is not part of these figures and must fit the chip's budget.
 
+Antenna protection at the pins
+------------------------------
+
+Each gate that an input pin drives has an antenna diode (sg13g2_antennanp) beside it, joined to it on the lowest metals, so that the chip may bring any length of wire to an input pin.
+The same holds inside the block at every edge that an abstract hides: each gate behind a partition's input pins, each input of the partitions and the SRAMs, and each gate that a partition or an SRAM drives (``flow/scripts/antenna_diodes.tcl``, where the fanout limit of 8 leaves a net no room for one more load the pin has none, and the flow's log counts it).
+An output pin is driven by a cell's diffusion inside the block; a gate of the chip's on an output net needs the chip's own protection.
+The abstract LEF carries no antenna figures (no ANTENNAGATEAREA or ANTENNADIFFAREA on its pins), so an antenna check of the chip on the abstract does not see the block's side of a net. ``make check-antenna-gds`` runs the kit's antenna rules on the block's GDS, with a driver or diode counted only from the metal that joins it; a chip check on the merged GDS reads the block's side the same way.
+
 Hand-off views
 --------------
 
@@ -326,7 +334,8 @@ Open items
 ----------
 
 ``signoff/pending`` in the repository is the full list.
-On the 2.1 layout it holds no row: both levels give SIGNOFF PASS and every own check passes, the clk_core skew through the hierarchy at 0.606 ns against the limit of 0.7 ns (``runs/ports_2_1.rst``). ``signoff run --release`` has not been run on it.
+On the 2.1 layout of record, with antenna diodes at the hardened edges (``runs/antenna_2_1.rst``), it holds the row ``antenna_gds``: the sign-off antenna check reads the routed database, where the SRAMs' and the partitions' abstracts carry no antenna figures, so ``make check-antenna-gds`` stands in for it. The partition gives SIGNOFF PASS and its GDS shows no antenna marker; the top's first sign-off run failed ``electrical`` on one driver at 322.2 fF, and the run after the round that splits such loads had not finished when this was written.
+The clock figures above and the weaknesses below are those of the layout before the antenna diodes (commit 5cfa80c), on which both levels gave SIGNOFF PASS and every own check passed, the clk_core skew through the hierarchy at 0.606 ns against the limit of 0.7 ns (``runs/ports_2_1.rst``); the own checks through the hierarchy have not been run on the layout of record. ``signoff run --release`` has not been run on either.
 At release 2.0 (e427443) it held no row: both levels gave SIGNOFF PASS, also with ``--release``, and every own check passed (``runs/release_2.rst``).
 At release 1.0 (commit 69974f5) it held no row either, and at release 1.1 (commit 91b9ffb) it held the size goal of that ECO (nets rerouted), which a respin has no counterpart of.
 

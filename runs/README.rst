@@ -347,3 +347,13 @@ Release 2.1 changes the partition's histogram and delay line for power (:doc:`po
 
 Figures of the routed runs are sign-off's, at the slow corner in func_a, with its own extraction.
 The function checks are recorded in :doc:`mutants_1`, and those of the RTL of commit c909448 in :doc:`top_signoff_3`.
+   * - :doc:`antenna_2_1`
+     - c892c6d
+     - both
+     - both levels laid out again with an antenna diode beside each gate and pin at the SRAMs' and partitions' edges (2665cc9); the partition signs off and its GDS shows no antenna marker by the strict GDS check; the top's first sign-off run failed on one driver at 322.2 fF, and its second post-route round now splits such loads (eco_cap_edits.tcl)
+     - +0.360 (partition)
+     - 0
+     - +0.062 (fast, partition)
+     - 0
+     - 0
+     - 777,844 (partition)

@@ -3,7 +3,7 @@ Port defects mended in 2.1
 
 Five defects at the ports were mended in the RTL of commit 99e6bdf, each with a test in the project's testbench that fails on the RTL of commit 2489b99 and passes on the mended one.
 The first mend of the AXI4-Lite outputs, gates on aresetn itself, left a timing path from aresetn to the outputs whose bound broke the top's SDC limits; commit c892c6d gates them with a reset synchronizer of aresetn in aclk instead.
-The layout of record is the partition laid out from 99e6bdf with a post-route round that trims its clock tree (commit fa6d76f), and the top laid out again on that partition from c892c6d's RTL: both levels give SIGNOFF PASS and every own check passes, with the clk_core skew through the hierarchy at 0.606 ns against the limit of 0.7 ns (below). The layout before it read 0.732 ns.
+The third layout below is the partition laid out from 99e6bdf with a post-route round that trims its clock tree (commit fa6d76f), and the top laid out again on that partition from c892c6d's RTL: both levels gave SIGNOFF PASS and every own check passed, with the clk_core skew through the hierarchy at 0.606 ns against the limit of 0.7 ns. The layout before it read 0.732 ns. Both levels were laid out once more with antenna diodes at the hardened edges, in the same flow (:doc:`antenna_2_1`), which is the layout of record now.
 
 Causes and mends
 ----------------
@@ -119,7 +119,7 @@ The top's flow read -0.106 ns at global routing after repair, and its routed dat
 The own skew check then failed: 0.732 ns against 0.7 ns, between ``u_channel0/u_histogram.gen_bin[22].count[3]`` (late) and ``u_channel3/u_correlator.hold_carry[0][51]`` (early), whose clock paths part at the top's partition clock root.
 From the tree that the check writes (slow corner, early and late with the derates of 0.95 and 1.05), at the root's output 1.361 and 1.506 ns, so the credit for the shared path is 0.145 ns:
 
-.. list-table:: Partition clock pins and the partitions' own trees in the layout of record, func_a, slow, ns
+.. list-table:: Partition clock pins and the partitions' own trees in the second layout, func_a, slow, ns
    :header-rows: 1
 
    * - Partition
@@ -158,8 +158,11 @@ One try to shorten the top's part is kept out of the round. Commit b603786 gave 
 
 The sign-off runs of this layout, at 72d5afa: the partition SIGNOFF PASS (29 passed; setup +0.268 ns, hold +0.050 ns, 47.56 mW, 47,660 cells in 772,853 um2), the top SIGNOFF PASS (31 passed; setup +0.149 ns in func_a, +1.530 ns in func_b, +4.962 ns in shift, hold +0.051 ns, 254.69 mW, IR drop 0.209%). Every own check but the skew passed on it (flat timing setup +0.149 ns and hold +0.050 ns, insertion 4.088 and 4.048 ns, port-register arrivals +0.177 and +0.155 ns), and the kit's extra DRC rules passed on both levels at 9515651.
 
-Layout of record
-~~~~~~~~~~~~~~~~
+Third layout
+~~~~~~~~~~~~
+
+This was the layout of record until the antenna diodes of :doc:`antenna_2_1`.
+
 
 The partition's tree stage balances each gated group on the placement estimate of the clock wires, and on the routed partition with the sign-off extraction that estimate was off by up to 0.18 ns for some groups: 16 gated groups came 0.14 to 0.18 ns earlier than the tree stage had estimated them and 8 history groups about 0.1 ns later (the tree stage's log of the second layout against the tree that the skew check wrote for it).
 The tree builder had also left nine correlator registers behind branch buffers of the correlator's own gated trees, each clocked alone, 0.19 to 0.26 ns ahead of the ungated registers' mean.
@@ -185,7 +188,7 @@ The top's routed flow database read -0.068 ns in func_a with the sign-off extrac
 The own skew check then read 0.606 ns in func_a and func_b (0.739 ns without the credit for the shared path), between ``u_channel1/u_histogram.gen_bin[7].count[10]`` (late), the gate that the partition's round could not move, and ``u_template.mean[13]`` (early).
 In func_b, by the check's log, the top's sinks arrive late from 3.566 to 3.874 ns and the partitions' from 3.553 to 3.948 ns, ``u_channel1`` the latest.
 
-.. list-table:: Sign-off runs of the 2.1 layout of record
+.. list-table:: Sign-off runs of the third 2.1 layout
    :header-rows: 1
 
    * - Figure
@@ -229,7 +232,7 @@ In func_b, by the check's log, the top's sinks arrive late from 3.566 to 3.874 n
      - 28 of 30, 18 of 20
      -
 
-Own checks on the layout of record (``make check-gatesim check-sta`` in the same ``make signoff`` at 8c45daf, on the netlists and extraction of the sign-off runs above):
+Own checks on the third layout (``make check-gatesim check-sta`` in the same ``make signoff`` at 8c45daf, on the netlists and extraction of the sign-off runs above):
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +281,7 @@ No sequence within the specification shows it at a port, and it stays a survivor
 
 The sign-off runs of the second layout at 72d5afa drew the same: the top caught 28 of 30 and 18 of 20, the partition 29 of 30 and 18 of 20, with the survivors named above.
 
-The runs of the layout of record at 8c45daf drew again. The top caught 28 of 30 and 18 of 20, and its survivors are those of :doc:`mutants_2` (``pass_done`` without its reset in ``u_channel0`` and ``u_channel2``, the template's ``level_one`` at period code 4, the tracker's coarse operand). The partition caught 29 of 30 and 18 of 20, with ``soft_tuser_early`` without its reset (above) and two survivors new to this draw:
+The runs of the third layout at 8c45daf drew again. The top caught 28 of 30 and 18 of 20, and its survivors are those of :doc:`mutants_2` (``pass_done`` without its reset in ``u_channel0`` and ``u_channel2``, the template's ``level_one`` at period code 4, the tracker's coarse operand). The partition caught 29 of 30 and 18 of 20, with ``soft_tuser_early`` without its reset (above) and two survivors new to this draw:
 
 - ``u_delay_line.current_zero`` without its reset (all mutants). The flop loads ``current_zero_copy`` on every clk_core edge, and the partition's reset holds that register at 1. After every release of rst_n, clk_core runs at least two edges while the partition is still in reset, so ``current_zero`` is 1 when the partition leaves reset with or without its own reset, as for ``pass_done`` in :doc:`mutants_2`. aresetn alone never reaches the partitions.
 - The enable of ``u_correlator.pass_base`` and ``pass_fine`` stuck at 1 in place of ``pass_end`` (control). The two registers then follow ``base`` and ``fine`` one cycle late instead of holding the values of the pass's last cycle. Both are read only when ``pass_done`` is set, two cycles after that last cycle. ``base`` and ``fine`` change only at the edge after a pass's first cycle, and a pass takes 64 cycles (specification, Correlator), so the earliest new value, from a pass that starts in the cycle after the last one, appears in ``base`` and ``fine`` in the cycle that reads the two registers and reaches the mutant's registers a cycle after that. The mutant therefore holds the same values wherever they are read, and no sequence within the specification shows it.

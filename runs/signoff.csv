@@ -2,34 +2,34 @@ name,figure,value
 aperture_channel,bench_cycles,4000
 aperture_channel,bench_latency_cycles,10
 aperture_channel,bench_slots_per_cycle,16
-aperture_channel,cell_area_um2,773007
+aperture_channel,cell_area_um2,777844
 aperture_channel,core_area_um2,1.50954e+06
 aperture_channel,die_area_um2,1.58407e+06
 aperture_channel,excepted_endpoints,0
 aperture_channel,exceptions,6
-aperture_channel,hold_slack_ns,0.051878
+aperture_channel,hold_slack_ns,0.061944
 aperture_channel,period_ns,7.2727
-aperture_channel,power_mw,47.5424
-aperture_channel,setup_slack_ns,0.370147
+aperture_channel,power_mw,47.5615
+aperture_channel,setup_slack_ns,0.360074
 aperture_channel,synth_cells,43869
 aperture_channel,timed_endpoints,35124
-aperture_channel,wire_length_um,2.16388e+06
+aperture_channel,wire_length_um,2.17325e+06
 lamoille_bc,bench_cycles,4000
 lamoille_bc,bench_latency_cycles,10
 lamoille_bc,bench_slots_per_cycle,16
-lamoille_bc,cell_area_um2,851719
+lamoille_bc,cell_area_um2,871324
 lamoille_bc,core_area_um2,7.81806e+06
 lamoille_bc,die_area_um2,7.93977e+06
-lamoille_bc,excepted_endpoints,2484
+lamoille_bc,excepted_endpoints,2496
 lamoille_bc,exceptions,10
-lamoille_bc,hold_slack_ns,0.054054
+lamoille_bc,hold_slack_ns,0.048531
 lamoille_bc,max_delays_ns,7.2727
 lamoille_bc,period_ns,7.2727
-lamoille_bc,power_mw,254.607
-lamoille_bc,setup_slack_ns,0.105261
+lamoille_bc,power_mw,255.08
+lamoille_bc,setup_slack_ns,0.111002
 lamoille_bc,synth_cells,41779
-lamoille_bc,timed_endpoints,46816
-lamoille_bc,wire_length_um,3.30235e+06
+lamoille_bc,timed_endpoints,46822
+lamoille_bc,wire_length_um,3.34898e+06
 lamoille_bc_1_1,bench_cycles,4000
 lamoille_bc_1_1,bench_latency_cycles,10
 lamoille_bc_1_1,bench_slots_per_cycle,16

@@ -11,9 +11,16 @@ The block is built in IHP SG13G2 at 137.5 MHz (mode A, clk_a) and 100 MHz (mode 
 
 Release 2.1 is release 2.0's register map with five defects at the ports mended, implemented again with clock gates in the partition for power.
 The ID stays 0x4C42_0200.
-It is not released: `signoff/pending` is empty, and `signoff run --release` has not been run on it.
-Both levels were laid out again from the mended RTL (`runs/ports_2_1.rst`).
-`signoff run` gives SIGNOFF PASS on the partition (30 passed) and on the top (31 passed), and every own check passes, the clk_core skew through the hierarchy at 0.606 ns against the limit of 0.7 ns. The layout before this one read 0.732 ns, because the partition's registers spread over 0.49 ns of clock arrival; a post-route round on the partition now trims its clock tree against the sign-off extraction (`make eco-channel`, `flow/scripts/channel_eco_edits.tcl`), and the top's post-route round centres the partitions' clock range on the top's (`runs/ports_2_1.rst`). A post-route edit tried before that, which gave each partition pin its own clock buffer, made the skew worse (0.840 ns) and was taken out again; it stays in `scripts/eco/partition_clock_leaves.tcl`, outside the build and CI, and runs as part of `make signoff` at commit b603786.
+It is not released: `signoff/pending` holds a row, and `signoff run --release` has not been run on it.
+Both levels were laid out again from the mended RTL (`runs/ports_2_1.rst`), and then once more with antenna diodes at the hardened edges (`runs/antenna_2_1.rst`), the layout of record.
+
+The sign-off antenna check runs check_antennas on the routed database, where the SRAMs' and the partition's abstracts carry no antenna figures, so it cannot judge the gates inside them against the metal outside; `signoff/pending` lists that as a `tool:` row, and `make check-antenna-gds`, the kit's antenna deck on each level's GDS with a driver or diode counted only from the metal that joins it, stands in.
+Both levels now put an antenna diode beside each gate that an input port drives, each input of an SRAM or a partition and each gate that such a block drives (`flow/scripts/antenna_diodes.tcl`), as far as the fanout limit of 8 allows (one SRAM address pin of the partition, three partition pins and 18 gates of the top are left without; `runs/antenna_2_1.rst`).
+The partition gives SIGNOFF PASS (30 passed; setup +0.360 ns, hold +0.062 ns, 47.56 mW), and the GDS antenna check finds no marker on its GDS.
+The top's first sign-off run on this layout failed one check, `electrical`: one buffer drove 322.2 fF against the limit of 300 fF; the top's second post-route round now splits the load of such drivers (`flow/scripts/eco_cap_edits.tcl`). The sign-off run of the top after that round had not finished when this was written. The GDS antenna check has not been run on the top of record.
+The own checks through the hierarchy and the gate-level checks have not been run on this layout; their figures below are the layout before's.
+
+On the layout before the antenna diodes (commit 5cfa80c), `signoff run` gave SIGNOFF PASS on the partition (30 passed) and on the top (31 passed), and every own check passed, the clk_core skew through the hierarchy at 0.606 ns against the limit of 0.7 ns. The layout before this one read 0.732 ns, because the partition's registers spread over 0.49 ns of clock arrival; a post-route round on the partition now trims its clock tree against the sign-off extraction (`make eco-channel`, `flow/scripts/channel_eco_edits.tcl`), and the top's post-route round centres the partitions' clock range on the top's (`runs/ports_2_1.rst`). A post-route edit tried before that, which gave each partition pin its own clock buffer, made the skew worse (0.840 ns) and was taken out again; it stays in `scripts/eco/partition_clock_leaves.tcl`, outside the build and CI, and runs as part of `make signoff` at commit b603786.
 
 Defects mended at the ports (`runs/ports_2_1.rst`), each with a test in the bench that fails on the RTL from before the mend:
 
@@ -31,12 +38,12 @@ Power, the goal of at most 275.0 mW in `signoff/lamoille_bc.limits.toml` against
 Each bin of the partition's histogram is clocked through its own gate when it is hit or cleared, and the TVALID and TUSER history in 32 groups of eight words, each clocked only while the write pointer is in it (`rtl/histogram.sv`, `rtl/delay_line.sv`; `runs/power_2_0.rst` has where release 2.0's power went). `make check-equiv-2-1` proves both modules equal to their 2.0 text with each gated register modelled as a register with its gate's enable and scan_en low, and `make check-equiv-2-1-bad` requires each of four broken copies to leave unproven equivalence cells. The latch timing, glitches on the gated clocks and scan mode are not proven; timing sign-off and the scan shift simulation cover them.
 The partition's cells at the floorplan fell from 665,663 to 648,213 um2, so the partition narrows to 2,831.52 x 559.44 um with its height and west pins kept, and the die narrows by as much to 3,420.96 x 2,320.92 um with the top region's width kept: a new footprint for the chip (`doc/floorplan.rst`, `doc/integration.rst`).
 In the partition's flow the new gates are balanced after the clock tree in rounds, setup repair after the tree and after global routing may buffer and takes out the buffer chains it strings on the bin adder's carry (`flow/scripts/setup_repair.tcl`), and the hold margin is 0.12 ns (`runs/channel_2_1_tree.rst`). After routing, the partition's post-route round moves the gated groups and single registers that the sign-off extraction shows outside a window about the ungated registers' mean by a tree step each, under the `[frozen]` table of its sign-off configuration.
-The top's post-route round runs twice (`make eco-top`): on the first 2.1 layout the first round's own estimate read +0.111 ns and sign-off -0.116 ns on the template's high-select buffer chain, whose rerouted nets had grown, so a second round sizes cells only against the first round's extraction. The first round taps the partitions' clock root so that the middle of their registers' arrivals meets the middle of the top registers'. On the layout of record the rounds took setup from -0.068 ns on the routed flow database to +0.105 ns at sign-off.
+The top's post-route round runs twice (`make eco-top`): on the first 2.1 layout the first round's own estimate read +0.111 ns and sign-off -0.116 ns on the template's high-select buffer chain, whose rerouted nets had grown, so a second round sizes cells only against the first round's extraction; it first gives the farthest load of each driver above 0.28 pF by that extraction, clock nets and partition pins aside, to a buffer of its own (`flow/scripts/eco_cap_edits.tcl`), which the antenna diodes' layout needed (`runs/antenna_2_1.rst`). The first round taps the partitions' clock root so that the middle of their registers' arrivals meets the middle of the top registers'. On the layout of record the rounds took setup from -0.068 ns on the routed flow database to +0.105 ns at sign-off.
 
 Mutants: the top catches 28 of 30 and 18 of 20, the partition 29 of 30 and 18 of 20 (bars 26 and 14), and every survivor is accounted for in `runs/ports_2_1.rst` and `runs/mutants_2.rst`.
-`make views` wrote all 28 hand-off views of the layout of record with their manifest, and the committed pin tables match its routed databases (the pins did not move from the first 2.1 layout). The kit's extra DRC rules pass on both levels (`make check-drc-extra-channel` at 0394963 on the partition's GDS, PASS, 3 of 3 items in 4,331 s with the SRAMs black boxes; `make check-drc-extra` at 8c45daf, PASS, 3 of 3 items in 1,580 s with the partition a black box; density not checked on either). Not run on it: `scripts/power/run_power.sh` and `signoff run --release`.
+On that layout `make views` wrote all 28 hand-off views with their manifest, and the committed pin tables match its routed databases (the pins did not move from the first 2.1 layout). The kit's extra DRC rules pass on both levels (`make check-drc-extra-channel` at 0394963 on the partition's GDS, PASS, 3 of 3 items in 4,331 s with the SRAMs black boxes; `make check-drc-extra` at 8c45daf, PASS, 3 of 3 items in 1,580 s with the partition a black box; density not checked on either). Not run on it: `scripts/power/run_power.sh` and `signoff run --release`.
 
-The 2.1 figures here and in `runs/ports_2_1.rst` come from one build folder: the partition's flow at commit 99e6bdf (its RTL unchanged since) and its post-route round at fa6d76f (the same database again at 72f170d), the top's flow at fa6d76f, and at 8c45daf the top's two post-route rounds (`make eco-top`), the partition's sign-off run, the top's sign-off run with every own check (`make signoff SIGNOFF_FLAGS=--record`, which found the partition's run done) and `make views`. The targets table below is release 2.0's.
+The figures of the layout before the antenna diodes, here and in `runs/ports_2_1.rst`, come from one build folder: the partition's flow at commit 99e6bdf (its RTL unchanged since) and its post-route round at fa6d76f (the same database again at 72f170d), the top's flow at fa6d76f, and at 8c45daf the top's two post-route rounds (`make eco-top`), the partition's sign-off run, the top's sign-off run with every own check (`make signoff SIGNOFF_FLAGS=--record`, which found the partition's run done) and `make views`. The targets table below is release 2.0's.
 
 ## Release 2.0
 
