@@ -334,7 +334,7 @@ Open items
 ----------
 
 ``signoff/pending`` in the repository is the full list.
-On the 2.1 layout of record, with antenna diodes at the hardened edges (``runs/antenna_2_1.rst``), it holds the row ``antenna_gds``: the sign-off antenna check reads the routed database, where the SRAMs' and the partitions' abstracts carry no antenna figures, so ``make check-antenna-gds`` stands in for it. The partition gives SIGNOFF PASS and its GDS shows no antenna marker; the top's first sign-off run failed ``electrical`` on one driver at 322.2 fF, and the run after the round that splits such loads had not finished when this was written.
+On the 2.1 layout of record, with antenna diodes at the hardened edges (``runs/antenna_2_1.rst``), it holds the row ``antenna_gds``: the sign-off antenna check reads the routed database, where the SRAMs' and the partitions' abstracts carry no antenna figures, so ``make check-antenna-gds`` stands in for it. The partition gives SIGNOFF PASS and its GDS shows no antenna marker; the top's first sign-off run failed ``electrical`` on one driver at 322.2 fF, and after the round that splits such loads it gives SIGNOFF PASS. The GDS antenna check fails on the top of the first post-route round (one gate inside a partition at 713.3 against 200) and has not been run on the top of record (``runs/antenna_2_1.rst``).
 The clock figures above and the weaknesses below are those of the layout before the antenna diodes (commit 5cfa80c), on which both levels gave SIGNOFF PASS and every own check passed, the clk_core skew through the hierarchy at 0.606 ns against the limit of 0.7 ns (``runs/ports_2_1.rst``); the own checks through the hierarchy have not been run on the layout of record. ``signoff run --release`` has not been run on either.
 At release 2.0 (e427443) it held no row: both levels gave SIGNOFF PASS, also with ``--release``, and every own check passed (``runs/release_2.rst``).
 At release 1.0 (commit 69974f5) it held no row either, and at release 1.1 (commit 91b9ffb) it held the size goal of that ECO (nets rerouted), which a respin has no counterpart of.

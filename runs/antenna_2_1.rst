@@ -56,7 +56,8 @@ The first round read the top's 5,942 clk_core registers at a mean of 3.784 ns an
 The first sign-off run of this top, at commit 8390156, failed one check, ``electrical``: ``place17860/X`` drove 322.2 fF in every mode at the slow corner, against the limit of 300 fF. That buffer drives bit 16 of the template window to two partitions, and its wire to the farther one is about 700 um.
 The second round (``flow/scripts/eco_cap_edits.tcl``) therefore first gives the farthest load of each driver that its timer reads above 0.28 pF on the first round's extraction, with that load's antenna diodes, to a sg13g2_buf_4 at the driver. Its timer reads many more drivers there than the sign-off run does: 34 were split, among them ``place17860`` (to ``u_channel3/template_window[16]``, 725 um away); 6 clock nets and the partitions' own output pins stayed as they were. A first run of that round also split three nets of the partitions' clock tree and two leaf nets of the top's, and was stopped before its result was used; clock nets are now left out. The round then sized 2 cells, added 71 cells in all and rerouted 146 nets (estimate +0.109 ns).
 
-The sign-off run of the top after that round had not finished when this was written.
+After that round the top gives SIGNOFF PASS (31 passed; setup +0.106 ns in func_a, +1.161 ns in func_b, +5.250 ns in shift, hold +0.050 ns, 255.13 mW, IR drop 0.213%; commit c1b179b).
+The GDS antenna check has not been run on the top of record. On the top of the first post-route round, before the capacitance split, it fails (2,498 s): one gate inside ``u_channel2`` near its east edge at (2853.6, 1501.8) um reads 713.3 against the limit of 200, first over on Metal3, and two gates read 205.6 (inside ``u_channel1``) and 200.0 (``place18874``), which stand under 220. That miss is open and its cause is not yet found. The own checks through the hierarchy and the gate-level checks have not been run on this layout.
 
 .. list-table:: Sign-off runs of this layout (commit 8390156)
    :header-rows: 1

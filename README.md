@@ -17,7 +17,7 @@ Both levels were laid out again from the mended RTL (`runs/ports_2_1.rst`), and 
 The sign-off antenna check runs check_antennas on the routed database, where the SRAMs' and the partition's abstracts carry no antenna figures, so it cannot judge the gates inside them against the metal outside; `signoff/pending` lists that as a `tool:` row, and `make check-antenna-gds`, the kit's antenna deck on each level's GDS with a driver or diode counted only from the metal that joins it, stands in.
 Both levels now put an antenna diode beside each gate that an input port drives, each input of an SRAM or a partition and each gate that such a block drives (`flow/scripts/antenna_diodes.tcl`), as far as the fanout limit of 8 allows (one SRAM address pin of the partition, three partition pins and 18 gates of the top are left without; `runs/antenna_2_1.rst`).
 The partition gives SIGNOFF PASS (30 passed; setup +0.360 ns, hold +0.062 ns, 47.56 mW), and the GDS antenna check finds no marker on its GDS.
-The top's first sign-off run on this layout failed one check, `electrical`: one buffer drove 322.2 fF against the limit of 300 fF; the top's second post-route round now splits the load of such drivers (`flow/scripts/eco_cap_edits.tcl`). The sign-off run of the top after that round had not finished when this was written. The GDS antenna check has not been run on the top of record.
+The top's first sign-off run on this layout failed one check, `electrical`: one buffer drove 322.2 fF against the limit of 300 fF; the top's second post-route round now splits the load of such drivers (`flow/scripts/eco_cap_edits.tcl`). After that round the top gives SIGNOFF PASS (31 passed; setup +0.106 ns in func_a, +1.161 ns in func_b, +5.250 ns in shift, hold +0.050 ns, 255.13 mW, IR drop 0.213%; commit c1b179b). The GDS antenna check has not been run on the top of record. On the top of the first post-route round, before the capacitance split, it fails (2,498 s): one gate inside `u_channel2` near its east edge at (2853.6, 1501.8) um reads 713.3 against the limit of 200, first over on Metal3, and two gates read 205.6 (inside `u_channel1`) and 200.0 (`place18874`), which stand under 220. That miss is open and its cause is not yet found.
 The own checks through the hierarchy and the gate-level checks have not been run on this layout; their figures below are the layout before's.
 
 On the layout before the antenna diodes (commit 5cfa80c), `signoff run` gave SIGNOFF PASS on the partition (30 passed) and on the top (31 passed), and every own check passed, the clk_core skew through the hierarchy at 0.606 ns against the limit of 0.7 ns. The layout before this one read 0.732 ns, because the partition's registers spread over 0.49 ns of clock arrival; a post-route round on the partition now trims its clock tree against the sign-off extraction (`make eco-channel`, `flow/scripts/channel_eco_edits.tcl`), and the top's post-route round centres the partitions' clock range on the top's (`runs/ports_2_1.rst`). A post-route edit tried before that, which gave each partition pin its own clock buffer, made the skew worse (0.840 ns) and was taken out again; it stays in `scripts/eco/partition_clock_leaves.tcl`, outside the build and CI, and runs as part of `make signoff` at commit b603786.
