@@ -335,6 +335,28 @@ check-antenna-gds-channel:
 check-antenna-gds-top:
 	scripts/antenna/check_antenna_gds.sh $(TOP_FINAL:.odb=.gds) lamoille_bc $(ANTENNA_OUT)/lamoille_bc $(TOP_FINAL)
 
+# The join reader (scripts/antenna/diode_joins.py) on a net drawn by hand: one diode joined
+# through Metal2, one only through Metal4 and one at a block pin on Metal3. It must name those
+# layers, list the second as joined above Metal3, and fail on a route on a layer it does not
+# know and on a net missing from the DEF.
+DIODE_JOINS_CASES = build/checks/diode_joins
+
+.PHONY: check-diode-joins
+check-diode-joins:
+	rm -rf $(DIODE_JOINS_CASES)
+	mkdir -p $(DIODE_JOINS_CASES)
+	python3 scripts/antenna/diode_joins.py tests/cases/diode_joins/pins.txt tests/cases/diode_joins/route.def \
+	  $(DIODE_JOINS_CASES)/joins.txt --over Metal3
+	cut -f 1,3 $(DIODE_JOINS_CASES)/joins.txt | diff tests/cases/diode_joins/expected.txt -
+	test "$$(cat $(DIODE_JOINS_CASES)/joins.txt.over)" = ANTENNA_EDGE_g2_A
+	sed 's/NEW Metal5/NEW Metal9/' tests/cases/diode_joins/route.def > $(DIODE_JOINS_CASES)/bad_layer.def
+	! python3 scripts/antenna/diode_joins.py tests/cases/diode_joins/pins.txt $(DIODE_JOINS_CASES)/bad_layer.def \
+	  $(DIODE_JOINS_CASES)/bad_layer.txt
+	sed 's/- n1 /- n2 /' tests/cases/diode_joins/route.def > $(DIODE_JOINS_CASES)/no_net.def
+	! python3 scripts/antenna/diode_joins.py tests/cases/diode_joins/pins.txt $(DIODE_JOINS_CASES)/no_net.def \
+	  $(DIODE_JOINS_CASES)/no_net.txt
+	@echo "PASS diode-joins: the hand-drawn net reads as expected and both bad inputs fail"
+
 # The check must fail on the generated bad layout, on its two gates only (a Metal1 plate with
 # no diode, and a Metal2 plate whose diode only Metal3 joins), pass the good one, and fail on
 # a layout without gates, which it cannot judge.
@@ -485,18 +507,46 @@ TOP_ECO1_RC = build/signoff/lamoille_bc_eco1
 # It also splits the load of a driver near the pin capacitance limit of 300 fF
 # (flow/scripts/eco_cap_edits.tcl), and is keyed on the first round's result and that script.
 ECO2_TOP_KEY = $(BUILD_DIR)/lamoille_bc/eco2_top.key
+ECO2_TOP_RESULT = $(BUILD_DIR)/lamoille_bc/results/ihp-sg13g2/lamoille_bc/eco2/6_final.odb
 
 $(ECO2_TOP_KEY): FORCE
 	python3 scripts/content_key.py $@ $(ECO1_TOP_RESULT) flow/scripts/eco_cap_edits.tcl
 
-$(ECO_TOP_RESULT): $(ECO1_TOP_RESULT) $(ECO2_TOP_KEY)
+$(ECO2_TOP_RESULT): $(ECO1_TOP_RESULT) $(ECO2_TOP_KEY)
 	sed -e 's#/lamoille_bc/eco/6_final#/lamoille_bc/eco1/6_final#' -e '/^\[frozen\]/,/^keep/d' \
 	  signoff/lamoille_bc.toml > $(TOP_ECO1_TOML)
 	grep -q "eco1/6_final.odb" $(TOP_ECO1_TOML)
 	! grep -q "^\[frozen\]" $(TOP_ECO1_TOML)
 	signoff run $(TOP_ECO1_TOML) --only parasitics -j $(NUM_CORES) --out $(TOP_ECO1_RC)
-	$(MAKE) eco ECO_LEVEL=lamoille_bc ECO_BASE=eco1 ECO_VARIANT=eco ECO_SIGNOFF=$(CURDIR)/$(TOP_ECO1_RC) \
+	$(MAKE) eco ECO_LEVEL=lamoille_bc ECO_BASE=eco1 ECO_VARIANT=eco2 ECO_SIGNOFF=$(CURDIR)/$(TOP_ECO1_RC) \
 	  ECO_SETUP_SEQUENCE=sizeup ECO_EDITS_TCL=$(CURDIR)/flow/scripts/eco_cap_edits.tcl
+
+# The last round moves the antenna diodes at partition pins that the router joined to their
+# pin only over Metal4 or higher beside that pin, and routes their nets again
+# (flow/scripts/eco_antenna.tcl). On the second round's layout, 173 of the 785 such diodes were
+# joined so, and a gate inside a partition read 713 against the antenna limit of 200 there.
+# It is keyed on the second round's result and its scripts.
+ECO3_TOP_KEY = $(BUILD_DIR)/lamoille_bc/eco3_top.key
+
+$(ECO3_TOP_KEY): FORCE
+	python3 scripts/content_key.py $@ $(ECO2_TOP_RESULT) flow/scripts/eco_antenna.tcl \
+	  flow/scripts/antenna_joins.tcl flow/scripts/antenna_diodes.tcl scripts/antenna/diode_joins.py
+
+$(ECO_TOP_RESULT): $(ECO2_TOP_RESULT) $(ECO3_TOP_KEY)
+	$(MAKE) eco-antenna ECO_LEVEL=lamoille_bc ECO_BASE=eco2 ECO_VARIANT=eco
+
+.PHONY: eco-antenna
+eco-antenna:
+	test "$(ECO_VARIANT)" != "$(ECO_BASE)"
+	mkdir -p $(ECO_OBJECTS)
+	cp -a $(ECO_WORK)/objects/$(ECO_FOLDER)/$(ECO_BASE)/. $(ECO_OBJECTS)/
+	sed -i 's|/$(ECO_BASE)/klayout_tech.lef|/$(ECO_VARIANT)/klayout_tech.lef|' $(ECO_OBJECTS)/klayout.lyt
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_antenna.tcl RUN_LOG_NAME_STEM=6_0_eco_antenna \
+	  ECO_ODB=$(ECO_WORK)/results/$(ECO_FOLDER)/$(ECO_BASE)/6_final.odb \
+	  ECO_SDC_IN=$(ECO_WORK)/results/$(ECO_FOLDER)/$(ECO_BASE)/6_final.sdc ECO_JOIN_ROUNDS=2
+	$(ECO_FLOW) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	test "$$(grep -c 'Invalid via' $(ECO_WORK)/logs/$(ECO_FOLDER)/$(ECO_VARIANT)/6_1_merge.log)" = 0
 
 # Everything from a clean checkout: both levels to GDS, the top's post-route round, the
 # sign-off command on each level, then the own checks.

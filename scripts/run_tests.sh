@@ -51,6 +51,7 @@ equiv=$!
 step model python3 -m pytest -q model/test_model.py
 step floorplan_check_bad make check-floorplan-bad
 step antenna_check_bad make check-antenna-gds-bad
+step diode_joins make check-diode-joins
 step channel_function signoff_partial $out/channel_function.out run signoff/aperture_channel.toml \
   --only lock,design,bench,coverage,mutants -j 6 --out $out/signoff_channel_function
 step top_function signoff_partial $out/top_function.out run signoff/lamoille_bc.toml \
