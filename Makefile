@@ -521,19 +521,23 @@ $(ECO2_TOP_RESULT): $(ECO1_TOP_RESULT) $(ECO2_TOP_KEY)
 	$(MAKE) eco ECO_LEVEL=lamoille_bc ECO_BASE=eco1 ECO_VARIANT=eco2 ECO_SIGNOFF=$(CURDIR)/$(TOP_ECO1_RC) \
 	  ECO_SETUP_SEQUENCE=sizeup ECO_EDITS_TCL=$(CURDIR)/flow/scripts/eco_cap_edits.tcl
 
-# The last round moves the antenna diodes at partition pins that the router joined to their
-# pin only over Metal4 or higher beside that pin, and routes their nets again
+# The last round moves antenna diodes at partition pins that the router joined to their pin
+# only over Metal4 or higher beside that pin, and routes their nets again
 # (flow/scripts/eco_antenna.tcl). On the second round's layout, 173 of the 785 such diodes were
 # joined so, and a gate inside a partition read 713 against the antenna limit of 200 there.
-# It is keyed on the second round's result and its scripts.
+# Only the diodes of flow/lamoille_bc/antenna_moves.txt move: moving all 173 used up the free
+# tracks beside the partitions (eco_antenna.tcl). It is keyed on the second round's result,
+# that list and its scripts.
 ECO3_TOP_KEY = $(BUILD_DIR)/lamoille_bc/eco3_top.key
 
 $(ECO3_TOP_KEY): FORCE
 	python3 scripts/content_key.py $@ $(ECO2_TOP_RESULT) flow/scripts/eco_antenna.tcl \
-	  flow/scripts/antenna_joins.tcl flow/scripts/antenna_diodes.tcl scripts/antenna/diode_joins.py
+	  flow/scripts/antenna_joins.tcl flow/scripts/antenna_diodes.tcl scripts/antenna/diode_joins.py \
+	  flow/lamoille_bc/antenna_moves.txt
 
 $(ECO_TOP_RESULT): $(ECO2_TOP_RESULT) $(ECO3_TOP_KEY)
-	$(MAKE) eco-antenna ECO_LEVEL=lamoille_bc ECO_BASE=eco2 ECO_VARIANT=eco
+	$(MAKE) eco-antenna ECO_LEVEL=lamoille_bc ECO_BASE=eco2 ECO_VARIANT=eco \
+	  ECO_ANTENNA_DIODES=$(CURDIR)/flow/lamoille_bc/antenna_moves.txt
 
 .PHONY: eco-antenna
 eco-antenna:
@@ -543,7 +547,8 @@ eco-antenna:
 	sed -i 's|/$(ECO_BASE)/klayout_tech.lef|/$(ECO_VARIANT)/klayout_tech.lef|' $(ECO_OBJECTS)/klayout.lyt
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_antenna.tcl RUN_LOG_NAME_STEM=6_0_eco_antenna \
 	  ECO_ODB=$(ECO_WORK)/results/$(ECO_FOLDER)/$(ECO_BASE)/6_final.odb \
-	  ECO_SDC_IN=$(ECO_WORK)/results/$(ECO_FOLDER)/$(ECO_BASE)/6_final.sdc ECO_JOIN_ROUNDS=2
+	  ECO_SDC_IN=$(ECO_WORK)/results/$(ECO_FOLDER)/$(ECO_BASE)/6_final.sdc ECO_JOIN_ROUNDS=2 \
+	  ECO_ANTENNA_DIODES=$(ECO_ANTENNA_DIODES)
 	$(ECO_FLOW) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	test "$$(grep -c 'Invalid via' $(ECO_WORK)/logs/$(ECO_FOLDER)/$(ECO_VARIANT)/6_1_merge.log)" = 0

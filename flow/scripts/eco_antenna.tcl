@@ -14,8 +14,15 @@
 # 2,000 nets, the clock root among them, and its global route had not ended after an hour.
 # What is still joined above Metal3 at the end is listed in the report, gates included.
 #
+# Where ECO_ANTENNA_DIODES names a file, only the diodes listed there (one name a line, '#'
+# starts a comment) are moved. Moving all 172 diodes joined above Metal3 on the 2.1 top passed
+# the GDS antenna check, but the diodes and the shifted cells took the last free upright
+# tracks beside the partitions, and nets through there were then routed around them, up to
+# 1.5 mm long: one template driver read 352.5 fF against the limit of 300 fF at sign-off, and
+# still 351.5 fF after a further round that split its load.
+#
 # Inputs: ECO_ODB (a routed, filled database), ECO_SDC_IN (its SDC, passed on unchanged),
-# ECO_JOIN_ROUNDS.
+# ECO_JOIN_ROUNDS, ECO_ANTENNA_DIODES (may be empty).
 
 source [file join [file dirname [info script]] antenna_joins.tcl]
 
@@ -71,6 +78,26 @@ proc ::pin_snapshot {block} {
   return $nets
 }
 
+set listed {}
+if {[info exists ::env(ECO_ANTENNA_DIODES)] && $::env(ECO_ANTENNA_DIODES) ne ""} {
+  set channel [open $::env(ECO_ANTENNA_DIODES)]
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line eq ""} {
+      continue
+    }
+    if {[$block findInst $line] eq "NULL"} {
+      utl::error FLW 995 "$::env(ECO_ANTENNA_DIODES): no instance $line."
+    }
+    dict set listed $line 1
+  }
+  close $channel
+  if {[dict size $listed] == 0} {
+    utl::error FLW 996 "$::env(ECO_ANTENNA_DIODES) names no diode."
+  }
+  ::report_line $report "Diodes that may move: [dict keys $listed] ($::env(ECO_ANTENNA_DIODES))"
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_antenna_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 set moved_before {}
@@ -78,6 +105,7 @@ for {set round 1} {$round <= $::env(ECO_JOIN_ROUNDS)} {incr round} {
   set names {}
   set kept_clock 0
   set kept_gate 0
+  set kept_unlisted 0
   foreach name [::diodes_joined_high $report $project "round$round"] {
     if {[dict exists $moved_before $name]} {
       continue
@@ -87,7 +115,9 @@ for {set round 1} {$round <= $::env(ECO_JOIN_ROUNDS)} {incr round} {
     if {$target eq ""} {
       utl::error FLW 978 "$name: no pin that it protects."
     }
-    if {[[[$diode findITerm A] getNet] getSigType] eq "CLOCK"} {
+    if {[dict size $listed] > 0 && ![dict exists $listed $name]} {
+      incr kept_unlisted
+    } elseif {[[[$diode findITerm A] getNet] getSigType] eq "CLOCK"} {
       incr kept_clock
     } elseif {![[[$target getInst] getMaster] isBlock]} {
       incr kept_gate
@@ -95,7 +125,7 @@ for {set round 1} {$round <= $::env(ECO_JOIN_ROUNDS)} {incr round} {
       lappend names $name
     }
   }
-  ::report_line $report "Round $round: left as they are, $kept_clock on clock nets and $kept_gate at gates of the top."
+  ::report_line $report "Round $round: left as they are, $kept_clock on clock nets, $kept_gate at gates of the top and $kept_unlisted not listed."
 
   if {$names eq {}} {
     ::report_line $report "Round $round: no diode to move."
