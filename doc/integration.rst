@@ -186,10 +186,12 @@ The chip's own drop up to those straps is not part of these figures and must fit
 Antenna protection at the pins
 ------------------------------
 
-Each gate that an input pin drives has an antenna diode (sg13g2_antennanp) beside it, joined to it on the lowest metals, so that the chip may bring any length of wire to an input pin.
-The same holds inside the block at every edge that an abstract hides: each gate behind a partition's input pins, each input of the partitions and the SRAMs, and each gate that a partition or an SRAM drives (``flow/scripts/antenna_diodes.tcl``, where the fanout limit of 8 leaves a net no room for one more load the pin has none, and the flow's log counts it).
+Each gate that an input pin drives has an antenna diode (sg13g2_antennanp) on its net, which the legalizer puts at the free site nearest the gate (``flow/scripts/antenna_diodes.tcl``; where the fanout limit of 8 leaves a net no room for one more load the pin has none, and the flow's log counts it).
+A diode protects a gate only from the metal layer that joins them.
+On the 2.1 layout of record, 270 of the 347 diodes of the top's input-port gates are joined to their gate through Metal2 or Metal3, and 77 only through Metal4 (74) or Metal5 (3), while the input pins lie on Metal3 (268) and Metal4 (77) (``runs/antenna_2_1.rst``). A wire that the chip brings to such a pin counts against its gate without a diode on the layers below the join, so the chip's antenna check on the merged GDS must include the chip's wire to each input pin.
+The same diodes stand inside the block at every edge that an abstract hides: each gate behind a partition's input pins, each input of the partitions and the SRAMs, and each gate that a partition or an SRAM drives. The top's last post-route round moves a listed diode of a partition pin beside that pin (``flow/scripts/eco_antenna.tcl``, ``flow/lamoille_bc/antenna_moves.txt``).
 An output pin is driven by a cell's diffusion inside the block; a gate of the chip's on an output net needs the chip's own protection.
-The abstract LEF carries no antenna figures (no ANTENNAGATEAREA or ANTENNADIFFAREA on its pins), so an antenna check of the chip on the abstract does not see the block's side of a net. ``make check-antenna-gds`` runs the kit's antenna rules on the block's GDS, with a driver or diode counted only from the metal that joins it; a chip check on the merged GDS reads the block's side the same way.
+The abstract LEF carries no antenna figures (no ANTENNAGATEAREA or ANTENNADIFFAREA on its pins), so an antenna check of the chip on the abstract does not see the block's side of a net. ``make check-antenna-gds`` runs the kit's antenna rules on the block's GDS, with a driver or diode counted only from the metal that joins it; a chip check on the merged GDS reads the block's side the same way. On the 2.1 layout of record it finds no gate over 220 on the partition's GDS (no marker) and on the top's (two gates stand at 205.6, inside ``u_channel1``, and 200.4, ``place18874``, against the limit of 200).
 
 Hand-off views
 --------------
@@ -334,14 +336,15 @@ Open items
 ----------
 
 ``signoff/pending`` in the repository is the full list.
-On the 2.1 layout of record, with antenna diodes at the hardened edges (``runs/antenna_2_1.rst``), it holds the row ``antenna_gds``: the sign-off antenna check reads the routed database, where the SRAMs' and the partitions' abstracts carry no antenna figures, so ``make check-antenna-gds`` stands in for it. The partition gives SIGNOFF PASS and its GDS shows no antenna marker; the top's first sign-off run failed ``electrical`` on one driver at 322.2 fF, and after the round that splits such loads it gives SIGNOFF PASS. The GDS antenna check fails on the top of the first post-route round (one gate inside a partition at 713.3 against 200) and has not been run on the top of record (``runs/antenna_2_1.rst``).
-The clock figures above and the weaknesses below are those of the layout before the antenna diodes (commit 5cfa80c), on which both levels gave SIGNOFF PASS and every own check passed, the clk_core skew through the hierarchy at 0.606 ns against the limit of 0.7 ns (``runs/ports_2_1.rst``); the own checks through the hierarchy have not been run on the layout of record. ``signoff run --release`` has not been run on either.
+On the 2.1 layout of record, with antenna diodes at the hardened edges (``runs/antenna_2_1.rst``), it holds the row ``antenna_gds``: the sign-off antenna check reads the routed database, where the SRAMs' and the partitions' abstracts carry no antenna figures, so ``make check-antenna-gds`` stands in for it. Both levels give SIGNOFF PASS, and the GDS antenna check finds no gate over 220 on either level's GDS, with two gates of the top standing at 205.6 and 200.4 against the limit of 200. Every own check passes on it, the clk_core skew through the hierarchy at 0.658 ns against the limit of 0.7 ns and flat timing at +0.089 ns of setup and +0.050 ns of hold. The clock figures above are those of the layout before the antenna diodes (commit 5cfa80c, ``runs/ports_2_1.rst``), and ``make views`` has not been run on the layout of record. ``signoff run --release`` has not been run on either.
 At release 2.0 (e427443) it held no row: both levels gave SIGNOFF PASS, also with ``--release``, and every own check passed (``runs/release_2.rst``).
 At release 1.0 (commit 69974f5) it held no row either, and at release 1.1 (commit 91b9ffb) it held the size goal of that ECO (nets rerouted), which a respin has no counterpart of.
 
 Still listed as weaknesses, though no check fails on them:
 
-- The 2.1 layout's least hold margins are 0.052 ns in the partition and 0.054 ns in the top at the fast corner (0.051 ns flat through both levels), and its least setup margin in func_a is 0.105 ns, from the configuration registers to the template (``u_config.settings_core[0]`` to ``u_template.lane[126]``).
-- The clk_core skew through the hierarchy has 0.094 ns to spare. Its late end is a histogram bin gate of each partition (``gen_bin[7]``) that the partition's post-route round could not move up the tree, since the net above it already drives eight loads (``runs/ports_2_1.rst``).
+- The antenna diodes stand where the legalizer found room, and the router joins many of them to their pin only above Metal3: on the top of record 171 of the 785 diodes of partition pins and 212 of the 1,555 of the top's own gates, among them 77 of the 347 diodes of the top's input-port gates, and in the partition 89 of the 197 diodes of the gates behind its input pins (``scripts/antenna/diode_joins.py``, ``runs/antenna_2_1.rst``). The GDS antenna check finds no gate over 220 on either level of this layout, but a new route can expose a gate elsewhere, so every new layout needs that check; ``make signoff`` runs it.
+- Message IDs FLW 970 to 972 and FLW 975 to 979 each stand for two messages, of ``flow/scripts/channel_eco_edits.tcl`` and of the antenna scripts (``antenna_diodes.tcl``, ``antenna_joins.tcl``, ``eco_antenna.tcl``); renumbering them would change the inputs of both levels' post-route rounds.
+- The 2.1 layout of record's least hold margins are 0.062 ns in the partition and 0.050 ns in the top at the fast corner (0.050 ns flat through both levels), and its least setup margin in func_a is 0.105 ns at the top (0.089 ns flat); on the layout before the antenna diodes the setup margin was also 0.105 ns, from the configuration registers to the template (``u_config.settings_core[0]`` to ``u_template.lane[126]``).
+- The clk_core skew through the hierarchy has 0.042 ns to spare on the layout of record (0.094 ns on the layout before the antenna diodes, whose late end was a histogram bin gate of each partition (``gen_bin[7]``) that the partition's post-route round could not move up the tree, since the net above it already drives eight loads; ``runs/ports_2_1.rst``). The late end on the layout of record was not read.
 - Two of the top's mutants in the correlator's pass flag, one in the template's pair sums and one in the tracker's coarse operand survive, and in the partition the current-zero flag and ``soft_tuser_early`` without their resets and one pass-end condition, each in logic whose change the specification leaves undefined or which the reset sequence hides (``runs/mutants_2.rst``, ``runs/ports_2_1.rst``).
 - The bench's tests of the fold phase after a marker move and of STATUS bit 0 during a deferred acquisition rely on the bench's own write and crossing latencies, and the READY rule after an rst_n assertion is held to the second aclk edge, which holds in simulation only (``runs/ports_2_1.rst``).

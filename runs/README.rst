@@ -350,8 +350,8 @@ The function checks are recorded in :doc:`mutants_1`, and those of the RTL of co
    * - :doc:`antenna_2_1`
      - c892c6d
      - both
-     - both levels laid out again with an antenna diode beside each gate and pin at the SRAMs' and partitions' edges (2665cc9); the partition signs off and its GDS shows no antenna marker by the strict GDS check; the top's first sign-off run failed on one driver at 322.2 fF, and its second post-route round now splits such loads (eco_cap_edits.tcl), after which the top signs off (31 passed); the strict GDS check fails on the first round's top, one gate inside a partition at 713.3
-     - +0.106 (top), +0.360 (partition)
+     - both levels laid out again with an antenna diode beside each gate and pin at the SRAMs' and partitions' edges (2665cc9); the partition signs off and its GDS shows no antenna marker by the strict GDS check; the top's first sign-off run failed on one driver at 322.2 fF, and its second post-route round now splits such loads (eco_cap_edits.tcl), after which the top signs off (31 passed); the strict GDS check fails on that top, one gate inside a partition at 713.3, behind a partition pin whose diode the router joined only over Metal5; a third round moves that diode beside the pin (0fcabac; moving all 172 such diodes broke the capacitance limit at 351.5 fF and was withdrawn), and the top signs off (31 passed) with no gate over 220 by the strict GDS check
+     - +0.105 (top), +0.360 (partition)
      - 0
      - +0.050 (fast)
      - 0

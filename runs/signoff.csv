@@ -22,14 +22,14 @@ lamoille_bc,core_area_um2,7.81806e+06
 lamoille_bc,die_area_um2,7.93977e+06
 lamoille_bc,excepted_endpoints,2496
 lamoille_bc,exceptions,10
-lamoille_bc,hold_slack_ns,0.049947
+lamoille_bc,hold_slack_ns,0.050032
 lamoille_bc,max_delays_ns,7.2727
 lamoille_bc,period_ns,7.2727
-lamoille_bc,power_mw,255.133
-lamoille_bc,setup_slack_ns,0.105662
+lamoille_bc,power_mw,255.132
+lamoille_bc,setup_slack_ns,0.104757
 lamoille_bc,synth_cells,41779
 lamoille_bc,timed_endpoints,46822
-lamoille_bc,wire_length_um,3.35788e+06
+lamoille_bc,wire_length_um,3.35773e+06
 lamoille_bc_1_1,bench_cycles,4000
 lamoille_bc_1_1,bench_latency_cycles,10
 lamoille_bc_1_1,bench_slots_per_cycle,16

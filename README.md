@@ -5,7 +5,7 @@ Each of four aperture channels delays its telescope's 4-bit photon-count stream 
 The top sums the four aligned streams into a 160-bit output stream and runs the tracker that acquires and tracks every channel's offset.
 The block is built in IHP SG13G2 at 137.5 MHz (mode A, clk_a) and 100 MHz (mode B, clk_b), with the channel hardened once as the partition `aperture_channel` and placed four times in the top `lamoille_bc`.
 
-![Routed top of the 2.1 layout: the four partitions in a column along the west edge and the top region east of them, with the top region's cells and clock tree on the right](runs/lamoille_bc_2_1_routed.png)
+![Routed top of the 2.1 layout of record (commit 0fcabac): the four partitions in a column along the west edge and the top region east of them, with the top region's cells and clock tree on the right](runs/lamoille_bc_2_1_routed.png)
 
 ## Release 2.1, in progress
 
@@ -15,10 +15,11 @@ It is not released: `signoff/pending` holds a row, and `signoff run --release` h
 Both levels were laid out again from the mended RTL (`runs/ports_2_1.rst`), and then once more with antenna diodes at the hardened edges (`runs/antenna_2_1.rst`), the layout of record.
 
 The sign-off antenna check runs check_antennas on the routed database, where the SRAMs' and the partition's abstracts carry no antenna figures, so it cannot judge the gates inside them against the metal outside; `signoff/pending` lists that as a `tool:` row, and `make check-antenna-gds`, the kit's antenna deck on each level's GDS with a driver or diode counted only from the metal that joins it, stands in.
-Both levels now put an antenna diode beside each gate that an input port drives, each input of an SRAM or a partition and each gate that such a block drives (`flow/scripts/antenna_diodes.tcl`), as far as the fanout limit of 8 allows (one SRAM address pin of the partition, three partition pins and 18 gates of the top are left without; `runs/antenna_2_1.rst`).
-The partition gives SIGNOFF PASS (30 passed; setup +0.360 ns, hold +0.062 ns, 47.56 mW), and the GDS antenna check finds no marker on its GDS.
-The top's first sign-off run on this layout failed one check, `electrical`: one buffer drove 322.2 fF against the limit of 300 fF; the top's second post-route round now splits the load of such drivers (`flow/scripts/eco_cap_edits.tcl`). After that round the top gives SIGNOFF PASS (31 passed; setup +0.106 ns in func_a, +1.161 ns in func_b, +5.250 ns in shift, hold +0.050 ns, 255.13 mW, IR drop 0.213%; commit c1b179b). The GDS antenna check has not been run on the top of record. On the top of the first post-route round, before the capacitance split, it fails (2,498 s): one gate inside `u_channel2` near its east edge at (2853.6, 1501.8) um reads 713.3 against the limit of 200, first over on Metal3, and two gates read 205.6 (inside `u_channel1`) and 200.0 (`place18874`), which stand under 220. That miss is open and its cause is not yet found.
-The own checks through the hierarchy and the gate-level checks have not been run on this layout; their figures below are the layout before's.
+Both levels now put an antenna diode on the net of each gate that an input port drives, each input of an SRAM or a partition and each gate that such a block drives (`flow/scripts/antenna_diodes.tcl`), as far as the fanout limit of 8 allows (one SRAM address pin of the partition, three partition pins and 18 gates of the top are left without; `runs/antenna_2_1.rst`).
+A diode protects a gate only from the metal that joins them, and the legalizer puts many diodes at a distance, where the router joins them above Metal3 (`scripts/antenna/diode_joins.py`; on the top of record, 171 of the 785 partition pins' diodes and 212 of the 1,555 diodes of its own gates).
+On the top after its first two post-route rounds (commit d1f457c) the GDS antenna check failed on one gate inside `u_channel2` at 713.3 against the limit of 200: the top's diode of the partition pin in front of it and the partition's own diode were both joined only over Metal5. The top's third post-route round (`flow/scripts/eco_antenna.tcl`) moves that diode, listed in `flow/lamoille_bc/antenna_moves.txt`, beside its pin, where it joins through Metal3. A version that moved all the partition pins' diodes joined above Metal3 passed the GDS check too, but used up the free tracks beside the partitions and failed sign-off on a driver at 351.5 fF, and was withdrawn.
+On the layout of record the partition gives SIGNOFF PASS (30 passed; setup +0.360 ns, hold +0.062 ns, 47.56 mW) and the GDS antenna check finds no marker on its GDS; the top gives SIGNOFF PASS (31 passed; setup +0.105 ns in func_a, +1.161 ns in func_b, +5.250 ns in shift, hold +0.050 ns, 255.13 mW, IR drop 0.213%), and the GDS antenna check finds no gate over 220 on its GDS, two at 205.6 and 200.4 standing over the limit of 200 (`runs/antenna_2_1.rst`). These figures come from one `make signoff SIGNOFF_FLAGS=--record` at commit 0fcabac, on the partition laid out at 2665cc9 and the top at 2665cc9 with its rounds at c1b179b and 0fcabac, all in one build folder.
+Every own check of that run passes on the layout of record: the clk_core skew through the hierarchy is 0.658 ns against the limit of 0.7 ns, its insertion 4.054 ns, flat timing +0.089 ns of setup and +0.050 ns of hold, and scan shift, the four-state reset and the mode-switch gate simulations pass. Not run on it: `make views`, the kit's extra DRC rules, `scripts/power/run_power.sh` and `signoff run --release`.
 
 On the layout before the antenna diodes (commit 5cfa80c), `signoff run` gave SIGNOFF PASS on the partition (30 passed) and on the top (31 passed), and every own check passed, the clk_core skew through the hierarchy at 0.606 ns against the limit of 0.7 ns. The layout before this one read 0.732 ns, because the partition's registers spread over 0.49 ns of clock arrival; a post-route round on the partition now trims its clock tree against the sign-off extraction (`make eco-channel`, `flow/scripts/channel_eco_edits.tcl`), and the top's post-route round centres the partitions' clock range on the top's (`runs/ports_2_1.rst`). A post-route edit tried before that, which gave each partition pin its own clock buffer, made the skew worse (0.840 ns) and was taken out again; it stays in `scripts/eco/partition_clock_leaves.tcl`, outside the build and CI, and runs as part of `make signoff` at commit b603786.
 
@@ -38,7 +39,7 @@ Power, the goal of at most 275.0 mW in `signoff/lamoille_bc.limits.toml` against
 Each bin of the partition's histogram is clocked through its own gate when it is hit or cleared, and the TVALID and TUSER history in 32 groups of eight words, each clocked only while the write pointer is in it (`rtl/histogram.sv`, `rtl/delay_line.sv`; `runs/power_2_0.rst` has where release 2.0's power went). `make check-equiv-2-1` proves both modules equal to their 2.0 text with each gated register modelled as a register with its gate's enable and scan_en low, and `make check-equiv-2-1-bad` requires each of four broken copies to leave unproven equivalence cells. The latch timing, glitches on the gated clocks and scan mode are not proven; timing sign-off and the scan shift simulation cover them.
 The partition's cells at the floorplan fell from 665,663 to 648,213 um2, so the partition narrows to 2,831.52 x 559.44 um with its height and west pins kept, and the die narrows by as much to 3,420.96 x 2,320.92 um with the top region's width kept: a new footprint for the chip (`doc/floorplan.rst`, `doc/integration.rst`).
 In the partition's flow the new gates are balanced after the clock tree in rounds, setup repair after the tree and after global routing may buffer and takes out the buffer chains it strings on the bin adder's carry (`flow/scripts/setup_repair.tcl`), and the hold margin is 0.12 ns (`runs/channel_2_1_tree.rst`). After routing, the partition's post-route round moves the gated groups and single registers that the sign-off extraction shows outside a window about the ungated registers' mean by a tree step each, under the `[frozen]` table of its sign-off configuration.
-The top's post-route round runs twice (`make eco-top`): on the first 2.1 layout the first round's own estimate read +0.111 ns and sign-off -0.116 ns on the template's high-select buffer chain, whose rerouted nets had grown, so a second round sizes cells only against the first round's extraction; it first gives the farthest load of each driver above 0.28 pF by that extraction, clock nets and partition pins aside, to a buffer of its own (`flow/scripts/eco_cap_edits.tcl`), which the antenna diodes' layout needed (`runs/antenna_2_1.rst`). The first round taps the partitions' clock root so that the middle of their registers' arrivals meets the middle of the top registers'. On the layout of record the rounds took setup from -0.068 ns on the routed flow database to +0.105 ns at sign-off.
+The top's post-route round runs three times (`make eco-top`): on the first 2.1 layout the first round's own estimate read +0.111 ns and sign-off -0.116 ns on the template's high-select buffer chain, whose rerouted nets had grown, so a second round sizes cells only against the first round's extraction; it first gives the farthest load of each driver above 0.28 pF by that extraction, clock nets and partition pins aside, to a buffer of its own (`flow/scripts/eco_cap_edits.tcl`), which the antenna diodes' layout needed; a third round moves the listed antenna diodes of partition pins that the router joined above Metal3 beside their pin (`flow/scripts/eco_antenna.tcl`, `runs/antenna_2_1.rst`). The first round taps the partitions' clock root so that the middle of their registers' arrivals meets the middle of the top registers'. On the layout of record the rounds took setup from -0.068 ns on the routed flow database to +0.105 ns at sign-off.
 
 Mutants: the top catches 28 of 30 and 18 of 20, the partition 29 of 30 and 18 of 20 (bars 26 and 14), and every survivor is accounted for in `runs/ports_2_1.rst` and `runs/mutants_2.rst`.
 On that layout `make views` wrote all 28 hand-off views with their manifest, and the committed pin tables match its routed databases (the pins did not move from the first 2.1 layout). The kit's extra DRC rules pass on both levels (`make check-drc-extra-channel` at 0394963 on the partition's GDS, PASS, 3 of 3 items in 4,331 s with the SRAMs black boxes; `make check-drc-extra` at 8c45daf, PASS, 3 of 3 items in 1,580 s with the partition a black box; density not checked on either). Not run on it: `scripts/power/run_power.sh` and `signoff run --release`.
@@ -104,7 +105,7 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 
     make test
 
-This runs `scripts/run_tests.sh`: the model's self-checks; the proofs of the histogram and the delay line against release 2.0 and their four deliberately broken copies, which must fail; `signoff run --only lock,design,bench,coverage,mutants` on both levels; the partition flow through global placement with its gate (unconstrained endpoints, unmatched constraints, macro legality, supply connections) and the floorplan and scan check; `signoff run --early` on the placed partition and on the synthesized top; the floorplan check on a deliberately bad floorplan, which must fail; and the GDS antenna check on a generated layout with two gates over the antenna limit, which must fail on those two, on one without, which must pass, and on one without gates, which it cannot judge and must fail.
+This runs `scripts/run_tests.sh`: the model's self-checks; the proofs of the histogram and the delay line against release 2.0 and their four deliberately broken copies, which must fail; `signoff run --only lock,design,bench,coverage,mutants` on both levels; the partition flow through global placement with its gate (unconstrained endpoints, unmatched constraints, macro legality, supply connections) and the floorplan and scan check; `signoff run --early` on the placed partition and on the synthesized top; the floorplan check on a deliberately bad floorplan, which must fail; and the GDS antenna check on a generated layout with two gates over the antenna limit, which must fail on those two, on one without, which must pass, and on one without gates, which it cannot judge and must fail; and the reader of the antenna diodes' joins on a hand-drawn net, which must name the layer of each join and fail on two bad inputs.
 It ends with a line `N passed, N failed`.
 
 ## Building and signing off
@@ -114,12 +115,13 @@ It ends with a line `N passed, N failed`.
 | `make final-channel`, `make eco-channel`, `make views-channel` | partition GDS under `build/flow/aperture_channel`; (keyed on the content of its inputs) the partition's post-route round against the sign-off extraction of its routed flow database as the flow variant `eco`, in which `flow/scripts/channel_eco_edits.tcl` moves the gated groups and single registers outside a window about the ungated registers' mean by a clock tree step; and its LEF and one Liberty view a corner from that round's database, each written in an openroad session of its own |
 | `make final-top` | top GDS under `build/flow/lamoille_bc`, with the four partitions from their views |
 | `make check-cts-clocks` | skew, insertion and port-register arrivals through the hierarchy on the top's clock-tree database, with the flow's placement estimate of the top's wires and the partition's sign-off extraction |
-| `make eco-top` | (keyed on the content of its inputs) the sign-off extraction of the routed top, the partitions' own clock insertion on the flat timing of that layout (`scripts/sta/partition_insertion.py`), then one scripted round against that extraction (`flow/scripts/eco.tcl`) as the flow variant `eco1`, and a second round, which sizes cells only, against the extraction of `eco1` as the variant `eco`, which the top's sign-off configuration names. Ahead of the first round's resizer, `flow/scripts/eco_edits.tcl` re-taps the partitions' clock root so that the middle of the partitions' clock range, from their measured mid-range insertion, meets the middle of the top registers' range, delays the configuration's capture gate by up to 0.3 ns below its launch slack for the setup repair to win back, splits nets over the fanout limit (cloning buffers), and buffers partition outputs whose slew nears the limit |
+| `make eco-top` | (keyed on the content of its inputs) the sign-off extraction of the routed top, the partitions' own clock insertion on the flat timing of that layout (`scripts/sta/partition_insertion.py`), then one scripted round against that extraction (`flow/scripts/eco.tcl`) as the flow variant `eco1`, a second round, which sizes cells only, against the extraction of `eco1` as the variant `eco2`, after splitting the load of drivers above 0.28 pF (`flow/scripts/eco_cap_edits.tcl`), and a third round that moves the antenna diodes listed in `flow/lamoille_bc/antenna_moves.txt` beside their partition pin where the router joined them above Metal3 and reroutes their nets (`flow/scripts/eco_antenna.tcl`), as the variant `eco`, which the top's sign-off configuration names. Ahead of the first round's resizer, `flow/scripts/eco_edits.tcl` re-taps the partitions' clock root so that the middle of the partitions' clock range, from their measured mid-range insertion, meets the middle of the top registers' range, delays the configuration's capture gate by up to 0.3 ns below its launch slack for the setup repair to win back, splits nets over the fanout limit (cloning buffers), and buffers partition outputs whose slew nears the limit |
 | `make signoff` | release 2.1 from a clean checkout, as one graph of stages that runs up to four at a time (see below); with `SIGNOFF_FLAGS=--record` both sign-off runs write their figures to `runs/signoff.csv` for the record check of later runs |
 | `make check-gatesim` | scan shift through all 20 chains, the four-state reset simulation and the mode-switch simulation on the final netlists, then each on a deliberately broken netlist |
 | `make check-sta` | flat timing of both levels in every mode and corner, clk_core skew and insertion through the hierarchy, port-register arrivals and utilization |
 | `make check-equiv-2-1`, `make check-equiv-2-1-bad` | the histogram and the delay line against their text at release 2.0 (e427443, from git), each gated register modelled as a register with its gate's enable and scan_en low, and four deliberately broken copies, which must each leave unproven equivalence cells |
 | `make check-antenna-gds`, `make check-antenna-gds-bad` | the kit's antenna rules on each level's final GDS, SRAMs and partitions included, read strictly: a driver or diode counts for a gate only from the metal layer that joins it (`scripts/antenna/check_antenna_gds.sh`); it fails on a gate over a ratio of 220 (the limit is 200, and ratios up to 220 are listed) and on any marker of the other antenna rules. The sign-off antenna check reads the routed database, in which the SRAMs' and the partition's abstracts have no antenna figures, so this check stands in for it at their edges (`signoff/pending`). The second target runs it on the generated layouts of `tests/cases/antenna_gds/` |
+| `make check-diode-joins` | `scripts/antenna/diode_joins.py`, which names the metal that joins each antenna diode to the pin it protects in a routed DEF, on the hand-drawn net of `tests/cases/diode_joins/` (joins through Metal2, Metal3 and Metal4), and on a DEF with an unknown layer and one without the net, which must fail |
 | `make check-utilization-bad UTILIZATION_BAD_FLOW=DIR` | the utilization check on another build's flow folder, which must fail (release 1.0's top floorplan, 56.3%) |
 | `make check-drc-extra`, `make check-drc-extra-channel` | the kit's extra DRC rules on the top and on the partition, which the sign-off configurations and `--release` leave out at this size, each from a copy of its configuration |
 | `scripts/power/power_table.py RUN` | power of one sign-off run by group, unit and register bank, with each bank's share of the clock tree (`runs/power_2_0.rst`) |
